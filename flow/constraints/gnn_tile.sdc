@@ -101,6 +101,12 @@ if {$tile_mode eq "shift"} {
 }
 
 if {$tile_mode eq "flow"} {
+  # The flow repairs hold for both modes in one pass, so its inputs take
+  # the earlier of the two modes' bounds: shift mode's 0 ps. With the
+  # functional 100 ps alone, shift-mode hold on op_vec missed by 34.3 ps
+  # at SS after routing (run T7).
+  set_input_delay {*}$tile_clock -min 0 [get_ports {core_rst_n op_* ctl_* drn_rd_* scan_in*}]
+
   # Test enables, free in the flow only
   set_input_delay {*}$tile_clock -max 250 [get_ports {scan_en test_mode}]
   set_input_delay {*}$tile_clock -min 20  [get_ports {scan_en test_mode}]

@@ -34,12 +34,41 @@ if {[llength $sram_pins] != 34} {
 }
 
 # ----------------------------------------------------------------------------
+# Tile clock pins off the tree
+# ----------------------------------------------------------------------------
+# Left on core_clk, the tiles form the builder's macro tree, which takes
+# the clock gates with it: run P7 reached 1.2 ns of insertion with 268 ps
+# of spread. The tiles get a spine of their own once the register tree
+# is built.
+source $::env(FLOW_DIR)/top/tile_clock.tcl
+
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gnn_tile"} {
+    set pin [$inst findITerm core_clk]
+    if {[[$pin getNet] getName] ne "core_clk"} {
+      error "cts: [$inst getName] is not clocked by core_clk"
+    }
+    $pin disconnect
+    lappend tile_pins $pin
+  }
+}
+if {[llength $tile_pins] != 16} {
+  error "cts: [llength $tile_pins] tile clock pins found, 16 expected"
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# core_clk reaches the sixteen tile clock pins, the clock gates and the
-# free registers; fabric_clk only the west strip. The builder reads each
-# tile's insertion delay from its Liberty view and clocks the tile pins
-# early by it. Every level is BUFx12, as in the tile.
+# core_clk reaches the clock gates and the free registers, fabric_clk
+# only the west strip. Every level is BUFx12, as in the tile.
+set gate_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_clocks [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+
 repair_clock_inverters
 
 clock_tree_synthesis \
@@ -82,6 +111,40 @@ while {[llength $pending] > 0} {
 }
 puts "cts: [llength $leaves] register leaves of core_clk free of clock gates"
 
+# The builder can leave a clock gate's clock pin unconnected (P9: the
+# sequencer's skid gate, 38 registers without a clock). Such a gate joins
+# the clock net of the nearest gate that kept its clock, so that it sits
+# at the same level of the tree.
+set lost_gates {}
+set kept_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+      lappend lost_gates $inst
+    } elseif {[dict get $gate_clocks [$inst getName]] eq "core_clk"} {
+      lappend kept_gates $inst
+    }
+  }
+}
+foreach inst $lost_gates {
+  if {[dict get $gate_clocks [$inst getName]] ne "core_clk"} {
+    error "cts: [$inst getName] lost its clock [dict get $gate_clocks [$inst getName]]"
+  }
+  lassign [$inst getLocation] x y
+  set best     ""
+  set distance 1e18
+  foreach gate $kept_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set d [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$d < $distance} {
+      set best     $gate
+      set distance $d
+    }
+  }
+  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  puts [format "cts: %s lost its clock in the tree builder, joined to the clock of %s" [$inst getName] [$best getName]]
+}
+
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best     ""
@@ -113,6 +176,59 @@ save_stage $build_dir/8_1_cts.odb
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# The tiles' pins are clocked early by the tile's own insertion delay at
+# the slow corner, the mean of its view's early and late clock tree paths.
+set tile_view [open $::env(TILE_LIB_SLOW)]
+set tile_insertion [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $tile_view]]
+close $tile_view
+if {[llength $tile_insertion] != 4} {
+  error "cts: no clock tree paths in the tile's slow view"
+}
+set tile_insertion [expr {([lindex $tile_insertion 1] + [lindex $tile_insertion 3]) / 2.0}]
+puts [format "cts: tile insertion delay %.1f ps" $tile_insertion]
+
+set register_root [$block findInst clkbuf_0_core_clk]
+if {$register_root eq "NULL"} {
+  error "cts: no root buffer clkbuf_0_core_clk"
+}
+set register_root_pin [$register_root findITerm A]
+
+# Clock gates first, since they set the registers' mean arrival
+source $::env(FLOW_DIR)/top/gate_clock.tcl
+for {set pass 0} {$pass < 2} {incr pass} {
+  if {[balance_clock_gates [$register_root_pin getNet] 25.0 $pass] == 0} {
+    break
+  }
+}
+
+lassign [$register_root getLocation] root_x root_y
+lassign [build_tile_clock $tile_pins [$register_root_pin getNet] $root_x] spine_input tap_inputs
+balance_tile_clock $spine_input $tap_inputs [$register_root_pin getNet] $tile_insertion 20.0
+
+# Far SRAMs take a register leaf nearer the mean arrival; 0.8 ps a um is
+# the wire delay seen on their clock pins
+source $::env(FLOW_DIR)/top/sram_clock.tcl
+balance_sram_clocks [$register_root_pin getNet] 30.0 0.8 150.0
+
+# ----------------------------------------------------------------------------
+# Long wires
+# ----------------------------------------------------------------------------
+# The port buffers of the tiles' scan chains stand beside the tiles, up to
+# 1,000 um from their ports on the east edge, and drove those wires
+# unbuffered (P9 after the tree: scan_out[29] at 3,461 ps of slew and
+# -533 ps of slack). Wires are cut at 200 um.
+estimate_parasitics -placement
+repair_design -max_wire_length 200
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage $build_dir/8_2_cts_tiles.odb
+if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
+  exit
+}
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_clock_latency -clock fabric_clk
@@ -126,6 +242,8 @@ report_stage_slack
 # branches about 250 times each, and the branches spread by about 200 ps,
 # so hold takes more than the default cap of a fifth of the cells in
 # buffers (RSZ-0060 at 11,127).
+source $::env(FLOW_DIR)/top/hold_cells.tcl
+unset_dont_use $hold_cells
 repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 50 -max_buffer_percent 60 -verbose
 
 # Hold buffers crowd the sequencer's rows at the band centre, where the

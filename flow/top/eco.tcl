@@ -8,6 +8,8 @@ set build_dir $::env(BUILD_DIR)
 read_db $build_dir/11_route.odb
 set_top_parasitics
 set_dont_use $dont_use_cells
+source $::env(FLOW_DIR)/top/hold_cells.tcl
+unset_dont_use $hold_cells
 
 # ECO_REPAIR=0 passes the database through unrepaired, for a pass that
 # must reach sign-off before its routed timing is closed.

@@ -21,17 +21,25 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Signals on M2 to M7 (M1 serves pin access only), clocks on M4 to M7, the
 # layers whose resistance the trees were built for. M8 and M9 carry power
-# only. The platform's reserve of a quarter of M2 to M5 is kept for pin
+# only. The platform's reserve of a quarter of M3 to M5 is kept for pin
 # access.
 set_dont_use $dont_use_cells
+source $::env(FLOW_DIR)/top/hold_cells.tcl
+unset_dont_use $hold_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M3-M5 0.25
 
-# M6 and M7 hold no pins of the top's cells, so their reserve is cut to
-# 0.15. The first global route (P4) left 13 of its 16 overflows on M6 over
-# the weight SRAMs, where the column's write address runs level to the
-# pins of all four SRAMs and M6 is the only free level layer.
-set_global_routing_layer_adjustment M6-M7 0.15
+# M2 keeps half its tracks for pin access. The first detailed route of
+# the top (P7) left 9,000 of its 15,749 markers on M2, most of them
+# end-of-line keep-outs beside pins, while M4 ran at a fifth of its
+# capacity.
+set_global_routing_layer_adjustment M2 0.50
+
+# M6 and M7 hold no pins of the top's cells, so they keep no reserve. P8
+# left 32 of its 39 overflows on M6 over the column 6 SRAMs, each of one
+# track, where M6 is the only free level layer; the straps are blockages
+# to the router already.
+set_global_routing_layer_adjustment M6-M7 0.05
 
 # Ten rounds of overflow removal: in P4 each round took three minutes, and
 # twenty of them left 16 overflows, among them a pin of an SRAM edge in a

@@ -44,12 +44,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-# One OpenROAD stage: script, log name, optional environment settings
+# One OpenROAD stage: script, log name, optional environment settings,
+# optional thread count
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) $(3) \
 	  TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) TILE_LIB_TYP=$(TILE_LIB_TYP) \
-	  openroad -exit -no_init -threads $(NUM_CORES) $(TOP_SCRIPTS)/$(1) \
+	  openroad -exit -no_init -threads $(if $(4),$(4),$(NUM_CORES)) $(TOP_SCRIPTS)/$(1) \
 	  > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -40 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
@@ -160,6 +161,8 @@ $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/7_2_place_resize.odb $(call top_script,pl
 	$(call top_stage,place_detail.tcl,7_3_place_detail)
 
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(call top_script,clock_report.tcl) \
+                        $(call top_script,tile_clock.tcl) $(call top_script,gate_clock.tcl) $(call top_script,sram_clock.tcl) \
+                        $(call top_script,hold_cells.tcl) \
                         $(TOP_SDC_IN)
 	$(call top_stage,cts.tcl,8_cts)
 	$(call top_stage,clock_report.tcl,8_clock_slow,CLOCK_STAGE=8_cts CLOCK_CORNER=slow)
@@ -167,20 +170,23 @@ $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(ca
 
 # Global route and the repair on its wires share one session, since the
 # incremental routes of the repair need the router's own state
-$(TOP_BUILD)/9_groute.odb $(TOP_BUILD)/10_repair.odb &: $(TOP_BUILD)/8_cts.odb $(call top_script,groute.tcl)
+$(TOP_BUILD)/9_groute.odb $(TOP_BUILD)/10_repair.odb &: $(TOP_BUILD)/8_cts.odb $(call top_script,groute.tcl) \
+                                                     $(call top_script,hold_cells.tcl)
 	$(call top_stage,groute.tcl,9_groute)
 
-# TOP_ROUTE_ITERATIONS caps the detailed router's rounds
+# TOP_ROUTE_ITERATIONS caps the detailed router's rounds. Detailed routing
+# runs on its own pinned thread count, since its result depends on it.
 TOP_ROUTE_ITERATIONS ?= 20
+TOP_ROUTE_CORES      ?= 8
 
 $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/10_repair.odb $(call top_script,route.tcl)
-	$(call top_stage,route.tcl,11_route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+	$(call top_stage,route.tcl,11_route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
 
 # TOP_ECO=0 passes the routed database through without repair
 TOP_ECO ?= 1
 
-$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_route.odb $(call top_script,eco.tcl)
-	$(call top_stage,eco.tcl,12_eco,ECO_REPAIR=$(TOP_ECO))
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_route.odb $(call top_script,eco.tcl) $(call top_script,hold_cells.tcl)
+	$(call top_stage,eco.tcl,12_eco,ECO_REPAIR=$(TOP_ECO),$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb $(call top_script,fill.tcl)
 	$(call top_stage,fill.tcl,13_fill)
