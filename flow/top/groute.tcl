@@ -36,14 +36,20 @@ set_global_routing_layer_adjustment M3-M5 0.25
 set_global_routing_layer_adjustment M2 0.50
 
 # M6 and M7 hold no pins of the top's cells, so they keep no reserve. P8
-# left 32 of its 39 overflows on M6 over the column 6 SRAMs, each of one
+# left 32 of its 39 overflows on M6 over the column 6 SRAMs, and P9 13 of
+# its 16 over the SRAMs of columns 5 and 6 at a reserve of 5%, each of one
 # track, where M6 is the only free level layer; the straps are blockages
 # to the router already.
-set_global_routing_layer_adjustment M6-M7 0.05
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # Ten rounds of overflow removal: in P4 each round took three minutes, and
 # twenty of them left 16 overflows, among them a pin of an SRAM edge in a
 # gcell of no capacity, which no round can clear.
+# The router writes its congestion report only when there is congestion,
+# so an old report is removed first
+file delete -force $build_dir/reports/9_congestion.rpt \
+  $build_dir/reports/10_congestion_design.rpt $build_dir/reports/10_congestion_timing.rpt
+
 pin_access
 global_route \
   -congestion_report_file $build_dir/reports/9_congestion.rpt \
@@ -128,6 +134,9 @@ save_stage $build_dir/9_groute.odb
 # Repair needs a route free of overflow: the stage stops here otherwise,
 # with the database saved for the congestion map.
 proc overflow_count {path} {
+  if {![file exists $path]} {
+    return 0
+  }
   set file [open $path]
   set count [regexp -all -line {^violation type:} [read $file]]
   close $file
