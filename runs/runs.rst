@@ -12,7 +12,8 @@ uncertainty, and hold WNS at FF; "ideal" means before the clock tree. Area is
 the standard-cell area without taps. A dash marks a figure that the run did not
 produce. T7's sign-off hold is the functional mode's; its shift mode reads
 -34.3 ps at SS. The P7 detailed-route count is the router's markers after its
-first round. The records named in the last column give the cause and fix.
+first round. T8's sign-off hold is the worst of both modes (shift mode at
+FF). The records named in the last column give the cause and fix.
 
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
 Run  Level  Stage reached      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)  Record
@@ -40,4 +41,8 @@ P7   top    global route       -280.3    -15,700   -187.2     7         --      
 P7   top    detailed route     --        --        --         --        15,749  --          Top first pass to GDS, 5
 P8   top    placement (ideal)  +4.3      0         -49.2      --        --      6,926.1     Top registered read data
 P8   top    global route       -235.7    -42,387   -392.5     39        --      --          Top registered read data
+T8   tile   clock tree         +10.0     0         +14.0      --        --      --          Tile second pass, 1
+T8   tile   sign-off           +7.8      0         +7.0       0         0       5,221.3     Tile second pass, 2
+P9   top    clock tree         -21.9     -122      -108.9     --        --      --          Top clock tree rework, 3
+P9   top    global route       -242.6    -15,934   -136.9     0         --      --          Top clock tree rework, 3
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

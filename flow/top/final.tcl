@@ -9,6 +9,19 @@ set build_dir $::env(BUILD_DIR)
 read_db $build_dir/13_fill.odb
 set_top_parasitics
 
+# Verilog keeps nets and instances in one name space, so a net that shares
+# its name with an instance is renamed (P9: the tile clock spine's nets
+# stopped the sign-off command's netlist reader).
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.
 write_db      $build_dir/14_final.odb

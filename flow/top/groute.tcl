@@ -157,13 +157,18 @@ if {$overflows > 0} {
 global_route -start_incremental
 repair_design
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $build_dir/reports/10_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/10_congestion_design.rpt
 
+# Setup only: hold was repaired after the tree on placement wires, and
+# under incremental routing each hold endpoint cost a route update, so P9's
+# hold pass ran 1,600 endpoints in 20 minutes with no gain after the first
+# 1,260. What hold the routes take is repaired on the extracted wires of
+# the routed database.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup_margin 5 -hold_margin 10 -repair_tns 50 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 50 -verbose
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $build_dir/reports/10_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/10_congestion_timing.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing
@@ -172,5 +177,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set overflows [expr {[overflow_count $build_dir/reports/10_congestion_design.rpt] \
                      + [overflow_count $build_dir/reports/10_congestion_timing.rpt]}]
+# The repair's moves can crowd a few gcells again (P9: GRT-0116 after the
+# setup repair). They are counted here and left to the detailed router.
 puts "repair: $overflows gcells over capacity after the incremental routes"
 save_stage $build_dir/10_repair.odb

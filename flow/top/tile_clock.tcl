@@ -141,7 +141,7 @@ proc build_tile_clock {tile_pins root_net root_x} {
     } else {
       set input [dict get $spine [expr {$column - 1}]]
     }
-    set net [tile_clock_net tile_clock_spine_$column]
+    set net [tile_clock_net tile_clock_spine_${column}_net]
     tile_clock_stage tile_clock_spine_$column $tile_clock_buffer $x [expr {$y + 2 * $row_height}] $input $net
     dict set spine $column $net
   }
@@ -150,7 +150,7 @@ proc build_tile_clock {tile_pins root_net root_x} {
   set tap_inputs [dict create]
   foreach column [lsort -integer [dict keys $taps]] {
     lassign [dict get $taps $column] x y north_pin south_pin
-    set net [tile_clock_net tile_clock_tap_$column]
+    set net [tile_clock_net tile_clock_tap_${column}_net]
     set inst [tile_clock_stage tile_clock_tap_$column $tile_clock_buffer $x [expr {$y - 2 * $row_height}] \
       [dict get $spine $column] $net]
     $north_pin connect $net

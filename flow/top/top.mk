@@ -64,6 +64,7 @@ TOP_COMMON_IN := $(call content,top_common,$(TOP_COMMON))
 TOP_SDC_IN    := $(call content,top_sdc,$(TOP_SDC))
 TOP_VIEWS_IN  := $(call content,top_tile_views,$(TOP_SCRIPTS)/tile_views.tcl flow/constraints/gnn_tile.sdc)
 top_script     = $(call content,top_$(basename $(1)),$(TOP_SCRIPTS)/$(1))
+TOP_HOLD_IN   := $(call top_script,hold_cells.tcl)
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -162,7 +163,7 @@ $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/7_2_place_resize.odb $(call top_script,pl
 
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(call top_script,clock_report.tcl) \
                         $(call top_script,tile_clock.tcl) $(call top_script,gate_clock.tcl) $(call top_script,sram_clock.tcl) \
-                        $(call top_script,hold_cells.tcl) \
+                        $(TOP_HOLD_IN) \
                         $(TOP_SDC_IN)
 	$(call top_stage,cts.tcl,8_cts)
 	$(call top_stage,clock_report.tcl,8_clock_slow,CLOCK_STAGE=8_cts CLOCK_CORNER=slow)
@@ -171,7 +172,7 @@ $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(ca
 # Global route and the repair on its wires share one session, since the
 # incremental routes of the repair need the router's own state
 $(TOP_BUILD)/9_groute.odb $(TOP_BUILD)/10_repair.odb &: $(TOP_BUILD)/8_cts.odb $(call top_script,groute.tcl) \
-                                                     $(call top_script,hold_cells.tcl)
+                                                     $(TOP_HOLD_IN)
 	$(call top_stage,groute.tcl,9_groute)
 
 # TOP_ROUTE_ITERATIONS caps the detailed router's rounds. Detailed routing
@@ -185,7 +186,7 @@ $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/10_repair.odb $(call top_script,route.tc
 # TOP_ECO=0 passes the routed database through without repair
 TOP_ECO ?= 1
 
-$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_route.odb $(call top_script,eco.tcl) $(call top_script,hold_cells.tcl)
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_route.odb $(call top_script,eco.tcl) $(TOP_HOLD_IN)
 	$(call top_stage,eco.tcl,12_eco,ECO_REPAIR=$(TOP_ECO),$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb $(call top_script,fill.tcl)

@@ -13,59 +13,59 @@ are in `doc/interface.rst`, and the plan review is `doc/design_review.rst`.
 
 ![Routed tile](runs/tile_routed.png)
 
-The routed tile of run T7 (131.76 x 65.88 um), lanes in colour and the drain
+The routed tile of run T8 (131.76 x 65.88 um), lanes in colour and the drain
 buffer in grey over the pins on the south edge.
 
-**Status: not signed off.** The tile has been taken to GDS and through a full
-run of the sign-off command, which fails on shift-mode hold and on gate
-simulation (run T7); the gate simulation passes since the assertion guards
-were changed. The top has been routed in detail without timing repair and has
-not reached a final database (run P7).
+**Status: the tile is signed off; the top is not.** The tile passed the full
+run of the sign-off command with `SIGNOFF PASS gnn_tile` (run T8, commit
+`d778e8c`), and its figures stand in `runs/signoff.csv`. The top (run P9) has
+a new clock tree stage and was routed in detail at this commit; its sign-off
+state is given in the table below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `86b2b87`, the last of the RTL changes
 that the runs of the first full pass asked for: the registered AHB read data
 (crossing paths of placement run P5) and the assertion guards (gate simulation
 of run T7). From that commit on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit and in `runs/`.
+review or a failing test, written in its commit and in `runs/`. No RTL has
+changed since.
 
 ## Targets and results
 
 The table gives each target of the specification against its latest measured
 figure, with the run that measured it. The runs are described in `runs/`
-(`runs/runs.rst` holds the table of runs). Testbench, mutant, coverage and
-proof figures are from commit `2e222fc` (RTL of commit `0f05d5d`; bench,
-coverage and mutants, 29 of 30 with the proved survivor, also pass on the
-frozen RTL of `86b2b87`), and a clean
-clone of commit `af938d4` passed `.ci/run` with an empty HOME in 19.4 minutes; the tile
-from run T7 (RTL of `e0b2672`, flow of `80644d2`); the top from runs P7 (RTL
-of `9f48e64`, flow of `af938d4`) and P8 (RTL of `0f05d5d`).
+(`runs/runs.rst` holds the table of runs). Testbench, mutant and coverage
+figures are from a clean clone of commit `d778e8c`, which passed `.ci/run`
+with an empty HOME in 15.6 minutes (the frozen RTL; 29 of 30 mutants, 20 of
+20 control mutants, 100% of lines and branches). The tile figures are from run T8 (RTL of
+`86b2b87`, flow of `f978a49`), the top's from run P9 (RTL of `86b2b87`, flow
+of this commit).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Aggregation rate (`agg_edges_per_cycle`) | at least 1.0 edge a cycle | 1.000 | testbench `workload` |
-| Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | testbench `workload` |
+| Aggregation rate (`agg_edges_per_cycle`) | at least 1.0 edge a cycle | 1.000 | testbench `workload`, T8 sign-off |
+| Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | testbench `workload`, T8 sign-off |
 | Back-to-back aggregation (`agg_stream_edges_per_cycle`) | none (ingress-bound, 0.889 planned) | 0.890 | testbench `workload` |
-| Testbench runs | all pass | 11 of 11 | `signoff --only lock,design,bench` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20; the survivor is proved equivalent | `signoff --only mutants`, `make mutant-proof` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | `signoff --only coverage` |
+| Testbench runs | all pass | 11 of 11 | `make bench` |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20; the survivor is proved equivalent | `make mutants`, `make mutant-proof` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% at the top | `make bench` |
 | Control outputs after reset | none unknown | none unknown in 200 cycles | `make xprop` |
-| Tile cells | estimate 26,000, ceiling 52,000 | 27,529 synthesised, 31,205 placed (3,014 of them hold buffers of the chains) | T7 |
-| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,382 synthesised, 81% over the estimate | P8 |
-| Tile outline and utilisation | 2:1 at 60% | 131.76 x 65.88 um, 61.5% routed | T7, `make check-tile-area` |
+| Tile cells | estimate 26,000, ceiling 52,000 | 27,529 synthesised, 31,824 placed (3,596 of them hold buffers, mostly of the chains) | T8 |
+| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised, 81% over the estimate | P9 |
+| Tile outline and utilisation | 2:1 at 60% | 131.76 x 65.88 um, 61.7% routed | T8, own check |
 | Tile pins | one long edge | all 198 on the south edge | floorplan check |
-| Tile timing, extracted | setup at SS, hold at SS and FF | setup +0.4 ps; hold +7.9 ps functional, -34.3 ps in shift mode | T7 sign-off |
-| Tile clock tree | port registers within 30 ps of the mean | 352 ps insertion, 41.7 ps skew, port registers -12.8 to +17.5 ps | T7 |
-| Tile routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's | T7 sign-off |
-| Top core_clk, placed | WNS at least -50 ps | +4.3 ps, TNS 0 | P7, P8 |
-| Top crossings, placed | at most 1.0 ns | +277.9 ps (was -21.8 ps in P7) | P8 |
-| Top clock tree | one latency, port registers within 30 ps | 1,225.6 ps insertion, 268.1 ps spread, 23 of 548 port registers outside | P7 |
-| Top global route | no overflow, timing nearly met | 7 overflows, -280.3 ps setup, -187.2 ps hold, unrepaired | P7 |
-| Top detailed route | no markers | 15,749 markers after the first round | P7 |
-| Channels between tiles | at most 10 um | 7.97 to 8.02 um | P7, `make check-channels` |
-| SLVT share | at most 35% at each level | tile 18.3%, top 10.3 to 16.4% | T7, P7 |
-| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 320; shift simulation passes through all 308 | T7, P7, `make check-scan` |
-| Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.69% VDD, 0.72% VSS; top 3.22% VDD, 4.37% VSS on the unrouted P7 | `make check-ir` |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL (slack, gatesim, record), gatesim since passing on the new assertion guards; top not run | T7 |
+| Tile timing, extracted | setup at SS, hold at SS and FF, both modes | setup +7.8 ps; hold +10.8 ps functional, +7.0 ps in shift mode | T8 sign-off |
+| Tile clock tree | port registers within 30 ps of the mean | 360.8 ps insertion, 52.6 ps skew, port registers -18.1 to +19.1 ps | T8 |
+| Tile routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's | T8 sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | T8 |
+| Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
+| Top clock tree | one latency, port registers within 30 ps | 1,044.3 ps mean insertion, 178.6 ps spread, 2 of 536 port registers outside (+33.8 ps), tiles -29.9 to -0.1 ps | P9 |
+| Top global route | no overflow, timing nearly met | 0 overflows; -85.8 ps setup after repair, -192.6 ps hold | P9 |
+| Top detailed route | no markers | P9_ROUTE | P9 |
+| Channels between tiles | at most 10 um | 7.97 to 8.02 um | P7, own check |
+| SLVT share | at most 35% at each level | tile 17.9%, top P9_VT | T8, P9 |
+| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 320; tile shift simulation passes | T8, P7 |
+| Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.21% (sign-off), 0.72% / 0.70% (own check); top P9_IR | T8, P9 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top P9_SIGNOFF | T8, P9 |
 
 ## Closed and open items
 
