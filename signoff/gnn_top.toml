@@ -40,8 +40,8 @@ reason = "scan flops replace the plain ones at the floorplan and chains are stit
 
 [[allow]]
 what   = "unread_input"
-names  = ["test_mode"]
-reason = "test_mode is declared for the tester's mode pin; no logic reads it yet, because the reset synchronisers stay unscanned and the clock gates take scan_en"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave decodes word offsets only (ahb_haddr[11:2]), and a transfer is any NONSEQ or SEQ, which ahb_htrans[1] alone tells from IDLE and BUSY"
 
 # ----------------------------------------------------------------------------
 # Hardened tile and scan ports
@@ -190,8 +190,3 @@ to     = ["u_control.u_fabric_reset_to_core.sync_stage1"]
 modes  = ["func"]
 reason = "fabric reset seen in core_clk through a plain two-flop synchroniser"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_tile_n*.scan_out", "u_tile_s*.scan_out"]
-to     = ["scan_out"]
-reason = "tile scan outputs carry only scan data, which the tester reads in shift mode and nothing reads in functional mode"

@@ -60,11 +60,11 @@ of this commit).
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
 | Top clock tree | one latency, port registers within 30 ps | 1,044.3 ps mean insertion, 178.6 ps spread, 2 of 536 port registers outside (+33.8 ps), tiles -29.9 to -0.1 ps | P9 |
 | Top global route | no overflow, timing nearly met | 0 overflows; -85.8 ps setup after repair, -192.6 ps hold | P9 |
-| Top detailed route | no markers | P9_ROUTE | P9 |
-| Channels between tiles | at most 10 um | 7.97 to 8.02 um | P7, own check |
-| SLVT share | at most 35% at each level | tile 17.9%, top P9_VT | T8, P9 |
-| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 320; tile shift simulation passes | T8, P7 |
-| Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.21% (sign-off), 0.72% / 0.70% (own check); top P9_IR | T8, P9 |
+| Top detailed route | no markers | 1 marker after 20 rounds (13,778 after the first), at the abutment of the edge SRAMs | P9 |
+| Channels between tiles | at most 10 um | 7.97 to 8.18 um | P9, own check |
+| SLVT share | at most 35% at each level | tile 17.9%, top 14.2% | T8, P9 |
+| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 320; shift simulation passes through the tile and the top | T8, P9, `make check-scan` |
+| Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.21% (sign-off), 0.72% / 0.70% (own check); top 3.27% VDD, 4.41% VSS (own check, SS); P9_SIR | T8, P9 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top P9_SIGNOFF | T8, P9 |
 
 ## Closed and open items
@@ -77,32 +77,42 @@ Closed at this commit:
   met; mutants and coverage above their bars, and the one surviving mutant
   proved unobservable by induction (`make mutant-proof`).
 - AHB read data registered, which clears the crossing paths of placement (P8),
-  and RTL assertions guarded by the synchronised core reset, which lets gate
-  simulation pass from random starts; RTL freeze.
-- The tile routed to GDS with stitched chains, extracted, and its three
-  one-corner views written (T7); the tile's own checks (SLVT share, outline,
-  utilisation, IR drop, scan shift) pass on it.
-- Crossing entries for the top, which pass on its placed databases.
+  and the top's RTL assertions guarded by the synchronised core reset; RTL
+  freeze.
+- The tile, signed off: `SIGNOFF PASS gnn_tile` on run T8, with its own
+  checks (SLVT share, outline, utilisation, IR drop, scan shift) passing on
+  the same database (`runs/tile_second_pass.rst`).
+- The top taken to a final database, a GDS, hand-off views and a full run of
+  the sign-off command (run P9, `runs/top_second_pass.rst`), with a clock
+  tree stage of its own that clocks the tiles from a spine, balances the
+  clock gates and the SRAMs, and brings the port registers to within 34 ps of
+  the mean (`runs/top_clock_tree.rst`).
 - The project's own checks, each seen to fail on a damaged input
-  (`make checks`, `make checks-bad`).
+  (`make checks`, `make checks-bad`); on P9 the SLVT share (14.2%), channels
+  and scan shift through the top pass.
 
 Open (each is listed in `signoff/pending`):
-- Tile: shift-mode hold misses by up to 34.3 ps at SS on `op_vec` into the
-  lane weight delay registers; the ECO that repairs it had not finished its
-  route. Setup is met by 0.4 ps only. Routed utilisation is 61.5% against
-  60%, because the chains cross clock-gate groups and took 3,014 hold
-  buffers.
-- Top: the clock tree puts the clock gates on the tiles' macro tree and
-  reaches 1.2 ns of insertion with 268 ps of spread, so global routing reads
-  -280.3 ps of setup and -187.2 ps of hold; no repair has run after global
-  routing. The first detailed route left 15,749 markers after one round. No
-  final database, GDS, views or sign-off run of the top exist yet. P7 is
-  synthesised from the RTL before the registered read data.
-- Top IR drop in the own check is 3.22% (VDD) and 4.37% (VSS) against the
-  top's 2.0% share, on unrouted data with one feed a bump on a 50 um grid.
-- Flat timing has run only against an unfinished top. `make signoff` has not
-  been run from a clean checkout.
-- The top's own logic is 25,382 cells against the 14,000 estimate (under the
+- Top sign-off fails. Setup misses by 314 ps at SS, all on scan ports timed at
+  1 GHz in the functional mode (71 endpoints); hold misses by 137 ps at FF on
+  906 endpoints, most at the inputs of the column 7 SRAMs, which are clocked
+  up to 156 ps late; 166 pins exceed the slew limit. No hold repair ran on the
+  routed database (`TOP_ECO=0`, to reach sign-off within the session).
+- Gate simulation of the top stops at the first clock edge from random starts
+  on a tile assertion that is guarded by the tile's own reset only. Guarding
+  it like the top's needs an RTL change to assertions only, with this report
+  as its reason, and a rebuild of the tile.
+- Top IR drop in the own check is 3.27% (VDD) and 4.41% (VSS) against the
+  top's 2.0% share. A stronger grid that reads 1.37% and 1.45% on P8's
+  database is described in `runs/top_second_pass.rst`, section 4, and is not
+  yet in the flow. The own check places its bumps half a pitch from the
+  sign-off configuration's feed points, which must be made to agree.
+- One router marker is left at the top, where the two edge SRAMs abut.
+- Flat timing on P9 (see `signoff/pending`); `make signoff` has not been run
+  from a clean checkout, and P9 read the tile views of T7 up to global
+  routing and those of T8 after it.
+- Repeated code between the clock tree stage and the SRAM clock step, and
+  between the tile's and the top's view and ECO scripts, is not yet factored.
+- The top's own logic is 25,334 cells against the 14,000 estimate (under the
   28,000 ceiling); the tile has 6,927 flops against about 6,000 planned.
 - The egress re-reads a row when its four-entry FIFO is full, which lowers its
   rate under back-pressure; the testbench checks results under back-pressure
