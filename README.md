@@ -16,6 +16,12 @@ are in `doc/interface.rst`, and the plan review is `doc/design_review.rst`.
 The routed tile of run T8 (131.76 x 65.88 um), lanes in colour and the drain
 buffer in grey over the pins on the south edge.
 
+![Routed top](runs/top_routed.png)
+
+The routed top of run P9 (1,178.08 x 231.93 um): the two rows of tiles, the
+band of SRAMs with the column logic, the sequencer at the centre and the
+west strip in purple.
+
 **Status: the tile is signed off; the top is not.** The tile passed the full
 run of the sign-off command with `SIGNOFF PASS gnn_tile` (run T8, commit
 `d778e8c`), and its figures stand in `runs/signoff.csv`. The top (run P9) has
@@ -65,7 +71,7 @@ of this commit).
 | SLVT share | at most 35% at each level | tile 17.9%, top 14.2% | T8, P9 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 320; shift simulation passes through the tile and the top | T8, P9, `make check-scan` |
 | Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.21% (sign-off), 0.72% / 0.70% (own check); top 3.27% VDD, 4.41% VSS (own check, SS); sign-off on P9 not finished at this commit | T8, P9 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL (slack, electrical, gatesim, structure, crossings; DRC, LVS, routing, IR, power and clocks not finished at this commit) | T8, P9 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL (slack, electrical, gatesim, structure, crossings; LVS and power pass; DRC, routing, IR and clocks not finished at this commit) | T8, P9 |
 
 ## Closed and open items
 
