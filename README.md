@@ -71,7 +71,7 @@ of this commit).
 | SLVT share | at most 35% at each level | tile 17.9%, top 14.2% | T8, P9 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 320; shift simulation passes through the tile and the top | T8, P9, `make check-scan` |
 | Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.21% (sign-off), 0.72% / 0.70% (own check); top 2.68% VDD, 2.62% VSS (sign-off, TT), 3.27% / 4.41% (own check, SS) | T8, P9 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL (slack, electrical, clocks, gatesim, structure, crossings; LVS, power, macros, SDC and exceptions pass; IR 2.68% against 2.0%; DRC and routing not finished at this commit) | T8, P9 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL (slack, electrical, clocks, gatesim, structure, crossings; LVS, power, macros, SDC and exceptions pass; IR 2.68% against 2.0%, routing 2 spacing violations; DRC not finished at this commit) | T8, P9 |
 
 ## Closed and open items
 
