@@ -25,8 +25,8 @@ west strip in purple.
 **Status: the tile is signed off; the top is not.** The tile passed the full
 run of the sign-off command with `SIGNOFF PASS gnn_tile` (run T8, commit
 `d778e8c`), and its figures stand in `runs/signoff.csv`. The top (run P9) has
-a new clock tree stage and was routed in detail at this commit; its sign-off
-state is given in the table below and in `signoff/pending`.
+been through its first full sign-off run, which fails on the classes listed
+in the table below; each failure stands with its figure in `signoff/pending`.
 
 **RTL freeze** is declared at commit `86b2b87`, the last of the RTL changes
 that the runs of the first full pass asked for: the registered AHB read data
@@ -71,7 +71,7 @@ of this commit).
 | SLVT share | at most 35% at each level | tile 17.9%, top 14.2% | T8, P9 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 320; shift simulation passes through the tile and the top | T8, P9, `make check-scan` |
 | Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.21% (sign-off), 0.72% / 0.70% (own check); top 2.68% VDD, 2.62% VSS (sign-off, TT), 3.27% / 4.41% (own check, SS) | T8, P9 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL (slack, electrical, clocks, gatesim, structure, crossings; LVS, power, macros, SDC and exceptions pass; IR 2.68% against 2.0%, routing 2 spacing violations; DRC not finished at this commit) | T8, P9 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL: slack, electrical, clocks, IR (2.68%), routing and DRC (one M3 corner spacing, one M4 spacing at the abutting edge SRAMs), gate simulation, structure and crossings open; 10 checks pass, and 11 more pass but fail on stale pending rows (84 minutes at six threads) | T8, P9 |
 
 ## Closed and open items
 
