@@ -66,8 +66,31 @@ command's netlist reader stopped on them.
 3 Sign-off
 ==========
 
-See section 4 of the README and ``signoff/pending`` for the verdict of
-``signoff run signoff/gnn_top.toml``, each failure by class with its figure.
+``signoff run signoff/gnn_top.toml -j 6`` took 84 minutes and ended in
+``SIGNOFF FAIL gnn_top``. Ten checks passed outright and eleven more
+(equivalence, RTL, placement, macros, grid, antenna, power, LVS, corners,
+parasitics, levels) passed their items but failed on pending rows written
+before the run, which are now removed. The open classes, each with its
+figure in ``signoff/pending``, are these:
+
+===========  ==========================================================
+Check        Figure
+===========  ==========================================================
+slack        setup -314.1 ps at SS (scan ports), hold -137.2 ps at FF
+electrical   166 pins over the slew limit at SS
+clocks       clock-pin slew 242.3 ps at TT (limit 60), 1 to 2 port
+             registers 55 to 64 ps from the mean (limit 50)
+ir           2.68% VDD, 2.62% VSS at TT (limit 2.0%)
+routing      2 spacing violations (M3 corner, M4 at the edge SRAMs)
+drc          1 marker beyond a stock block's classes (M3.S.6)
+gatesim      a tile assertion at the first edge from random starts
+structure    reserved AHB read bits not listed as constant outputs
+crossings    an entry that matched nothing (removed since)
+record       no top row yet
+===========  ==========================================================
+
+The top's own timing through the tile views (flat timing check, first
+session) agrees with the sign-off to within 2 ps on setup and hold at SS.
 
 4 Next pass
 ===========
