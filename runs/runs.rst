@@ -45,7 +45,7 @@ T8   tile   clock tree         +10.0     0         +14.0      --        --      
 T8   tile   sign-off           +7.8      0         +7.0       0         0       5,221.3     Tile second pass, 2
 P9   top    clock tree         -21.9     -122      -108.9     --        --      --          Top clock tree rework, 3
 P9   top    global route       -242.6    -15,934   -136.9     0         --      --          Top clock tree rework, 3
-P9   top    global route repair  -85.8   -1,353    -192.6     0         --      --          Top second pass to GDS, 1
+P9   top    groute repair      -85.8     -1,353    -192.6     0         --      --          Top second pass to GDS, 1
 P9   top    detailed route     --        --        --         --        1       --          Top second pass to GDS, 2
 P9   top    sign-off           -314.1    --        -137.2     0         1       8,086.9     Top second pass to GDS, 3
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
