@@ -118,18 +118,31 @@ top-early-netlist: $(TOP_BUILD)/synth/1_synth.v
 # Full rebuild and sign-off of both levels
 # ----------------------------------------------------------------------------
 # Thread counts are pinned a level, since a run repeats exactly only at the
-# same count. A level whose sign-off fails does not stop the rest; the
-# target fails at the end if any run or check failed.
-TILE_CORES ?= 8
-TOP_CORES  ?= 6
+# same count. The tile's sign-off runs beside the top's build, and the own
+# checks beside the top's sign-off, each on its own threads. A level whose
+# sign-off fails does not stop the rest; the target fails at the end if
+# any run or check failed, and a top that did not build is not signed off.
+TILE_CORES         ?= 8
+TOP_CORES          ?= 6
+TILE_SIGNOFF_CORES ?= 6
+CHECK_JOBS         ?= 4
 
 signoff:
 	$(MAKE) tile-gds top-tile-views NUM_CORES=$(TILE_CORES)
-	$(MAKE) top-gds top-views NUM_CORES=$(TOP_CORES)
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/gnn_tile.toml -j $(TILE_CORES) --out build/signoff/gnn_tile || status=1; \
-	$(SIGNOFF) run signoff/gnn_top.toml -j $(TOP_CORES) --out build/signoff/gnn_top || status=1; \
-	$(MAKE) -k checks xprop || status=1; \
+	$(SIGNOFF) run signoff/gnn_tile.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/gnn_tile \
+	  > build/signoff/gnn_tile.log 2>&1 & tile_run=$$!; \
+	if $(MAKE) top-gds top-views NUM_CORES=$(TOP_CORES); then \
+	  $(MAKE) -k -j $(CHECK_JOBS) checks xprop > build/signoff/checks.log 2>&1 & checks_run=$$!; \
+	  $(SIGNOFF) run signoff/gnn_top.toml -j $(TOP_CORES) --out build/signoff/gnn_top || status=1; \
+	  wait $$checks_run || status=1; \
+	  cat build/signoff/checks.log; \
+	else \
+	  echo "signoff: the top did not build, so it is not signed off"; status=1; \
+	fi; \
+	wait $$tile_run || status=1; \
+	tail -40 build/signoff/gnn_tile.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -157,7 +157,9 @@ if {$met} {
   # the router then stops with DRT-1231 (P11: u_col4/activation_pick[8]/SI,
   # 22 minutes into the first round). The wires of the nets on each changed
   # cell's neighbours go first, and on DRT-1231 those around the named pin
-  # too, read from this stage's log, before the route runs again.
+  # too, read from this stage's log, before the route runs again. Should it
+  # stop so a second time, every signal wire goes and the whole top is
+  # routed again on its global routes, which are kept.
   set margin [expr {[$block getDbUnitsPerMicron] / 2}]
   set bins [cell_bins $block]
   set cleared 0
@@ -170,28 +172,38 @@ if {$met} {
   set log_path $build_dir/logs/12_eco.log
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build_dir/reports/12_eco_drc.rpt -verbose 1} message]} {
+      puts "eco: route attempt $attempt finished"
       break
     }
     if {![string match *DRT-1231* $message] || $attempt >= 3} {
       error $message
     }
-    set file [open $log_path]
-    set text [read $file]
-    close $file
     set cleared 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst ne "NULL"} {
-        incr cleared [unroute_around $bins $inst [expr {4 * $margin}]]
+    if {$attempt == 1} {
+      set file [open $log_path]
+      set text "$message\n[read $file]"
+      close $file
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst ne "NULL"} {
+          incr cleared [unroute_around $bins $inst [expr {4 * $margin}]]
+        }
       }
     }
-    puts "eco: route attempt $attempt stopped on DRT-1231, wires of $cleared nets removed"
     if {$cleared == 0} {
-      error $message
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      puts "eco: route attempt $attempt stopped on DRT-1231, every signal wire ($cleared nets) removed"
+    } else {
+      puts "eco: route attempt $attempt stopped on DRT-1231, wires of $cleared nets removed"
     }
   }
   check_antennas -report_file $build_dir/reports/12_antennas.txt
