@@ -1,8 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Setup and hold repair on the routed top
 # ----------------------------------------------------------------------------
+# The typical corner is loaded too, where the clock-pin slew is judged
+set asap7_corners {slow typical fast}
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/top/views.tcl
+source $::env(FLOW_DIR)/top/drivers.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/11_route.odb
@@ -89,6 +92,65 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 report_stage_slack
 
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+# The tree builder sizes no clock gate, and repair_design leaves clock nets
+# alone. P10 and P11 left 12 to 16 register clock pins behind one gate
+# (u_col0/write_out_marker) at 155 to 170 ps of slew at TT, against 60 ps.
+# The driver of each clock net with a register clock pin over 55 ps at TT
+# is upsized, ahead of the timing repair, which sees the new arrivals.
+proc clock_slew_violators {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock == 1" *] {
+    # report_slews writes past with_output_to_variable
+    sta::redirect_string_begin
+    report_slews -scenes typical $pin
+    set text [sta::redirect_string_end]
+    set slew 0.0
+    foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+      set slew [expr {max($slew, $value)}]
+    }
+    if {$slew > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set clock_slew_aim 55.0
+set clock_upsized  0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set drivers [dict create]
+  set sinks [clock_slew_violators $clock_slew_aim]
+  foreach pin $sinks {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    }
+  }
+  set resized 0
+  dict for {name cell} $drivers {
+    set master [stronger_master [get_property $cell ref_name]]
+    if {$master ne ""} {
+      replace_cell $cell $master
+      incr resized
+    } else {
+      puts "eco: clock driver $name ([get_property $cell ref_name]) has no stronger size"
+    }
+  }
+  puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, [dict size $drivers] drivers, $resized upsized"
+  incr clock_upsized $resized
+  if {$resized == 0} {
+    break
+  }
+}
+
 # The routed top passes through unchanged when setup is met at the slow
 # corner, hold at the fast one and every slew and capacitance limit. A
 # repair aims at 5 ps of setup and 10 ps of hold margin. The fanout count
@@ -96,17 +158,11 @@ report_stage_slack
 # (P10, in CheckFanouts); repair_design still repairs fanout.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-set met [expr {$electrical == 0 && [sta::worst_slack -max -corner slow] >= 0 &&
+set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max -corner slow] >= 0 &&
                [sta::worst_slack -min -corner fast] >= 0}]
 if {$met} {
   puts "eco: timing met, no change"
 } else {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
   repair_design
