@@ -104,7 +104,7 @@ $(TILE_BUILD)/10_eco.odb: $(TILE_BUILD)/9_route.odb \
 	$(call tile_stage,eco.tcl,10_eco)
 
 # Final database, DEF, netlist and SPEF come from one run
-$(TILE_BUILD)/11_final.odb: $(TILE_BUILD)/10_eco.odb $(call content,tile_final,$(TILE_SCRIPTS)/final.tcl $(TILE_SDC))
+$(TILE_BUILD)/11_final.odb: $(TILE_BUILD)/10_eco.odb $(call content,tile_final,$(TILE_SCRIPTS)/final.tcl flow/common/final.tcl $(TILE_SDC))
 	$(call tile_stage,final.tcl,11_final)
 
 # ----------------------------------------------------------------------------

@@ -3,40 +3,12 @@
 # ----------------------------------------------------------------------------
 set asap7_corners {slow typical fast}
 source $::env(FLOW_DIR)/common/asap7.tcl
+source $::env(FLOW_DIR)/common/final.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/10_eco.odb
 
-# The database and the DEF are written ahead of extraction, which drops
-# the router's patches.
-write_db      $build_dir/11_final.odb
-write_def     $build_dir/11_final.def
-write_verilog $build_dir/11_final.v
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# The platform has one set of extraction rules. The SPEF is read back for
-# each corner, since one read leaves the fast corner a few ps off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_final.spef
-foreach corner $asap7_corners {
-  read_spef -corner $corner $build_dir/11_final.spef
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-# ----------------------------------------------------------------------------
-# Paths and limits
-# ----------------------------------------------------------------------------
-set paths $build_dir/reports/11_final_paths.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout input_pin} -digits 1 > $paths
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout input_pin} -digits 1 >> $paths
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+write_final_stage $build_dir 11_final
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -195,7 +195,8 @@ $(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb $(call top_script,fill.tcl)
 	$(call top_stage,fill.tcl,13_fill)
 
 # Final database, DEF, netlist and SPEF come from one run
-$(TOP_BUILD)/14_final.odb: $(TOP_BUILD)/13_fill.odb $(call top_script,final.tcl) $(TILE_LIB_TYP)
+$(TOP_BUILD)/14_final.odb: $(TOP_BUILD)/13_fill.odb $(call top_script,final.tcl) $(TILE_LIB_TYP) \
+                           $(call content,top_final_common,flow/common/final.tcl)
 	$(call top_stage,final.tcl,14_final)
 
 # ----------------------------------------------------------------------------
@@ -235,7 +236,8 @@ $(TOP_BUILD)/14_final.gds: $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/objects/klayou
 TOP_VIEWS := $(TOP_BUILD)/views
 
 $(TOP_BUILD)/views/gnn_top_fast.lib: $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.gds \
-                                     $(call top_script,export_views.tcl) $(TOP_SDC_IN)
+                                     $(call top_script,export_views.tcl) $(TOP_SDC_IN) \
+                                     $(call content,top_handoff,flow/common/handoff.tcl)
 	mkdir -p $(TOP_VIEWS)
 	cp $(TOP_BUILD)/14_final.gds $(TOP_VIEWS)/gnn_top.gds
 	$(call top_stage,export_views.tcl,15_views_slow,VIEW_CORNER=slow)
