@@ -60,4 +60,10 @@ P11  top    global route       -193.4    -4,472    -65.7      0         --      
 P11  top    groute repair      -1.4      -1        -67.3      0         --      --          Top fourth pass to GDS, 2
 P11  top    detailed route     --        --        --         --        0       --          Top fourth pass to GDS, 4
 P11  top    sign-off           -76.9     --        -71.3      0         0       8,166.1     Top fourth pass to GDS, 5
+T11  tile   sign-off           +11.4     0         +9.2       0         0       5,252.2     Top fifth pass to GDS, 2
+P12  top    clock tree         -5.3      -12       -42.0      --        --      --          Top fifth pass to GDS, 3
+P12  top    global route       -177.5    -4,093    -70.8      0         --      --          Top fifth pass to GDS, 3
+P12  top    groute repair      +5.2      0         -53.4      0         --      --          Top fifth pass to GDS, 3
+P12  top    detailed route     --        --        --         --        0       --          Top fifth pass to GDS, 5
+P12  top    ECO and final      -69.0     -669      -57.8      --        0       8,212.5     Top fifth pass to GDS, 5
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -18,18 +18,22 @@ buffer in grey over the pins on the south edge.
 
 ![Routed top](runs/top_routed.png)
 
-The routed top of run P11 (1,178.08 x 231.93 um): the two rows of tiles, the
+The routed top of run P12 after its ECO stage (1,178.08 x 231.93 um): the two rows of tiles, the
 band of SRAMs with the column logic, the sequencer at the centre beside the
 two edge SRAMs, and the west strip in purple.
 
 **Status: the tile is signed off; the top is not.** The tile passed the full
 run of the sign-off command with `SIGNOFF PASS gnn_tile` (run T9, rebuilt by
 `make signoff` in a clean clone of `8c3ba84`), and its figures stand in
-`runs/signoff.csv`. Its rebuild on a new machine (run T10, same inputs,
-commit `17766cc`) passed again. The top's latest full sign-off run is P11's
-(`runs/top_fourth_pass.rst`), routed without the ECO stage's repair, which
-fails on the classes listed in the table below; each failure stands with
-its figure in `signoff/pending`.
+`runs/signoff.csv`. Its rebuilds on new machines from the same inputs (T10,
+commit `17766cc`, and T11, commit `18d955c`) passed again. The top's latest
+full sign-off run is P11's (`runs/top_fourth_pass.rst`), routed without the
+ECO stage's repair, which fails on the classes listed in the table below;
+each failure stands with its figure in `signoff/pending`. Run P12
+(`runs/top_fifth_pass.rst`), one invocation of `make signoff` from an empty
+build folder, took the top through its ECO stage, whose repair and route now
+finish, to its final database; its sign-off run had not ended when this
+commit was made, so none of its sign-off figures stand here.
 
 **RTL freeze** is declared at commit `86b2b87`, the last of the RTL changes
 that the runs of the first full pass asked for: the registered AHB read data
@@ -49,8 +53,9 @@ clean clone of `d778e8c` (the RTL before the tile's assertion guard), which
 passed `.ci/run` with an empty HOME in 15.6 minutes. The tile figures are from
 run T9 (RTL of `8c3ba84`, flow of `f978a49`), the top's from run P10 (RTL of
 `8c3ba84`, flow of `a3a08d9` run without its ECO repair, `TOP_ECO=0`), except
-where a row names P11 (flow of `51321d0`, run with `TOP_ECO=0`) or T10 (the
-tile of the same rebuild).
+where a row names P11 (flow of `51321d0`, run with `TOP_ECO=0`), T10 (the
+tile of the same rebuild), or P12 and T11 (one `make signoff` of `18d955c`,
+whose ECO stage read the script of `b3795c5`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,16 +73,16 @@ tile of the same rebuild).
 | Tile timing, extracted | setup at SS, hold at SS and FF, both modes | setup +12.2 ps, hold +9.5 ps (worst of both modes) | T9 sign-off |
 | Tile clock tree | port registers within 30 ps of the mean | 353.8 ps insertion, 48.9 ps skew, port registers -24.8 to +19.0 ps (SS) | T9 |
 | Tile routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's | T9 sign-off |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | T9 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11) | T9, T11 |
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
 | Top clock tree | one latency, port registers within 30 ps | 971.7 ps mean insertion, 267.8 ps spread; port registers -33.7 to +30.4 ps from the mean at SS (95 of 536 outside 30 ps, none outside 50 ps); tile registers 973.0 ps against the top's 978.9 ps | P11 |
-| Top global route | no overflow, timing nearly met | 0 overflows; -1.4 ps setup after repair, -67.3 ps hold at FF; 144 pins over the stage's 290 ps slew aim | P11 |
-| Top detailed route | no markers | 0 markers after 7 rounds (15,545 after the first) | P11 |
-| Channels between tiles | at most 10 um | 7.97 to 8.18 um between tiles, 6.98 to 8.18 um to the band | P10, P11, own check |
-| SLVT share | at most 35% at each level | tile 17.7%, top 12.4% | T10, P11 |
+| Top global route | no overflow, timing nearly met | 0 overflows; +5.2 ps setup after repair, -53.4 ps hold at FF; 205 pins over the stage's 290 ps slew aim, 56 of them output ports | P12 |
+| Top detailed route | no markers | 0 markers after 8 rounds (15,145 after the first); the ECO stage's route 0 markers after 7 rounds | P12 |
+| Channels between tiles | at most 10 um | 7.97 to 8.18 um between tiles, 6.98 to 8.18 um to the band | P10, P11, P12, own check |
+| SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 338; shift simulation passes through the tile and the top | T9, P10, `make check-scan` |
-| Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.72% VDD, 0.79% VSS (own check); top 1.23% / 1.38% (own check, SS), 0.90% / 1.04% (sign-off, TT); per rail 1.95% / 2.17% | T9, P10 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (T9, again T10); top SIGNOFF FAIL (76 minutes at eight threads): routing, DRC, LVS, IR, gate simulation, equivalence, crossings, SDC, exceptions, power and the tile abstract pass; slack (setup -76.9 ps at SS, hold -71.3 ps at FF), clocks (clock-pin slew 169.9 ps at TT on 12 pins, 6 to 10 port registers up to 106.1 ps from the mean) and electrical (100 slew pins at SS) stay open | T9, T10, P11 |
+| Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.72% VDD, 0.79% VSS (own check); top 1.23% / 1.38% (own check, SS), 0.90% / 1.04% (sign-off, TT); per rail 1.95% / 2.17% (the same on T11 and P12) | T9, P10, P12 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (T9, again T10 and T11); top SIGNOFF FAIL (76 minutes at eight threads): routing, DRC, LVS, IR, gate simulation, equivalence, crossings, SDC, exceptions, power and the tile abstract pass; slack (setup -76.9 ps at SS, hold -71.3 ps at FF), clocks (clock-pin slew 169.9 ps at TT on 12 pins, 6 to 10 port registers up to 106.1 ps from the mean) and electrical (100 slew pins at SS) stay open; P12's run not yet ended | T9, T10, T11, P11 |
 
 ## Closed and open items
 
@@ -113,6 +118,13 @@ Closed at this commit:
   port registers judged at both corners, slew drivers upsized, port buffers
   at their pins. The mean insertion fell from 1,106.5 to 971.7 ps, and setup
   after the global-route repair from -17.8 to -1.4 ps.
+- The top's ECO stage on the routed top (P12): extraction in its own
+  session, 13 clock drivers upsized, 60 slew violations mended, 925 hold
+  buffers, setup repair, only the 989 changed cells moved, and an
+  incremental detailed route that ended with no marker after 7 rounds at
+  its first attempt (64 minutes for the stage).
+- The tile rebuilt and signed off again inside one `make signoff`
+  invocation on a new machine (T11, 93 minutes to its views).
 
 Open (each is listed in `signoff/pending`):
 - Top sign-off fails (P11). Setup misses by 76.9 ps at SS on 13
@@ -121,30 +133,46 @@ Open (each is listed in `signoff/pending`):
   and by 71.3 ps at FF on 610 endpoints (column logic into the SRAM pins).
   100 pins exceed the slew limit at SS, the worst at output port buffers,
   which now sit at their pins and take the long wire at their inputs.
-- The top's ECO stage has not completed. On P11 its repair inserted 915
-  hold buffers and moved only the changed cells, but its detailed route
-  stopped on DRT-1231 at an unchanged pin. The stage now clears the wires
-  around changed cells and retries, which has not yet been seen to finish,
-  so P11 passed the stage through (`TOP_ECO=0`).
-- The ingress port window: hold at FF and setup at SS on the `dma_in_*`
-  ports leave no room for a hold buffer (-39.1 ps left after the ECO
-  repair), since the port paths are timed from the register mean over the
-  whole tree with the 5% derates.
+- P12's final reads -69.0 ps of setup at SS (17 paths, the worst into the
+  address pins of `u_col1/u_fb/u_ram`), made by the ECO's hold buffers,
+  which its setup repair timed without wires, and -57.8 ps of hold at FF
+  at the ingress registers (four corners in one session; one corner a
+  session gives -83.4 ps of hold at SS).
+- The ingress port window stays closed after the ECO repair (P12: -57.1 ps
+  of hold at FF at `u_skid/capture_valid_q`, with setup at SS leaving no
+  room). In sessions of one corner, as in sign-off, the ports are timed
+  from a reference register on another branch of the tree, with the early
+  derate on its path and the late one on the capture path, about 108 ps at
+  SS together. Counting from the mean as a number (`mean_clock_arrival`)
+  in the sign-off modes is the next step to try; it has not been run.
+- Port registers behind the builder's long-wire buffers: the leaf of
+  `u_sequencer/east_activation[0]`, the first flop of scan chain 304, lies
+  100 ps after the mean at SS, reached through two of the tree builder's
+  repair buffers from a branch 320 um east, and the port step's candidate
+  nets leave those buffers' nets out.
+- Output port slews: left by their drivers in P12, 56 output ports read
+  over the global-route stage's 290 ps aim (`scan_out[223]` at 394 ps at
+  FF over 190 um of wire); the ECO stage's design repair mended 60 slew
+  violations on the extracted wires, and what remains is for P12's
+  sign-off run to show.
+- Clock-pin slew: the ECO step upsized 13 clock drivers; 20 register clock
+  pins stay over its 55 ps aim at TT behind drivers already at their
+  strongest size (tile clock taps and long clock wires).
 - Flat timing on P11 reads setup 38.6 ps worse than the top's own timing
   through the tile views at SS, on the broadcast into tile n3.
-- `make signoff` has not yet run from a clean checkout to its end in one
-  invocation. On the new machine it rebuilt the tile (T10) and the top to
-  its global route in 2 h 24 min, where the stage stopped on EST-0104
-  (fixed in `6f3d0aa`); resumed from the tree, it routed the top and stopped
-  in the ECO stage on DRT-1231 after 2 h 5 min. The rest of P11 (fill,
-  final, GDS, views) ran with `TOP_ECO=0`, and the sign-off run and the own
-  checks were started by hand.
+- `make signoff` has not yet been seen to end in one invocation. P12's
+  invocation (commit `18d955c`, with the ECO script of `b3795c5`, from an
+  empty build folder) rebuilt the tile and signed it off, and took the top
+  to its GDS and hand-off views in 4 h 55 min (the tile to its views in
+  1 h 33 min); the top's sign-off run and the own checks, started beside
+  each other, were still running when this commit was made.
 - Repeated code between the clock tree stage, the SRAM clock step and the
   long-wire step (the walks of the clock tree), and between the tile's and
-  the top's view, final and ECO scripts, is not yet factored. A factoring
-  of the latter was written and shown to give byte-identical tile views and
-  final outputs, but it changes the content of the tile's late stages, and
-  so would rebuild both levels; it is not in this repository yet.
+  the top's ECO scripts, is not yet factored. The view and final scripts
+  now share `flow/common/handoff.tcl` and `flow/common/final.tcl`, shown to
+  write byte-identical files at both levels on P12's databases; since
+  they change the tile's final-stage stamp, the next `make` rebuilds from
+  the tile's final stage on.
 - The top's own logic is 25,334 cells against the 14,000 estimate (under the
   28,000 ceiling); the tile has 6,927 flops against about 6,000 planned.
 - The egress re-reads a row when its four-entry FIFO is full, which lowers its
