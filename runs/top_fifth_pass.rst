@@ -204,9 +204,19 @@ routed database the path from ``u_col1/write_out_valid`` carries three
 
 The top's sign-off run (``signoff run signoff/gnn_top.toml -j 6``) and the
 own checks (``make -k -j 4 checks xprop``) started beside each other once
-the views were written. The sign-off run had not ended when this record
-was written; its verdict belongs to the next record. The own checks on
-the final databases:
+the views were written, at 03:19. Four minutes later the kernel killed the
+sign-off run for memory (``Out of memory: Killed process 15808
+(python3)``, 11 GB), after its first ten checks had passed (lock, size,
+structure, design, equivalence, bench, coverage, crossings). Beside it ran
+the own checks' four flat-timing sessions and, started by hand, the
+session that draws the layout picture from the final database; a
+hand-started timing session of one corner had ended 12 seconds before.
+Together they needed more than the machine's 48 GB. The invocation ended after 5 h 15
+min with exit status 2; the tile's sign-off and the own checks had run
+to their ends. The top's full sign-off run is left to the next pass. A
+run of its timing classes alone (``--only slack,clocks,electrical``) was
+started afterwards with nothing beside it. The own checks on the final
+databases:
 
 =========================  ==================================================  ==================================
 Check                      P12                                                 P11

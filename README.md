@@ -32,8 +32,8 @@ ECO stage's repair, which fails on the classes listed in the table below;
 each failure stands with its figure in `signoff/pending`. Run P12
 (`runs/top_fifth_pass.rst`), one invocation of `make signoff` from an empty
 build folder, took the top through its ECO stage, whose repair and route now
-finish, to its final database; its sign-off run had not ended when this
-commit was made, so none of its sign-off figures stand here.
+finish, to its final database and views; its sign-off run was killed for
+memory four minutes in, so no full sign-off verdict of P12 stands here.
 
 **RTL freeze** is declared at commit `86b2b87`, the last of the RTL changes
 that the runs of the first full pass asked for: the registered AHB read data
@@ -82,7 +82,7 @@ whose ECO stage read the script of `b3795c5`).
 | SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 338; shift simulation passes through the tile and the top | T9, P10, `make check-scan` |
 | Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.72% VDD, 0.79% VSS (own check); top 1.23% / 1.38% (own check, SS), 0.90% / 1.04% (sign-off, TT); per rail 1.95% / 2.17% (the same on T11 and P12) | T9, P10, P12 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (T9, again T10 and T11); top SIGNOFF FAIL (76 minutes at eight threads): routing, DRC, LVS, IR, gate simulation, equivalence, crossings, SDC, exceptions, power and the tile abstract pass; slack (setup -76.9 ps at SS, hold -71.3 ps at FF), clocks (clock-pin slew 169.9 ps at TT on 12 pins, 6 to 10 port registers up to 106.1 ps from the mean) and electrical (100 slew pins at SS) stay open; P12's run not yet ended | T9, T10, T11, P11 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (T9, again T10 and T11); top SIGNOFF FAIL (76 minutes at eight threads): routing, DRC, LVS, IR, gate simulation, equivalence, crossings, SDC, exceptions, power and the tile abstract pass; slack (setup -76.9 ps at SS, hold -71.3 ps at FF), clocks (clock-pin slew 169.9 ps at TT on 12 pins, 6 to 10 port registers up to 106.1 ps from the mean) and electrical (100 slew pins at SS) stay open; P12's run was killed for memory | T9, T10, T11, P11 |
 
 ## Closed and open items
 
@@ -160,12 +160,14 @@ Open (each is listed in `signoff/pending`):
   strongest size (tile clock taps and long clock wires).
 - Flat timing on P11 reads setup 38.6 ps worse than the top's own timing
   through the tile views at SS, on the broadcast into tile n3.
-- `make signoff` has not yet been seen to end in one invocation. P12's
-  invocation (commit `18d955c`, with the ECO script of `b3795c5`, from an
-  empty build folder) rebuilt the tile and signed it off, and took the top
-  to its GDS and hand-off views in 4 h 55 min (the tile to its views in
-  1 h 33 min); the top's sign-off run and the own checks, started beside
-  each other, were still running when this commit was made.
+- `make signoff` has not yet been seen to end with every run complete in
+  one invocation. P12's invocation (commit `18d955c`, with the ECO script
+  of `b3795c5`, from an empty build folder) rebuilt the tile and signed it
+  off, built the top to its GDS and hand-off views in 4 h 55 min (the tile
+  to its views in 1 h 33 min) and ran the own checks, and ended after 5 h
+  15 min with exit status 2: the top's sign-off run was killed for memory
+  four minutes in, when a hand-started session drawing the layout picture
+  ran beside it and the own checks.
 - Repeated code between the clock tree stage, the SRAM clock step and the
   long-wire step (the walks of the clock tree), and between the tile's and
   the top's ECO scripts, is not yet factored. The view and final scripts
