@@ -214,8 +214,23 @@ hand-started timing session of one corner had ended 12 seconds before.
 Together they needed more than the machine's 48 GB. The invocation ended after 5 h 15
 min with exit status 2; the tile's sign-off and the own checks had run
 to their ends. The top's full sign-off run is left to the next pass. A
-run of its timing classes alone (``--only slack,clocks,electrical``) was
-started afterwards with nothing beside it. The own checks on the final
+run of its timing classes alone (``signoff run signoff/gnn_top.toml --only
+slack,clocks,electrical -j 4``) was started afterwards with nothing beside
+it. Its slack and electrical classes ended after 16 minutes:
+
+================  =========================================================  ======================================
+Check             P12 (timing classes only)                                  P11 (full run)
+================  =========================================================  ======================================
+slack, setup      -69.0 ps at SS, 17 endpoints (``u_col1/write_out_valid``   -76.9 ps at SS, 13 endpoints
+                  into ``u_col1/u_fb/u_ram/addr_in[4]``), both modes
+slack, hold       -83.4 ps at SS (254 endpoints), -67.9 ps at TT (234),      -46.9 ps at SS, -71.3 ps at FF
+                  -58.5 ps at FF (219), all at ``dma_in_valid`` into         (610 endpoints)
+                  ``u_skid/capture_valid_q``, both modes
+electrical        57 pins over 320 ps at SS (worst ``u_col7/_2340_/Y``       100 pins at SS, worst 488.9 ps
+                  439.4 ps), 14 at TT, 48 at FF
+================  =========================================================  ======================================
+
+The clocks class had not ended when this record was written. The own checks on the final
 databases:
 
 =========================  ==================================================  ==================================

@@ -133,6 +133,10 @@ Open (each is listed in `signoff/pending`):
   and by 71.3 ps at FF on 610 endpoints (column logic into the SRAM pins).
   100 pins exceed the slew limit at SS, the worst at output port buffers,
   which now sit at their pins and take the long wire at their inputs.
+- P12's timing classes, run alone after its sign-off run was killed:
+  setup -69.0 ps at SS on 17 endpoints, hold -83.4 ps at SS, -58.5 ps at
+  FF (ingress only), 57 slew pins at SS (worst 439.4 ps); its clocks class
+  had not ended at this commit.
 - P12's final reads -69.0 ps of setup at SS (17 paths, the worst into the
   address pins of `u_col1/u_fb/u_ram`), made by the ECO's hold buffers,
   which its setup repair timed without wires, and -57.8 ps of hold at FF
