@@ -66,4 +66,5 @@ P12  top    global route       -177.5    -4,093    -70.8      0         --      
 P12  top    groute repair      +5.2      0         -53.4      0         --      --          Top fifth pass to GDS, 3
 P12  top    detailed route     --        --        --         --        0       --          Top fifth pass to GDS, 5
 P12  top    ECO and final      -69.0     -669      -57.8      --        0       8,212.5     Top fifth pass to GDS, 5
+P12  top    sign-off           -69.0     --        -58.5      0         0       8,212.5     Top fifth pass to GDS, 6
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

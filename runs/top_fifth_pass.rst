@@ -230,8 +230,51 @@ electrical        57 pins over 320 ps at SS (worst ``u_col7/_2340_/Y``       100
                   439.4 ps), 14 at TT, 48 at FF
 ================  =========================================================  ======================================
 
-The clocks class had not ended when this record was written. The own checks on the final
-databases:
+The clocks class had not ended when that run was stopped. The full
+sign-off run was then made again at the start of the next session, on the
+same build folder, with nothing beside it (``signoff run
+signoff/gnn_top.toml -j 6``, 04:33 to 06:19, 1 h 46 min). It ended
+``SIGNOFF OPEN gnn_top (not signed off): 26 passed; open: slack, clocks,
+electrical, record``:
+
+================  =========================================================
+Class             P12, full run
+================  =========================================================
+slack             setup -69.0 ps at SS (17 endpoints); hold -83.4 ps at SS
+                  (254 endpoints), -67.9 ps at TT (234), -58.5 ps at FF
+                  (219), both modes: the figures of the timing-only run
+clocks            port registers: ``u_sequencer/east_activation[0]`` at
+                  +97.5 ps from the mean at SS (997.6 against 900.1 ps),
+                  +100.6 ps at TT and +101.3 ps at FF, against 50 ps; 9, 7
+                  and 2 of 565 over. Clock-pin slew at TT: 149.8 ps at
+                  ``u_col0/write_out_marker`` against 60 ps, 11 of 7,287
+                  pins over. The tree check passes
+electrical        57 pins over the slew limit at SS, 14 at TT, 48 at FF:
+                  the figures of the timing-only run
+record            no row of the top in ``runs/signoff.csv``
+================  =========================================================
+
+Every other class passed: lock, size, structure, design, equivalence,
+bench, coverage, gate simulation, RTL, placement, mutants, grid,
+crossings, parasitics, corners, macros, power, LVS, constrained,
+exceptions, SDC, IR, routing, DRC, levels and goals. The nine port
+registers over 50 ps at SS, read from the run's own timing table, are
+``east_activation[0]`` (+97.5 ps) and ``west_activation[1]`` (+92.5 ps) of
+the sequencer, on the free tree, and seven column drain registers behind
+their clock gates (``u_col3/drain_out[2]``, ``[3]``, ``[44]`` and ``[56]``
+at +55.9 to +58.2 ps, ``u_col6/drain_out[78]`` and ``[87]``,
+``u_col5/drain_out[71]``). The ingress capture registers lie 40 to 48.5 ps
+early, inside the limit. The eleven register clock pins over 60 ps at TT
+are ``u_col0/write_out_marker`` (149.8 ps, behind ``clock_wire_1_15``, a
+BUFx24 whose sinks lie at x = 79 and 330 um, 41 fF of wire), the
+``write_out_valid`` registers of columns 0 and 2 (behind
+``clock_wire_1_13``), four ``weight_read_q`` registers (``u_col2``'s on
+``clock_trunk_5``, where the tree stage's port step had moved it), and
+four more registers of column 5 (68 to 88 ps). The tiles' clock pins read
+66 to 71 ps at TT behind their BUFx16f taps; the check counts registers
+only, and does not judge them.
+
+The own checks on the final databases:
 
 =========================  ==================================================  ==================================
 Check                      P12                                                 P11

@@ -27,13 +27,13 @@ run of the sign-off command with `SIGNOFF PASS gnn_tile` (run T9, rebuilt by
 `make signoff` in a clean clone of `8c3ba84`), and its figures stand in
 `runs/signoff.csv`. Its rebuilds on new machines from the same inputs (T10,
 commit `17766cc`, and T11, commit `18d955c`) passed again. The top's latest
-full sign-off run is P11's (`runs/top_fourth_pass.rst`), routed without the
-ECO stage's repair, which fails on the classes listed in the table below;
-each failure stands with its figure in `signoff/pending`. Run P12
-(`runs/top_fifth_pass.rst`), one invocation of `make signoff` from an empty
-build folder, took the top through its ECO stage, whose repair and route now
-finish, to its final database and views; its sign-off run was killed for
-memory four minutes in, so no full sign-off verdict of P12 stands here.
+full sign-off run is P12's (`runs/top_fifth_pass.rst`): one invocation of
+`make signoff` from an empty build folder took the top through its ECO stage
+to its final database and views, its own sign-off run was killed for memory
+four minutes in, and the full run was then made by hand on the same build
+folder. It ends `SIGNOFF OPEN gnn_top` with 26 classes passed and slack,
+clocks, electrical and record open; each failure stands with its figure in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit `86b2b87`, the last of the RTL changes
 that the runs of the first full pass asked for: the registered AHB read data
@@ -82,7 +82,7 @@ whose ECO stage read the script of `b3795c5`).
 | SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 338; shift simulation passes through the tile and the top | T9, P10, `make check-scan` |
 | Static IR drop | tile 1.0%, top 2.0%, 3% per rail | tile 0.72% VDD, 0.79% VSS (own check); top 1.23% / 1.38% (own check, SS), 0.90% / 1.04% (sign-off, TT); per rail 1.95% / 2.17% (the same on T11 and P12) | T9, P10, P12 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (T9, again T10 and T11); top SIGNOFF FAIL (76 minutes at eight threads): routing, DRC, LVS, IR, gate simulation, equivalence, crossings, SDC, exceptions, power and the tile abstract pass; slack (setup -76.9 ps at SS, hold -71.3 ps at FF), clocks (clock-pin slew 169.9 ps at TT on 12 pins, 6 to 10 port registers up to 106.1 ps from the mean) and electrical (100 slew pins at SS) stay open; P12's run was killed for memory | T9, T10, T11, P11 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (T9, again T10 and T11); top SIGNOFF OPEN (1 h 46 min at six threads): 26 classes pass, routing, DRC, LVS, IR, gate simulation, equivalence, crossings, SDC, exceptions and power among them; slack (setup -69.0 ps at SS, hold -83.4 ps at SS and -58.5 ps at FF, all hold misses at the ingress), clocks (9 of 565 port registers over 50 ps from the mean at SS, worst +97.5 ps; clock-pin slew 149.8 ps at TT on 11 pins) and electrical (57 slew pins at SS) stay open | T9, T10, T11, P12 |
 
 ## Closed and open items
 
@@ -127,16 +127,15 @@ Closed at this commit:
   invocation on a new machine (T11, 93 minutes to its views).
 
 Open (each is listed in `signoff/pending`):
-- Top sign-off fails (P11). Setup misses by 76.9 ps at SS on 13
-  endpoints (the sequencer into the job queue); hold misses by 46.9 ps at SS
-  on the ingress port window (`dma_in_data`, `dma_in_valid` into `u_skid`)
-  and by 71.3 ps at FF on 610 endpoints (column logic into the SRAM pins).
-  100 pins exceed the slew limit at SS, the worst at output port buffers,
-  which now sit at their pins and take the long wire at their inputs.
-- P12's timing classes, run alone after its sign-off run was killed:
-  setup -69.0 ps at SS on 17 endpoints, hold -83.4 ps at SS, -58.5 ps at
-  FF (ingress only), 57 slew pins at SS (worst 439.4 ps); its clocks class
-  had not ended at this commit.
+- Top sign-off is open (P12, full run made by hand on the build folder of
+  P12's `make signoff`): setup misses by 69.0 ps at SS on 17 endpoints, hold
+  by 83.4 ps at SS, 67.9 ps at TT and 58.5 ps at FF, every hold miss at the
+  ingress (`dma_in_valid` into `u_skid/capture_valid_q`); 9 of 565 port
+  registers lie over 50 ps from the mean at SS (`east_activation[0]` of the
+  sequencer at +97.5 ps, seven column drain registers behind their clock
+  gates at +50.4 to +58.2 ps), 11 register clock pins over 60 ps at TT
+  (`u_col0/write_out_marker` at 149.8 ps), and 57 pins over the slew limit
+  at SS (the column drivers of the tiles' `op_vec` pins, worst 439.4 ps).
 - P12's final reads -69.0 ps of setup at SS (17 paths, the worst into the
   address pins of `u_col1/u_fb/u_ram`), made by the ECO's hold buffers,
   which its setup repair timed without wires, and -57.8 ps of hold at FF
