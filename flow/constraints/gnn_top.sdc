@@ -98,39 +98,103 @@ if {$top_mode eq "func"} {
 # Port budgets
 # ----------------------------------------------------------------------------
 # Delays count from the mean clock arrival at the top's own registers, so
-# that the long balanced tree does not eat into them.
+# that the long balanced tree does not eat into them. Sign-off's modes load
+# one corner a session and add that corner's mean to each delay as a number
+# (P12's reference-pin form missed hold at the ingress by 83 ps at SS, of
+# which about 48 ps was the early derate on the reference register's own
+# clock path, on another branch of the tree than the capture registers).
+# The flow's sessions load two or three corners, whose means differ, so
+# they keep the reference register nearest the mean at every corner, and
+# each delay gives back the smallest, over the corners, of how far that
+# register's late (or early) arrival lies from the mean. The flow then
+# stays on the safe side of sign-off by the spread of that figure between
+# the corners. Before the tree both forms are plain '-clock' delays.
 source /opt/signoff/sdc.tcl
-set core_clock   [at_mean_arrival core_clk]
-set fabric_clock [at_mean_arrival fabric_clk]
+proc port_budget {clock} {
+  global top_mode
+  if {$top_mode ne "flow"} {
+    set mean [mean_clock_arrival $clock]
+    return [dict create words [list -clock $clock] \
+              input_max $mean input_min $mean output_max [expr {-$mean}] output_min [expr {-$mean}]]
+  }
+  set words  [at_mean_arrival $clock]
+  set budget [dict create words $words input_max 0.0 input_min 0.0 output_max 0.0 output_min 0.0]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    return $budget
+  }
+  set vertex [lindex [[lindex $words [expr {$at + 1}]] vertices] 0]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set late  ""
+  set early ""
+  dict for {corner mean} $means {
+    foreach side {max min} {
+      foreach {key time} [::clock_arrival::edges $vertex rise $side] {
+        lassign $key key_clock key_corner key_edge
+        if {$key_clock ne $name || $key_corner ne $corner || $key_edge ne "rise"} {
+          continue
+        }
+        if {$side eq "max"} {
+          set away [expr {$time - $mean}]
+          set late [expr {$late eq "" ? $away : min($late, $away)}]
+        } else {
+          set away [expr {$mean - $time}]
+          set early [expr {$early eq "" ? $away : min($early, $away)}]
+        }
+      }
+    }
+  }
+  if {$late eq "" || $early eq ""} {
+    error "gnn_top.sdc: no arrival at the reference register of $name"
+  }
+  set late  [sta::time_sta_ui $late]
+  set early [sta::time_sta_ui $early]
+  return [dict create words $words input_max [expr {-$late}] input_min $early \
+            output_max [expr {-$early}] output_min $late]
+}
+
+# set_input_delay or set_output_delay of one budget: direction, side and
+# the delay as the specification gives it
+proc port_delay {budget direction side value ports} {
+  set_${direction}_delay {*}[dict get $budget words] -$side \
+    [expr {$value + [dict get $budget ${direction}_$side]}] $ports
+}
+
+set core_budget   [port_budget core_clk]
+set fabric_budget [port_budget fabric_clk]
+if {$top_mode eq "flow"} {
+  puts [format "gnn_top.sdc: flow port budgets, core_clk %s, fabric_clk %s" \
+          [dict remove $core_budget words] [dict remove $fabric_budget words]]
+}
 
 if {$top_mode eq "shift"} {
   # Every port at the 100 MHz shift clock
-  set_input_delay  {*}$core_clock   -max 4000 $core_inputs
-  set_input_delay  {*}$core_clock   -min 0    $core_inputs
-  set_output_delay {*}$core_clock   -max 4000 $core_outputs
-  set_output_delay {*}$core_clock   -min 0    $core_outputs
-  set_input_delay  {*}$fabric_clock -max 4000 $fabric_inputs
-  set_input_delay  {*}$fabric_clock -min 0    $fabric_inputs
-  set_output_delay {*}$fabric_clock -max 4000 $fabric_outputs
-  set_output_delay {*}$fabric_clock -min 0    $fabric_outputs
+  port_delay $core_budget input max 4000 $core_inputs
+  port_delay $core_budget input min 0 $core_inputs
+  port_delay $core_budget output max 4000 $core_outputs
+  port_delay $core_budget output min 0 $core_outputs
+  port_delay $fabric_budget input max 4000 $fabric_inputs
+  port_delay $fabric_budget input min 0 $fabric_inputs
+  port_delay $fabric_budget output max 4000 $fabric_outputs
+  port_delay $fabric_budget output min 0 $fabric_outputs
 } else {
   # DMA ingress: the NoC stop drives valid late and samples ready in the same cycle
-  set_input_delay  {*}$core_clock -max 650 [get_ports {dma_in_valid dma_in_data* dma_in_last}]
-  set_input_delay  {*}$core_clock -min 0   [get_ports {dma_in_valid dma_in_data* dma_in_last}]
-  set_output_delay {*}$core_clock -max 650 [get_ports dma_in_ready]
-  set_output_delay {*}$core_clock -min 0   [get_ports dma_in_ready]
+  port_delay $core_budget input max 650 [get_ports {dma_in_valid dma_in_data* dma_in_last}]
+  port_delay $core_budget input min 0 [get_ports {dma_in_valid dma_in_data* dma_in_last}]
+  port_delay $core_budget output max 650 [get_ports dma_in_ready]
+  port_delay $core_budget output min 0 [get_ports dma_in_ready]
 
   # Result egress
-  set_input_delay  {*}$core_clock -max 450 [get_ports res_out_ready]
-  set_input_delay  {*}$core_clock -min 0   [get_ports res_out_ready]
-  set_output_delay {*}$core_clock -max 450 [get_ports {res_out_valid res_out_data* res_out_last}]
-  set_output_delay {*}$core_clock -min 0   [get_ports {res_out_valid res_out_data* res_out_last}]
+  port_delay $core_budget input max 450 [get_ports res_out_ready]
+  port_delay $core_budget input min 0 [get_ports res_out_ready]
+  port_delay $core_budget output max 450 [get_ports {res_out_valid res_out_data* res_out_last}]
+  port_delay $core_budget output min 0 [get_ports {res_out_valid res_out_data* res_out_last}]
 
   # AHB-Lite slave and interrupt
-  set_input_delay  {*}$fabric_clock -max 800 $fabric_inputs
-  set_input_delay  {*}$fabric_clock -min 0   $fabric_inputs
-  set_output_delay {*}$fabric_clock -max 800 $fabric_outputs
-  set_output_delay {*}$fabric_clock -min 0   $fabric_outputs
+  port_delay $fabric_budget input max 800 $fabric_inputs
+  port_delay $fabric_budget input min 0 $fabric_inputs
+  port_delay $fabric_budget output max 800 $fabric_outputs
+  port_delay $fabric_budget output min 0 $fabric_outputs
 }
 
 # Scan ports: each chain stays in one clock domain, and each port is timed
@@ -179,16 +243,16 @@ if {$top_mode eq "shift"} {
 foreach port [get_ports {scan_in* scan_out*}] {
   set port [get_full_name $port]
   if {[scan_port_clock $port] eq "fabric_clk"} {
-    set port_clock $fabric_clock
+    set port_budget $fabric_budget
   } else {
-    set port_clock $core_clock
+    set port_budget $core_budget
   }
   if {[string match scan_in* $port]} {
-    set_input_delay  {*}$port_clock -max $test_delay [get_ports $port]
-    set_input_delay  {*}$port_clock -min 0           [get_ports $port]
+    port_delay $port_budget input max $test_delay [get_ports $port]
+    port_delay $port_budget input min 0 [get_ports $port]
   } else {
-    set_output_delay {*}$port_clock -max $test_delay [get_ports $port]
-    set_output_delay {*}$port_clock -min 0           [get_ports $port]
+    port_delay $port_budget output max $test_delay [get_ports $port]
+    port_delay $port_budget output min 0 [get_ports $port]
   }
 }
 
@@ -207,8 +271,8 @@ if {$top_mode ne "shift"} {
 
 if {$top_mode eq "flow"} {
   # Test enables, free in the flow only
-  set_input_delay {*}$core_clock -max 250 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_clock -min 0   [get_ports {scan_en test_mode}]
+  port_delay $core_budget input max 250 [get_ports {scan_en test_mode}]
+  port_delay $core_budget input min 0 [get_ports {scan_en test_mode}]
 
   # scan_en and test_mode change only between tests at the 100 MHz test
   # clock, so their paths to both domains get one test period. Timed in

@@ -48,6 +48,45 @@ proc clock_network_nets {root_net} {
   return $nets
 }
 
+# Sinks in groups whose bounding box spans no more than span (dbu, x plus
+# y), taken in order of x: one buffer at the centroid of all far sinks of
+# a net left P12's clock_wire_1_15 at x = 138 um driving sinks at 79 and
+# 330 um, 41 fF of wire and 150 ps of slew at TT on the far register
+proc clock_sink_groups {terms span} {
+  set placed {}
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    lappend placed [list $x $y $term]
+  }
+  set groups {}
+  set group  {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+    lassign $item x y term
+    if {[llength $group] > 0} {
+      set x0 [expr {min($gx0, $x)}]
+      set x1 [expr {max($gx1, $x)}]
+      set y0 [expr {min($gy0, $y)}]
+      set y1 [expr {max($gy1, $y)}]
+      if {($x1 - $x0) + ($y1 - $y0) > $span} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    if {[llength $group] == 0} {
+      lassign [list $x $x $y $y] gx0 gx1 gy0 gy1
+    }
+    set gx0 [expr {min($gx0, $x)}]
+    set gx1 [expr {max($gx1, $x)}]
+    set gy0 [expr {min($gy0, $y)}]
+    set gy1 [expr {max($gy1, $y)}]
+    lappend group $term
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+  return $groups
+}
+
 proc buffer_long_clock_nets {root_net reach pass} {
   global sram_clock_buffer
   set block [ord::get_db_block]
@@ -66,8 +105,6 @@ proc buffer_long_clock_nets {root_net reach pass} {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set far {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach term [clock_net_sinks $net] {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
@@ -77,22 +114,26 @@ proc buffer_long_clock_nets {root_net reach pass} {
       lassign [$term getAvgXY] found x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
         lappend far $term
+      }
+    }
+    foreach group [clock_sink_groups $far [expr {2 * $limit}]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach term $group {
+        lassign [$term getAvgXY] found x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
+      set name   clock_wire_${pass}_$added
+      set output [tile_clock_net ${name}_net]
+      foreach term $group {
+        $term disconnect
+        $term connect $output
+      }
+      tile_clock_stage $name $sram_clock_buffer [expr {$sum_x / [llength $group]}] \
+        [expr {$sum_y / [llength $group]}] $net $output
+      incr added
     }
-    if {[llength $far] == 0} {
-      continue
-    }
-    set name   clock_wire_${pass}_$added
-    set output [tile_clock_net ${name}_net]
-    foreach term $far {
-      $term disconnect
-      $term connect $output
-    }
-    tile_clock_stage $name $sram_clock_buffer [expr {$sum_x / [llength $far]}] \
-      [expr {$sum_y / [llength $far]}] $net $output
-    incr added
   }
   puts "clock_wires: $added buffers for sinks beyond $reach um"
   return $added
@@ -287,6 +328,25 @@ proc balance_port_registers {root_net window delay_per_um reach} {
   foreach candidate $candidates {
     dict set tree [[lindex $candidate 0] getName] 1
   }
+
+  # Only leaf nets take a port register: on a trunk, which drives buffers,
+  # the register takes the trunk's slew (P12: u_col2/weight_read_q moved to
+  # clock_trunk_5_net, 41 fF of wire, 102 ps of slew at TT)
+  set leaves {}
+  foreach candidate $candidates {
+    set leaf 1
+    foreach term [clock_net_sinks [lindex $candidate 0]] {
+      if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $candidate
+    }
+  }
+  set candidates $leaves
+
   set moves [dict create]
   foreach name [port_register_pins] {
     set inst [$block findInst $name]

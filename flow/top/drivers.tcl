@@ -21,20 +21,32 @@ proc slew_violator_pins {} {
   return [lsort -unique $pins]
 }
 
-# The next larger drive strength of a cell, or "" where there is none
-proc stronger_master {master} {
-  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive fast flavour]} {
-    return ""
-  }
+# The smallest drive of base with the suffix (f or none) above drive, or ""
+proc next_drive {base suffix flavour drive} {
   set best ""
   set best_drive 1000
   foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
     set name [get_name $cell]
-    if {[regexp "^[string map {. \\.} $base]x(\\d+)${fast}_ASAP7_75t_$flavour\$" $name -> other] &&
+    if {[regexp "^[string map {. \\.} $base]x(\\d+)${suffix}_ASAP7_75t_$flavour\$" $name -> other] &&
         $other > $drive && $other < $best_drive} {
       set best $name
       set best_drive $other
     }
+  }
+  return $best
+}
+
+# The next larger drive strength of a cell, or "" where there is none. The
+# fast buffers end at BUFx16f: the next is the plain BUFx24 (P12's tile
+# clock taps, BUFx16f, left the tiles' clock pins at 66 to 71 ps of slew at
+# TT against 60).
+proc stronger_master {master} {
+  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive fast flavour]} {
+    return ""
+  }
+  set best [next_drive $base $fast $flavour $drive]
+  if {$best eq "" && $fast eq "f"} {
+    set best [next_drive $base "" $flavour $drive]
   }
   return $best
 }

@@ -1,6 +1,10 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Setup and hold repair on the routed top
 # ----------------------------------------------------------------------------
+# One round: ECO_FROM names the routed stage that is read (11_route by
+# default) and ECO_TO the stage that is saved (12_eco). The Makefile runs
+# two rounds, the second on the first's routed and extracted database, so
+# that the cells that the first inserted are timed with their wires.
 # The typical corner is loaded too, where the clock-pin slew is judged
 set asap7_corners {slow typical fast}
 source $::env(FLOW_DIR)/common/asap7.tcl
@@ -8,7 +12,10 @@ source $::env(FLOW_DIR)/top/views.tcl
 source $::env(FLOW_DIR)/top/drivers.tcl
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/11_route.odb
+set eco_from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "11_route"}]
+set eco_to    [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "12_eco"}]
+set eco_log   [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : $eco_to}]
+read_db $build_dir/$eco_from.odb
 set_top_parasitics
 set_dont_use $dont_use_cells
 source $::env(FLOW_DIR)/top/hold_cells.tcl
@@ -68,11 +75,72 @@ proc unroute_around {cell_bins inst margin} {
   return $cleared
 }
 
+# Hold endpoints that repair_timing leaves get delay cells on their data
+# pin, one a pass, while setup at the pin keeps its margin. In P12,
+# repair_timing -hold spent 1,810 iterations on u_skid/capture_valid_q
+# (its input buffer drives the register's D pin alone) without inserting
+# a buffer (RSZ-0064), and the ingress registers behind it were never
+# taken. The cell is chosen by the slack to mend: HB1 for up to 20 ps,
+# HB2 beyond.
+proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set mended 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
+                -group_path_count $limit -endpoint_path_count 1]
+    # Path ends go stale once a cell is inserted, pins do not: read them all
+    # first, then setup at each pin (a setup query also leaves them stale),
+    # all before any cell goes in
+    set found {}
+    foreach path_end $ends {
+      lappend found [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
+    set checked {}
+    foreach item $found {
+      lassign $item pin slack
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup eq ""} {
+        set setup 1e6
+      }
+      lappend checked [list $pin [get_property $pin is_port] $slack $setup]
+    }
+    set inserted 0
+    set skipped  0
+    foreach item $checked {
+      lassign $item pin is_port slack setup
+      if {$is_port} {
+        incr skipped
+        continue
+      }
+      # A cell is taken to add up to twice the slack it mends, at the
+      # slow corner, so setup must keep its margin after that
+      set need [expr {$hold_margin - $slack}]
+      if {$setup - 2 * $need < $setup_margin} {
+        puts [format "eco: hold at %s (%.1f ps) left, setup %.1f ps" [get_full_name $pin] [expr {$hold_margin - $need}] $setup]
+        incr skipped
+        continue
+      }
+      set cell [expr {$need > 20.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -load_pins $pin -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_mend_${pass}_$mended -net_name hold_mend_net_${pass}_$mended
+      incr inserted
+      incr mended
+    }
+    puts "eco: hold mend pass $pass, [llength $found] endpoints within $hold_margin ps, $inserted delay cells, $skipped left"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $mended
+}
+
 # ECO_REPAIR=0 passes the database through unrepaired, for a pass that
 # must reach sign-off before its routed timing is closed.
 if {!$::env(ECO_REPAIR)} {
   puts "eco: repair skipped (ECO_REPAIR=0)"
-  save_stage $build_dir/12_eco.odb
+  save_stage $build_dir/$eco_to.odb
   exit
 }
 
@@ -80,13 +148,13 @@ if {!$::env(ECO_REPAIR)} {
 # for each corner. Extraction in this session would drop the router's
 # patches from the database that this stage saves (P10's detailed route
 # here, after an extraction in the session, started from 177,603 markers).
-set ::env(EXTRACT_STAGE) 11_route
+set ::env(EXTRACT_STAGE) $eco_from
 if {[catch {exec openroad -exit -no_init -threads 8 $::env(FLOW_DIR)/tile/extract.tcl \
-              > $build_dir/logs/12_1_extract.log 2>@1} result]} {
-  error "eco: extraction of 11_route failed: $result"
+              > $build_dir/logs/${eco_log}_extract.log 2>@1} result]} {
+  error "eco: extraction of $eco_from failed: $result"
 }
 foreach corner $asap7_corners {
-  read_spef -corner $corner $build_dir/11_route.spef
+  read_spef -corner $corner $build_dir/$eco_from.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -124,42 +192,70 @@ proc clock_slew_violators {limit} {
   return $pins
 }
 
+# A driver already at its strongest size (P12: 20 pins over the aim
+# behind BUFx24 clock wires and trunks and the tiles' BUFx16f taps) gets a
+# buffer of its own size for the sinks over the aim, halfway between it
+# and their centroid.
 set clock_slew_aim 55.0
 set clock_upsized  0
+set clock_split    0
 for {set pass 0} {$pass < 3} {incr pass} {
   set drivers [dict create]
+  set cells   [dict create]
   set sinks [clock_slew_violators $clock_slew_aim]
   foreach pin $sinks {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+      set cell [get_cells -of_objects $driver]
+      dict lappend drivers [get_full_name $cell] $pin
+      dict set cells [get_full_name $cell] $cell
     }
   }
   set resized 0
-  dict for {name cell} $drivers {
+  set split   0
+  dict for {name pins} $drivers {
+    set cell   [dict get $cells $name]
     set master [stronger_master [get_property $cell ref_name]]
     if {$master ne ""} {
       replace_cell $cell $master
       incr resized
-    } else {
-      puts "eco: clock driver $name ([get_property $cell ref_name]) has no stronger size"
+      continue
     }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+    set buffer clock_eco_${pass}_$split
+    insert_buffer -load_pins $pins -buffer_cell [get_property $cell ref_name] -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: clock driver %s (%s) at its strongest, %d sinks behind %s at (%.1f %.1f)" \
+            $name [get_property $cell ref_name] [llength $pins] $buffer $x $y]
+    incr split
   }
-  puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, [dict size $drivers] drivers, $resized upsized"
-  incr clock_upsized $resized
-  if {$resized == 0} {
+  puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, [dict size $drivers] drivers, $resized upsized, $split split"
+  incr clock_upsized [expr {$resized + $split}]
+  if {$resized + $split == 0} {
     break
   }
 }
 
-# The routed top passes through unchanged when setup is met at the slow
-# corner, hold at the fast one and every slew and capacitance limit. A
-# repair aims at 5 ps of setup and 10 ps of hold margin. The fanout count
-# is left out, because it stops OpenROAD with signal 11 on this database
-# (P10, in CheckFanouts); repair_design still repairs fanout.
+# The routed top passes through unchanged when setup and hold are met at
+# every corner (P12's worst hold was at SS, the ingress) and every slew
+# and capacitance limit. A repair aims at 5 ps of setup and 10 ps of hold
+# margin. The fanout count is left out, because it stops OpenROAD with
+# signal 11 on this database (P10, in CheckFanouts); repair_design still
+# repairs fanout.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max -corner slow] >= 0 &&
-               [sta::worst_slack -min -corner fast] >= 0}]
+set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max] >= 0 &&
+               [sta::worst_slack -min] >= 0}]
 if {$met} {
   puts "eco: timing met, no change"
 } else {
@@ -169,6 +265,11 @@ if {$met} {
   # Hold first, as in the tile: P10's one combined call repaired setup and
   # inserted no hold buffer
   repair_timing -hold -hold_margin 10 -verbose
+  mend_hold_endpoints 10.0 5.0 4 1000
+  # The hold buffers load their drivers: P12's round left 57 pins over the
+  # slew limit at SS, most of them drivers of new hold buffers and the
+  # buffers' own outputs
+  repair_design
   repair_timing -setup -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
   report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
@@ -225,9 +326,9 @@ if {$met} {
     }
   }
   puts "eco: wires of $cleared nets around changed cells removed"
-  set log_path $build_dir/logs/12_eco.log
+  set log_path $build_dir/logs/$eco_log.log
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/12_eco_drc.rpt -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1} message]} {
       puts "eco: route attempt $attempt finished"
       break
     }
@@ -262,10 +363,10 @@ if {$met} {
       puts "eco: route attempt $attempt stopped on DRT-1231, wires of $cleared nets removed"
     }
   }
-  check_antennas -report_file $build_dir/reports/12_antennas.txt
+  check_antennas -report_file $build_dir/reports/${eco_to}_antennas.txt
   if {![design_is_routed]} {
     error "eco: some nets are not routed"
   }
 }
 
-save_stage $build_dir/12_eco.odb
+save_stage $build_dir/$eco_to.odb

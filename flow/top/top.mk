@@ -186,10 +186,19 @@ $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/10_repair.odb $(call top_script,route.tc
 # TOP_ECO=0 passes the routed database through without repair
 TOP_ECO ?= 1
 
-# eco.tcl runs the extraction script in a session of its own
-$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/11_route.odb $(call top_script,eco.tcl) $(TOP_HOLD_IN) \
-                         $(call content,top_extract,flow/tile/extract.tcl)
-	$(call top_stage,eco.tcl,12_eco,ECO_REPAIR=$(TOP_ECO),$(TOP_ROUTE_CORES))
+# eco.tcl runs the extraction script in a session of its own. Two rounds:
+# the second reads the first's routed database, extracted again, so that
+# the cells that the first inserted are timed with their wires (P12's one
+# round timed its hold buffers without them, EST-0027, and sign-off then
+# missed setup by 69 ps through them). A round whose timing is met passes
+# its database through unchanged.
+TOP_ECO_IN := $(call top_script,eco.tcl) $(TOP_HOLD_IN) $(call content,top_extract,flow/tile/extract.tcl)
+
+$(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/11_route.odb $(TOP_ECO_IN)
+	$(call top_stage,eco.tcl,12_1_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=11_route ECO_TO=12_1_eco,$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_ECO_IN)
+	$(call top_stage,eco.tcl,12_2_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=12_1_eco ECO_TO=12_eco ECO_LOG=12_2_eco,$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb $(call top_script,fill.tcl)
 	$(call top_stage,fill.tcl,13_fill)
