@@ -166,6 +166,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The incremental global route follows every change from here on, the
+# clock buffers of the next steps too, so that their nets get routes
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Clock-pin slew
 # ----------------------------------------------------------------------------
@@ -246,6 +251,168 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 50 ps of the mean
+# arrival at every corner. P12's extracted top had nine of them at SS up
+# to 97.5 ps late (u_sequencer/east_activation[0], on a leaf that the tree
+# builder fed through two repair buffers from a branch 320 um east), where
+# the tree stage's estimate had them within 30 ps. A port register more
+# than port_aim ps from the mean at some corner moves to the leaf net
+# behind the same clock gate (or on the ungated tree, as it is), one of
+# whose registers lies within port_reach um of it, whose registers' mean
+# arrival lies nearest the mean at every corner; and only where that is
+# within port_target ps and at least 10 ps nearer. A leaf takes at most
+# port_cap such registers, so that its own slew and arrival stay as they
+# were (a first draft at an aim of 30 ps moved 20 of u_egress's output
+# registers onto one net).
+set port_aim    45.0
+set port_target 30.0
+set port_reach  30.0
+set port_cap    3
+
+# The clock gate above a net, or "free" for the ungated tree
+proc clock_domain {net} {
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return other
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return other
+    }
+  }
+}
+
+proc port_register_names {} {
+  # The test enables reach every scan flop, and the resets have no port
+  # budget
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode core_rst_n fabric_rst_n}} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end startpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $names
+}
+
+proc balance_port_registers_routed {aim target reach cap} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set ports [port_register_names]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  # Each free leaf net's register pins and their arrivals, in ps
+  set nets [dict create]
+  set at   [dict create]
+  dict for {pin corners} $pins {
+    set term [sta::sta_to_db_pin $pin]
+    set net  [$term getNet]
+    dict set at [$term getId] [dict map {corner time} $corners { expr {1e12 * ($time - [dict get $means $corner])} }]
+    dict lappend nets [$net getId] $term
+  }
+  set domain [dict create]
+  dict for {id terms} $nets {
+    dict set domain $id [clock_domain [[lindex $terms 0] getNet]]
+  }
+  set moved 0
+  set taken [dict create]
+  dict for {pin corners} $pins {
+    set term [sta::sta_to_db_pin $pin]
+    set inst [$term getInst]
+    if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set offsets [dict get $at [$term getId]]
+    set worst 0.0
+    dict for {corner offset} $offsets { set worst [expr {max($worst, abs($offset))}] }
+    if {$worst <= $aim} {
+      continue
+    }
+    set own [[$term getNet] getId]
+    if {[dict get $domain $own] eq "other"} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    set best  ""
+    set error $worst
+    dict for {id terms} $nets {
+      if {$id == $own || [dict get $domain $id] ne [dict get $domain $own] ||
+          ([dict exists $taken $id] && [dict get $taken $id] >= $cap)} {
+        continue
+      }
+      set near 0
+      set sums [dict create]
+      foreach other $terms {
+        lassign [$other getAvgXY] found ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $reach * $dbu} {
+          set near 1
+        }
+        dict for {corner offset} [dict get $at [$other getId]] { dict lappend sums $corner $offset }
+      }
+      if {!$near} {
+        continue
+      }
+      set predicted 0.0
+      dict for {corner values} $sums {
+        set predicted [expr {max($predicted, abs([tcl::mathop::+ {*}$values] / [llength $values]))}]
+      }
+      if {$predicted < $error} {
+        set best  $id
+        set error $predicted
+      }
+    }
+    if {$best eq "" || $error > $target || $error > $worst - 10.0} {
+      puts [format "eco: port register %s %+.1f ps, no leaf within %.0f um nearer the mean" [$inst getName] $worst $reach]
+      continue
+    }
+    set old [$term getNet]
+    set new [[lindex [dict get $nets $best] 0] getNet]
+    foreach net [list $old $new] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $term disconnect
+    $term connect $new
+    dict incr taken $best
+    puts [format "eco: port register %s %.1f ps from the mean, moved from %s to %s (%.1f ps predicted)" \
+            [$inst getName] $worst [$old getName] [$new getName] $error]
+    incr moved
+  }
+  return $moved
+}
+
+set port_moved [balance_port_registers_routed $port_aim $port_target $port_reach $port_cap]
+puts "eco: $port_moved port registers moved"
+incr clock_upsized $port_moved
+
 # The routed top passes through unchanged when setup and hold are met at
 # every corner (P12's worst hold was at SS, the ingress) and every slew
 # and capacitance limit. A repair aims at 5 ps of setup and 10 ps of hold
@@ -257,10 +424,9 @@ puts "eco: $electrical slew and capacitance violations"
 set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max] >= 0 &&
                [sta::worst_slack -min] >= 0}]
 if {$met} {
+  global_route -end_incremental
   puts "eco: timing met, no change"
 } else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  global_route -start_incremental
   repair_design
   # Hold first, as in the tile: P10's one combined call repaired setup and
   # inserted no hold buffer
