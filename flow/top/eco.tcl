@@ -136,6 +136,68 @@ proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
   return $mended
 }
 
+# Nets still over the slew or capacitance limit after repair_design, whose
+# driver is at its strongest size, get a buffer halfway between the driver
+# and their loads' centroid. P12's sign-off found 57 pins over 320 ps at
+# SS, the worst the AO221x2 column drivers of the tiles' op_vec pins
+# (u_col7/_2340_/Y at 439.4 ps), which have no stronger size and which the
+# ECO's repair_design left: it sizes and buffers from its own wire
+# estimate, which a routed database with extracted parasitics lacks
+# (EST-0027).
+proc buffer_slew_nets {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set nets  [dict create]
+  foreach name [slew_violator_pins] {
+    set found ""
+    foreach query [list [list get_pins -quiet [string map {[ \\[ ] \\]} $name]] \
+                        [list get_pins -quiet $name] [list get_ports -quiet $name]] {
+      set found [{*}$query]
+      if {[llength $found] == 1} {
+        break
+      }
+    }
+    if {[llength $found] != 1 || [catch {get_nets -quiet -of_objects $found} net] || [llength $net] != 1} {
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set upsized  0
+  set buffered 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell   [get_cells -of_objects $driver]
+    set master [stronger_master [get_property $cell ref_name]]
+    if {$master ne ""} {
+      replace_cell $cell $master
+      incr upsized
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($x0 + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($y0 + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -load_pins $loads -buffer_cell $buffer_cell -location [list $x $y] \
+      -buffer_name slew_eco_$buffered -net_name slew_eco_net_$buffered
+    incr buffered
+  }
+  puts "eco: [dict size $nets] nets over the slew or capacitance limit, $upsized drivers upsized, $buffered buffered"
+  return [expr {$upsized + $buffered}]
+}
+
 # ECO_REPAIR=0 passes the database through unrepaired, for a pass that
 # must reach sign-off before its routed timing is closed.
 if {!$::env(ECO_REPAIR)} {
@@ -308,16 +370,12 @@ proc port_register_names {} {
     }
   }
   set names [dict create]
-  foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {![get_property $pin is_port]} {
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end startpoint]
-    if {![get_property $pin is_port]} {
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  foreach {option ports side} [list -from $inputs endpoint -to [all_outputs] startpoint] {
+    foreach path_end [find_timing_paths $option $ports -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end $side]
+      if {![get_property $pin is_port]} {
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+      }
     }
   }
   return $names
@@ -432,10 +490,10 @@ if {$met} {
   # inserted no hold buffer
   repair_timing -hold -hold_margin 10 -verbose
   mend_hold_endpoints 10.0 5.0 4 1000
-  # The hold buffers load their drivers: P12's round left 57 pins over the
-  # slew limit at SS, most of them drivers of new hold buffers and the
-  # buffers' own outputs
+  # Again after the hold buffers, which load their drivers and whose own
+  # outputs are slow; then the nets that it leaves
   repair_design
+  buffer_slew_nets BUFx6f_ASAP7_75t_L
   repair_timing -setup -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
   report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
