@@ -136,6 +136,21 @@ proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
   return $mended
 }
 
+# The point halfway between a driver pin and the centroid of its loads, in um
+proc halfway_to_loads {driver loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {($x0 + $sum_x / [llength $loads]) / 2.0 / $dbu}] \
+               [expr {($y0 + $sum_y / [llength $loads]) / 2.0 / $dbu}]]
+}
+
 # Nets still over the slew or capacitance limit after repair_design, whose
 # driver is at its strongest size, get a buffer halfway between the driver
 # and their loads' centroid. P12's sign-off found 57 pins over 320 ps at
@@ -145,9 +160,7 @@ proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
 # estimate, which a routed database with extracted parasitics lacks
 # (EST-0027).
 proc buffer_slew_nets {buffer_cell} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set nets  [dict create]
+  set nets [dict create]
   foreach name [slew_violator_pins] {
     set found ""
     foreach query [list [list get_pins -quiet [string map {[ \\[ ] \\]} $name]] \
@@ -180,17 +193,7 @@ proc buffer_slew_nets {buffer_cell} {
     if {[llength $loads] == 0} {
       continue
     }
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {($x0 + $sum_x / [llength $loads]) / 2.0 / $dbu}]
-    set y [expr {($y0 + $sum_y / [llength $loads]) / 2.0 / $dbu}]
-    insert_buffer -load_pins $loads -buffer_cell $buffer_cell -location [list $x $y] \
+    insert_buffer -load_pins $loads -buffer_cell $buffer_cell -location [halfway_to_loads $driver $loads] \
       -buffer_name slew_eco_$buffered -net_name slew_eco_net_$buffered
     incr buffered
   }
@@ -244,6 +247,14 @@ global_route -start_incremental
 proc clock_slew_violators {limit} {
   set pins {}
   foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock == 1" *] {
+    # Sign-off judges the registers' clock pins, not the tiles' or the
+    # SRAMs' (P12: 11 of 7,287 register pins over 60 ps; the tiles' pins at
+    # 66 to 71 ps were not counted), and a buffer ahead of a tile would
+    # move its insertion delay
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "gnn_tile" ||
+        [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     # report_slews writes past with_output_to_variable
     sta::redirect_string_begin
     report_slews -scenes typical $pin
@@ -287,18 +298,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr resized
       continue
     }
-    set inst [sta::sta_to_db_inst $cell]
-    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+    set driver [get_pins -of_objects $cell -filter "direction == output"]
+    lassign [halfway_to_loads $driver $pins] x y
     set buffer clock_eco_${pass}_$split
     insert_buffer -load_pins $pins -buffer_cell [get_property $cell ref_name] -location [list $x $y] \
       -buffer_name $buffer -net_name ${buffer}_net
