@@ -1,6 +1,10 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Setup and hold repair on the routed top
 # ----------------------------------------------------------------------------
+# One round: ECO_FROM names the routed stage that is read (11_route by
+# default) and ECO_TO the stage that is saved (12_eco). The Makefile runs
+# two rounds, the second on the first's routed and extracted database, so
+# that the cells that the first inserted are timed with their wires.
 # The typical corner is loaded too, where the clock-pin slew is judged
 set asap7_corners {slow typical fast}
 source $::env(FLOW_DIR)/common/asap7.tcl
@@ -8,7 +12,10 @@ source $::env(FLOW_DIR)/top/views.tcl
 source $::env(FLOW_DIR)/top/drivers.tcl
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/11_route.odb
+set eco_from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "11_route"}]
+set eco_to    [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "12_eco"}]
+set eco_log   [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : $eco_to}]
+read_db $build_dir/$eco_from.odb
 set_top_parasitics
 set_dont_use $dont_use_cells
 source $::env(FLOW_DIR)/top/hold_cells.tcl
@@ -68,11 +75,137 @@ proc unroute_around {cell_bins inst margin} {
   return $cleared
 }
 
+# Hold endpoints that repair_timing leaves get delay cells on their data
+# pin, one a pass, while setup at the pin keeps its margin. In P12,
+# repair_timing -hold spent 1,810 iterations on u_skid/capture_valid_q
+# (its input buffer drives the register's D pin alone) without inserting
+# a buffer (RSZ-0064), and the ingress registers behind it were never
+# taken. The cell is chosen by the slack to mend: HB1 for up to 20 ps,
+# HB2 beyond.
+proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set mended 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
+                -group_path_count $limit -endpoint_path_count 1]
+    # Path ends go stale once a cell is inserted, pins do not: read them all
+    # first, then setup at each pin (a setup query also leaves them stale),
+    # all before any cell goes in
+    set found {}
+    foreach path_end $ends {
+      lappend found [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
+    set checked {}
+    foreach item $found {
+      lassign $item pin slack
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup eq ""} {
+        set setup 1e6
+      }
+      lappend checked [list $pin [get_property $pin is_port] $slack $setup]
+    }
+    set inserted 0
+    set skipped  0
+    foreach item $checked {
+      lassign $item pin is_port slack setup
+      if {$is_port} {
+        incr skipped
+        continue
+      }
+      # A cell is taken to add up to twice the slack it mends, at the
+      # slow corner, so setup must keep its margin after that
+      set need [expr {$hold_margin - $slack}]
+      if {$setup - 2 * $need < $setup_margin} {
+        puts [format "eco: hold at %s (%.1f ps) left, setup %.1f ps" [get_full_name $pin] [expr {$hold_margin - $need}] $setup]
+        incr skipped
+        continue
+      }
+      set cell [expr {$need > 20.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -load_pins $pin -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_mend_${pass}_$mended -net_name hold_mend_net_${pass}_$mended
+      incr inserted
+      incr mended
+    }
+    puts "eco: hold mend pass $pass, [llength $found] endpoints within $hold_margin ps, $inserted delay cells, $skipped left"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $mended
+}
+
+# The point halfway between a driver pin and the centroid of its loads, in um
+proc halfway_to_loads {driver loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {($x0 + $sum_x / [llength $loads]) / 2.0 / $dbu}] \
+               [expr {($y0 + $sum_y / [llength $loads]) / 2.0 / $dbu}]]
+}
+
+# Nets still over the slew or capacitance limit after repair_design, whose
+# driver is at its strongest size, get a buffer halfway between the driver
+# and their loads' centroid. P12's sign-off found 57 pins over 320 ps at
+# SS, the worst the AO221x2 column drivers of the tiles' op_vec pins
+# (u_col7/_2340_/Y at 439.4 ps), which have no stronger size and which the
+# ECO's repair_design left: it sizes and buffers from its own wire
+# estimate, which a routed database with extracted parasitics lacks
+# (EST-0027).
+proc buffer_slew_nets {buffer_cell} {
+  set nets [dict create]
+  foreach name [slew_violator_pins] {
+    set found ""
+    foreach query [list [list get_pins -quiet [string map {[ \\[ ] \\]} $name]] \
+                        [list get_pins -quiet $name] [list get_ports -quiet $name]] {
+      set found [{*}$query]
+      if {[llength $found] == 1} {
+        break
+      }
+    }
+    if {[llength $found] != 1 || [catch {get_nets -quiet -of_objects $found} net] || [llength $net] != 1} {
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set upsized  0
+  set buffered 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell   [get_cells -of_objects $driver]
+    set master [stronger_master [get_property $cell ref_name]]
+    if {$master ne ""} {
+      replace_cell $cell $master
+      incr upsized
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    insert_buffer -load_pins $loads -buffer_cell $buffer_cell -location [halfway_to_loads $driver $loads] \
+      -buffer_name slew_eco_$buffered -net_name slew_eco_net_$buffered
+    incr buffered
+  }
+  puts "eco: [dict size $nets] nets over the slew or capacitance limit, $upsized drivers upsized, $buffered buffered"
+  return [expr {$upsized + $buffered}]
+}
+
 # ECO_REPAIR=0 passes the database through unrepaired, for a pass that
 # must reach sign-off before its routed timing is closed.
 if {!$::env(ECO_REPAIR)} {
   puts "eco: repair skipped (ECO_REPAIR=0)"
-  save_stage $build_dir/12_eco.odb
+  save_stage $build_dir/$eco_to.odb
   exit
 }
 
@@ -80,13 +213,13 @@ if {!$::env(ECO_REPAIR)} {
 # for each corner. Extraction in this session would drop the router's
 # patches from the database that this stage saves (P10's detailed route
 # here, after an extraction in the session, started from 177,603 markers).
-set ::env(EXTRACT_STAGE) 11_route
+set ::env(EXTRACT_STAGE) $eco_from
 if {[catch {exec openroad -exit -no_init -threads 8 $::env(FLOW_DIR)/tile/extract.tcl \
-              > $build_dir/logs/12_1_extract.log 2>@1} result]} {
-  error "eco: extraction of 11_route failed: $result"
+              > $build_dir/logs/${eco_log}_extract.log 2>@1} result]} {
+  error "eco: extraction of $eco_from failed: $result"
 }
 foreach corner $asap7_corners {
-  read_spef -corner $corner $build_dir/11_route.spef
+  read_spef -corner $corner $build_dir/$eco_from.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -97,6 +230,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# The incremental global route follows every change from here on, the
+# clock buffers of the next steps too, so that their nets get routes
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew
@@ -109,6 +247,14 @@ foreach inst [$block getInsts] {
 proc clock_slew_violators {limit} {
   set pins {}
   foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock == 1" *] {
+    # Sign-off judges the registers' clock pins, not the tiles' or the
+    # SRAMs' (P12: 11 of 7,287 register pins over 60 ps; the tiles' pins at
+    # 66 to 71 ps were not counted), and a buffer ahead of a tile would
+    # move its insertion delay
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "gnn_tile" ||
+        [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     # report_slews writes past with_output_to_variable
     sta::redirect_string_begin
     report_slews -scenes typical $pin
@@ -124,51 +270,231 @@ proc clock_slew_violators {limit} {
   return $pins
 }
 
+# A driver already at its strongest size (P12: 20 pins over the aim
+# behind BUFx24 clock wires and trunks and the tiles' BUFx16f taps) gets a
+# buffer of its own size for the sinks over the aim, halfway between it
+# and their centroid.
 set clock_slew_aim 55.0
 set clock_upsized  0
+set clock_split    0
 for {set pass 0} {$pass < 3} {incr pass} {
   set drivers [dict create]
+  set cells   [dict create]
   set sinks [clock_slew_violators $clock_slew_aim]
   foreach pin $sinks {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+      set cell [get_cells -of_objects $driver]
+      dict lappend drivers [get_full_name $cell] $pin
+      dict set cells [get_full_name $cell] $cell
     }
   }
   set resized 0
-  dict for {name cell} $drivers {
+  set split   0
+  dict for {name pins} $drivers {
+    set cell   [dict get $cells $name]
     set master [stronger_master [get_property $cell ref_name]]
     if {$master ne ""} {
       replace_cell $cell $master
       incr resized
-    } else {
-      puts "eco: clock driver $name ([get_property $cell ref_name]) has no stronger size"
+      continue
     }
+    set driver [get_pins -of_objects $cell -filter "direction == output"]
+    lassign [halfway_to_loads $driver $pins] x y
+    set buffer clock_eco_${pass}_$split
+    insert_buffer -load_pins $pins -buffer_cell [get_property $cell ref_name] -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: clock driver %s (%s) at its strongest, %d sinks behind %s at (%.1f %.1f)" \
+            $name [get_property $cell ref_name] [llength $pins] $buffer $x $y]
+    incr split
   }
-  puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, [dict size $drivers] drivers, $resized upsized"
-  incr clock_upsized $resized
-  if {$resized == 0} {
+  puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, [dict size $drivers] drivers, $resized upsized, $split split"
+  incr clock_upsized [expr {$resized + $split}]
+  if {$resized + $split == 0} {
     break
   }
 }
 
-# The routed top passes through unchanged when setup is met at the slow
-# corner, hold at the fast one and every slew and capacitance limit. A
-# repair aims at 5 ps of setup and 10 ps of hold margin. The fanout count
-# is left out, because it stops OpenROAD with signal 11 on this database
-# (P10, in CheckFanouts); repair_design still repairs fanout.
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 50 ps of the mean
+# arrival at every corner. P12's extracted top had nine of them at SS up
+# to 97.5 ps late (u_sequencer/east_activation[0], on a leaf that the tree
+# builder fed through two repair buffers from a branch 320 um east), where
+# the tree stage's estimate had them within 30 ps. A port register more
+# than port_aim ps from the mean at some corner moves to the leaf net
+# behind the same clock gate (or on the ungated tree, as it is), one of
+# whose registers lies within port_reach um of it, whose registers' mean
+# arrival lies nearest the mean at every corner; and only where that is
+# within port_target ps and at least 10 ps nearer. A leaf takes at most
+# port_cap such registers, so that its own slew and arrival stay as they
+# were (a first draft at an aim of 30 ps moved 20 of u_egress's output
+# registers onto one net).
+set port_aim    45.0
+set port_target 30.0
+set port_reach  30.0
+set port_cap    3
+
+# The clock gate above a net, or "free" for the ungated tree
+proc clock_domain {net} {
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return other
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return other
+    }
+  }
+}
+
+proc port_register_names {} {
+  # The test enables reach every scan flop, and the resets have no port
+  # budget
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode core_rst_n fabric_rst_n}} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach {option ports side} [list -from $inputs endpoint -to [all_outputs] startpoint] {
+    foreach path_end [find_timing_paths $option $ports -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end $side]
+      if {![get_property $pin is_port]} {
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  return $names
+}
+
+proc balance_port_registers_routed {aim target reach cap} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set ports [port_register_names]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  # Each free leaf net's register pins and their arrivals, in ps
+  set nets [dict create]
+  set at   [dict create]
+  dict for {pin corners} $pins {
+    set term [sta::sta_to_db_pin $pin]
+    set net  [$term getNet]
+    dict set at [$term getId] [dict map {corner time} $corners { expr {1e12 * ($time - [dict get $means $corner])} }]
+    dict lappend nets [$net getId] $term
+  }
+  set domain [dict create]
+  dict for {id terms} $nets {
+    dict set domain $id [clock_domain [[lindex $terms 0] getNet]]
+  }
+  set moved 0
+  set taken [dict create]
+  dict for {pin corners} $pins {
+    set term [sta::sta_to_db_pin $pin]
+    set inst [$term getInst]
+    if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set offsets [dict get $at [$term getId]]
+    set worst 0.0
+    dict for {corner offset} $offsets { set worst [expr {max($worst, abs($offset))}] }
+    if {$worst <= $aim} {
+      continue
+    }
+    set own [[$term getNet] getId]
+    if {[dict get $domain $own] eq "other"} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    set best  ""
+    set error $worst
+    dict for {id terms} $nets {
+      if {$id == $own || [dict get $domain $id] ne [dict get $domain $own] ||
+          ([dict exists $taken $id] && [dict get $taken $id] >= $cap)} {
+        continue
+      }
+      set near 0
+      set sums [dict create]
+      foreach other $terms {
+        lassign [$other getAvgXY] found ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $reach * $dbu} {
+          set near 1
+        }
+        dict for {corner offset} [dict get $at [$other getId]] { dict lappend sums $corner $offset }
+      }
+      if {!$near} {
+        continue
+      }
+      set predicted 0.0
+      dict for {corner values} $sums {
+        set predicted [expr {max($predicted, abs([tcl::mathop::+ {*}$values] / [llength $values]))}]
+      }
+      if {$predicted < $error} {
+        set best  $id
+        set error $predicted
+      }
+    }
+    if {$best eq "" || $error > $target || $error > $worst - 10.0} {
+      puts [format "eco: port register %s %+.1f ps, no leaf within %.0f um nearer the mean" [$inst getName] $worst $reach]
+      continue
+    }
+    set old [$term getNet]
+    set new [[lindex [dict get $nets $best] 0] getNet]
+    foreach net [list $old $new] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $term disconnect
+    $term connect $new
+    dict incr taken $best
+    puts [format "eco: port register %s %.1f ps from the mean, moved from %s to %s (%.1f ps predicted)" \
+            [$inst getName] $worst [$old getName] [$new getName] $error]
+    incr moved
+  }
+  return $moved
+}
+
+set port_moved [balance_port_registers_routed $port_aim $port_target $port_reach $port_cap]
+puts "eco: $port_moved port registers moved"
+incr clock_upsized $port_moved
+
+# The routed top passes through unchanged when setup and hold are met at
+# every corner (P12's worst hold was at SS, the ingress) and every slew
+# and capacitance limit. A repair aims at 5 ps of setup and 10 ps of hold
+# margin. The fanout count is left out, because it stops OpenROAD with
+# signal 11 on this database (P10, in CheckFanouts); repair_design still
+# repairs fanout.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max -corner slow] >= 0 &&
-               [sta::worst_slack -min -corner fast] >= 0}]
+set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max] >= 0 &&
+               [sta::worst_slack -min] >= 0}]
 if {$met} {
+  global_route -end_incremental
   puts "eco: timing met, no change"
 } else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  global_route -start_incremental
   repair_design
   # Hold first, as in the tile: P10's one combined call repaired setup and
   # inserted no hold buffer
   repair_timing -hold -hold_margin 10 -verbose
+  mend_hold_endpoints 10.0 5.0 4 1000
+  # Again after the hold buffers, which load their drivers and whose own
+  # outputs are slow; then the nets that it leaves
+  repair_design
+  buffer_slew_nets BUFx6f_ASAP7_75t_L
   repair_timing -setup -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
   report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
@@ -225,9 +551,9 @@ if {$met} {
     }
   }
   puts "eco: wires of $cleared nets around changed cells removed"
-  set log_path $build_dir/logs/12_eco.log
+  set log_path $build_dir/logs/$eco_log.log
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/12_eco_drc.rpt -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1} message]} {
       puts "eco: route attempt $attempt finished"
       break
     }
@@ -262,10 +588,10 @@ if {$met} {
       puts "eco: route attempt $attempt stopped on DRT-1231, wires of $cleared nets removed"
     }
   }
-  check_antennas -report_file $build_dir/reports/12_antennas.txt
+  check_antennas -report_file $build_dir/reports/${eco_to}_antennas.txt
   if {![design_is_routed]} {
     error "eco: some nets are not routed"
   }
 }
 
-save_stage $build_dir/12_eco.odb
+save_stage $build_dir/$eco_to.odb
