@@ -472,6 +472,51 @@ set port_moved [balance_port_registers_routed $port_aim $port_target $port_reach
 puts "eco: $port_moved port registers moved"
 incr clock_upsized $port_moved
 
+# A clock gate whose port registers all lie early beyond port_aim, with no
+# leaf to move to, gets a buffer after its output, which delays its whole
+# branch (P13's first round: u_skid's capture registers, behind one gate,
+# 40 to 54 ps early at SS). A gate with late port registers is left: no
+# buffer makes a branch earlier.
+proc delay_early_gates {aim buffer_cell} {
+  set ports [port_register_names]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set gates [dict create]
+  dict for {pin corners} $pins {
+    if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set domain [clock_domain [[sta::sta_to_db_pin $pin] getNet]]
+    if {$domain in {free other}} {
+      continue
+    }
+    dict for {corner time} $corners {
+      dict lappend gates $domain [expr {1e12 * ($time - [dict get $means $corner])}]
+    }
+  }
+  set delayed 0
+  dict for {gate offsets} $gates {
+    set early [tcl::mathfunc::max {*}$offsets]
+    set worst [tcl::mathfunc::min {*}$offsets]
+    if {$worst >= -$aim || $early > 0.0} {
+      continue
+    }
+    set gclk [[[ord::get_db_block] findInst $gate] findITerm GCLK]
+    set net  [get_nets -of_objects [get_pins $gate/GCLK]]
+    lassign [$gclk getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net $net -buffer_cell $buffer_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay_eco_$delayed -net_name clock_delay_eco_net_$delayed
+    puts [format "eco: clock gate %s, port registers %.1f to %.1f ps from the mean, delayed by a %s" \
+            $gate $worst $early $buffer_cell]
+    incr delayed
+  }
+  return $delayed
+}
+
+set gates_delayed [delay_early_gates $port_aim BUFx4_ASAP7_75t_R]
+puts "eco: $gates_delayed clock gates delayed"
+incr clock_upsized $gates_delayed
+
 # The routed top passes through unchanged when setup and hold are met at
 # every corner (P12's worst hold was at SS, the ingress) and every slew
 # and capacitance limit. A repair aims at 5 ps of setup and 10 ps of hold
