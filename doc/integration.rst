@@ -97,3 +97,12 @@ test ``test_mode`` is 1, both reset ports are held high, and ``scan_en``
 selects shift and makes every clock gate transparent. SDFH flops have only an
 inverted output, so each flop inverts the data shifted through it. The eight
 reset-synchroniser flops are not on a chain.
+
+The constraints time the scan ports and the test enables on that protocol:
+``scan_en`` and ``test_mode`` change only at the 100 MHz test clock, at
+least one test period from a capture edge, and the tester reads
+``scan_out`` only while shifting. Outside shift mode the scan ports' setup
+paths get one test period (ten ``core_clk`` cycles). That ``scan_in`` has
+no effect while ``scan_en`` is low is shown by the sign-off equivalence
+check, which compares the layouts with ``scan_en`` at 0; the protocol
+itself is the tester's, and no check here sees it.

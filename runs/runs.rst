@@ -67,4 +67,9 @@ P12  top    groute repair      +5.2      0         -53.4      0         --      
 P12  top    detailed route     --        --        --         --        0       --          Top fifth pass to GDS, 5
 P12  top    ECO and final      -69.0     -669      -57.8      --        0       8,212.5     Top fifth pass to GDS, 5
 P12  top    sign-off           -69.0     --        -58.5      0         0       8,212.5     Top fifth pass to GDS, 6
+T12  tile   sign-off           +11.4     0         +9.2       0         0       5,252.2     Top sixth pass to GDS, 2
+P13  top    clock tree         +5.7      0         -25.5      --        --      --          Top sixth pass to GDS, 3
+P13  top    global route       -118.5    -2,314    -52.7      0         --      --          Top sixth pass to GDS, 3
+P13  top    groute repair      +5.0      0         -52.7      0         --      --          Top sixth pass to GDS, 3
+P13  top    detailed route     --        --        --         --        0       --          Top sixth pass to GDS, 4
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -33,7 +33,9 @@ to its final database and views, its own sign-off run was killed for memory
 four minutes in, and the full run was then made by hand on the same build
 folder. It ends `SIGNOFF OPEN gnn_top` with 26 classes passed and slack,
 clocks, electrical and record open; each failure stands with its figure in
-`signoff/pending`.
+`signoff/pending`. Run P13 (`runs/top_sixth_pass.rst`), a `make signoff` of
+the flow changes that those failures asked for, was in its ECO stage at
+this commit; none of its figures below is a sign-off figure.
 
 **RTL freeze** is declared at commit `86b2b87`, the last of the RTL changes
 that the runs of the first full pass asked for: the registered AHB read data
@@ -54,8 +56,11 @@ passed `.ci/run` with an empty HOME in 15.6 minutes. The tile figures are from
 run T9 (RTL of `8c3ba84`, flow of `f978a49`), the top's from run P10 (RTL of
 `8c3ba84`, flow of `a3a08d9` run without its ECO repair, `TOP_ECO=0`), except
 where a row names P11 (flow of `51321d0`, run with `TOP_ECO=0`), T10 (the
-tile of the same rebuild), or P12 and T11 (one `make signoff` of `18d955c`,
-whose ECO stage read the script of `b3795c5`).
+tile of the same rebuild), P12 and T11 (one `make signoff` of `18d955c`,
+whose ECO stage read the script of `b3795c5`), or P13 and T12 (one `make
+signoff` of `1407879` in a second checkout, whose first ECO round read the
+script of `69282e8` and whose second round reads that of `ca7f544`; the
+figures named P13 are from its tree, global and detailed route stages).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,8 +81,8 @@ whose ECO stage read the script of `b3795c5`).
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11) | T9, T11 |
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
 | Top clock tree | one latency, port registers within 30 ps | 971.7 ps mean insertion, 267.8 ps spread; port registers -33.7 to +30.4 ps from the mean at SS (95 of 536 outside 30 ps, none outside 50 ps); tile registers 973.0 ps against the top's 978.9 ps | P11 |
-| Top global route | no overflow, timing nearly met | 0 overflows; +5.2 ps setup after repair, -53.4 ps hold at FF; 205 pins over the stage's 290 ps slew aim, 56 of them output ports | P12 |
-| Top detailed route | no markers | 0 markers after 8 rounds (15,145 after the first); the ECO stage's route 0 markers after 7 rounds | P12 |
+| Top global route | no overflow, timing nearly met | 0 overflows; +5.0 ps setup after repair, -52.7 ps hold at FF (P12: +5.2 ps, -53.4 ps, 205 pins over the stage's 290 ps slew aim) | P13 |
+| Top detailed route | no markers | 0 markers after 7 rounds (15,187 after the first); P12's ECO route 0 markers after 7 rounds | P13, P12 |
 | Channels between tiles | at most 10 um | 7.97 to 8.18 um between tiles, 6.98 to 8.18 um to the band | P10, P11, P12, own check |
 | SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366 and one fabric chain of 338; shift simulation passes through the tile and the top | T9, P10, `make check-scan` |
@@ -124,7 +129,22 @@ Closed at this commit:
   incremental detailed route that ended with no marker after 7 rounds at
   its first attempt (64 minutes for the stage).
 - The tile rebuilt and signed off again inside one `make signoff`
-  invocation on a new machine (T11, 93 minutes to its views).
+  invocation on a new machine (T11, 93 minutes to its views), and again
+  from its final stage in P13 (T12, the same figures).
+- The top's full sign-off run of P12 (1 h 46 min at six threads, nothing
+  beside it): 26 classes pass, among them routing, DRC, LVS, IR, gate
+  simulation, equivalence, crossings, SDC, exceptions and power.
+- The flow changes of P13, each tried first on P12's databases
+  (`runs/top_sixth_pass.rst`, section 1): port delays counted from the
+  mean as a number in the sign-off modes (ingress hold at SS -83.4 ps in
+  P12's form, -25.0 ps in the new one); two ECO rounds, the second on the
+  first's extracted result; delay cells for the hold endpoints that
+  `repair_timing` leaves; clock sinks split behind drivers at their
+  strongest size; far clock sinks buffered in groups; port registers moved
+  to a nearer leaf, and a clock gate with early port registers delayed;
+  slew nets behind drivers at their strongest size buffered.
+- A clean clone of `c032622` passed `.ci/run` with an empty HOME in 16.9
+  minutes.
 
 Open (each is listed in `signoff/pending`):
 - Top sign-off is open (P12, full run made by hand on the build folder of
@@ -136,33 +156,28 @@ Open (each is listed in `signoff/pending`):
   gates at +50.4 to +58.2 ps), 11 register clock pins over 60 ps at TT
   (`u_col0/write_out_marker` at 149.8 ps), and 57 pins over the slew limit
   at SS (the column drivers of the tiles' `op_vec` pins, worst 439.4 ps).
-- P12's final reads -69.0 ps of setup at SS (17 paths, the worst into the
-  address pins of `u_col1/u_fb/u_ram`), made by the ECO's hold buffers,
-  which its setup repair timed without wires, and -57.8 ps of hold at FF
-  at the ingress registers (four corners in one session; one corner a
-  session gives -83.4 ps of hold at SS).
-- The ingress port window stays closed after the ECO repair (P12: -57.1 ps
-  of hold at FF at `u_skid/capture_valid_q`, with setup at SS leaving no
-  room). In sessions of one corner, as in sign-off, the ports are timed
-  from a reference register on another branch of the tree, with the early
-  derate on its path and the late one on the capture path, about 108 ps at
-  SS together. Counting from the mean as a number (`mean_clock_arrival`)
-  in the sign-off modes is the next step to try; it has not been run.
-- Port registers behind the builder's long-wire buffers: the leaf of
-  `u_sequencer/east_activation[0]`, the first flop of scan chain 304, lies
-  100 ps after the mean at SS, reached through two of the tree builder's
-  repair buffers from a branch 320 um east, and the port step's candidate
-  nets leave those buffers' nets out.
-- Output port slews: left by their drivers in P12, 56 output ports read
-  over the global-route stage's 290 ps aim (`scan_out[223]` at 394 ps at
-  FF over 190 um of wire); the ECO stage's design repair mended 60 slew
-  violations on the extracted wires, and what remains is for P12's
-  sign-off run to show.
-- Clock-pin slew: the ECO step upsized 13 clock drivers; 20 register clock
-  pins stay over its 55 ps aim at TT behind drivers already at their
-  strongest size (tile clock taps and long clock wires).
-- Flat timing on P11 reads setup 38.6 ps worse than the top's own timing
-  through the tile views at SS, on the broadcast into tile n3.
+- P13 is not yet through its ECO stage. Its tree and global route
+  (section 3 of its record) give +5.0 ps of setup after the global-route
+  repair and no overflow, and its detailed route no marker. Its first ECO
+  round found u_skid's capture registers up to 54 ps early behind their
+  clock gate and column drain registers up to 67 ps late behind theirs,
+  with no leaf to move them to; the second round delays early gates, and
+  nothing yet makes a late gated branch earlier. The first round's
+  incremental route stopped once on DRT-1231 and was running again.
+- Setup at the ECO's hold buffers (P12: -69.0 ps at SS), the ingress
+  window (P12: hold -83.4 ps at SS), the slew of the `op_vec` drivers
+  (P12: 57 pins at SS) and the clock-pin slew (P12: 11 pins at TT) each
+  have a change in P13 that has not yet reached sign-off.
+- The scan ports' multicycle paths outside shift mode rest, for
+  `scan_in`, on sign-off's equivalence check at `scan_en` = 0, and for
+  `scan_out` and the test enables on the test protocol of the integration
+  notes (section 5), which no check here sees.
+- Flat timing on P12 reads setup into the tiles' pins at -62.1 ps at SS
+  against +0.9 ps through the tile views (P11: 38.6 ps worse, on the
+  broadcast into tile n3). P12's worst flat path reaches tile n1's pin at
+  250 ps of slew from an `op_vec` driver, and the tile's first hold buffer
+  takes 76 ps there; that the tile's view was written for a faster edge is
+  the likely cause, not measured.
 - `make signoff` has not yet been seen to end with every run complete in
   one invocation. P12's invocation (commit `18d955c`, with the ECO script
   of `b3795c5`, from an empty build folder) rebuilt the tile and signed it
