@@ -167,11 +167,20 @@ nets were removed. The incremental route's first attempt stopped after two
 rounds (12,453 and 1,414 markers) on DRT-1231 at
 ``u_egress/g_entry[0].data[117]/SI``; the wires of 29 nets around that pin
 were removed and the route started again, as the script provides. That
-second attempt was running when this record was written.
+second attempt ran its first passes again (13,274 markers) and then
+stalled: 2,224, 1,842, 911, 855 and from the ninth round on 850 to 851
+markers, for 66 rounds in all, since the ECO's route has no round cap.
+The round saved ``12_1_eco.odb`` with those markers, then stopped with a
+Tcl error (``invalid command name "ock"`` at line 598): OpenROAD reads a
+script as it runs it, and ``eco.tcl`` had been changed in the checkout
+(``ca7f544``) while the stage was running. ``make signoff`` ended with
+status 2 after the tile's sign-off (T12, SIGNOFF PASS); the top was not
+signed off. Scripts must be changed only in another checkout while a run
+reads them, and the ECO's route needs a round cap and a remedy for a
+stalled marker count.
 
-The second round (``12_eco``) reads the script of ``ca7f544``, which adds
+The second round (``12_eco``) did not start. The script of ``ca7f544`` adds
 a step that delays a clock gate whose port registers all lie early: on
 P12's extracted final database it delayed u_skid's capture gate by a
 BUFx4, and ``capture_data_q[29]`` moved from -48.5 to -16.8 ps at SS
-before the new net had wires. A later ``make`` redoes the first round too,
-since its script changed.
+before the new net had wires. A later ``make`` redoes both rounds.

@@ -34,8 +34,9 @@ four minutes in, and the full run was then made by hand on the same build
 folder. It ends `SIGNOFF OPEN gnn_top` with 26 classes passed and slack,
 clocks, electrical and record open; each failure stands with its figure in
 `signoff/pending`. Run P13 (`runs/top_sixth_pass.rst`), a `make signoff` of
-the flow changes that those failures asked for, was in its ECO stage at
-this commit; none of its figures below is a sign-off figure.
+the flow changes that those failures asked for, stopped in its first ECO
+round (850 router markers left, then a script error); none of its figures
+below is a sign-off figure.
 
 **RTL freeze** is declared at commit `86b2b87`, the last of the RTL changes
 that the runs of the first full pass asked for: the registered AHB read data
@@ -163,7 +164,10 @@ Open (each is listed in `signoff/pending`):
   clock gate and column drain registers up to 67 ps late behind theirs,
   with no leaf to move them to; the second round delays early gates, and
   nothing yet makes a late gated branch earlier. The first round's
-  incremental route stopped once on DRT-1231 and was running again.
+  incremental route stopped once on DRT-1231; its second attempt stalled
+  at 850 markers for 60 rounds (the ECO route has no round cap), and the
+  stage then stopped on a Tcl error, because `eco.tcl` was changed in the
+  checkout while OpenROAD was reading it.
 - Setup at the ECO's hold buffers (P12: -69.0 ps at SS), the ingress
   window (P12: hold -83.4 ps at SS), the slew of the `op_vec` drivers
   (P12: 57 pins at SS) and the clock-pin slew (P12: 11 pins at TT) each
