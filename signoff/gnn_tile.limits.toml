@@ -28,3 +28,9 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline at RTL freeze: the routed cell area of 5,252.5 um2 at 60%
+# utilisation, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 8970

@@ -101,3 +101,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_xform_macs_per_cycle"
 min    = 128.0
+
+# Outline at RTL freeze: 1,178.08 x 231.93 um, with room for the tile
+# at its 60% outline
+[[goal]]
+figure = "die_area_um2"
+max    = 277500
