@@ -8,8 +8,8 @@ SIGNOFF   ?= signoff
 NUM_CORES ?= 8
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all test ci model-test cases cases-check bench mutants xprop floorplan-check top-floorplan-check \
-        early top-early-netlist signoff clean FORCE
+.PHONY: all test ci model-test cases cases-check bench mutants xprop sizes floorplan-check \
+        top-floorplan-check early top-early-netlist signoff clean FORCE
 all: test
 
 # ----------------------------------------------------------------------------
@@ -78,6 +78,17 @@ xprop:
 	grep -q "^XPROP PASS" build/xprop/good.log
 	vvp -n build/xprop/sim.vvp +bad > build/xprop/bad.log
 	grep -q "^XPROP FAIL" build/xprop/bad.log
+
+# ----------------------------------------------------------------------------
+# Cells and flops by instance at synthesis
+# ----------------------------------------------------------------------------
+# Prints the figures of the specification's size tables from each level's
+# synthesis report and netlist.
+sizes: build/gnn_tile/synth/1_2_yosys.v build/gnn_top/synth/1_synth.v
+	$(PYTHON) scripts/synth_sizes.py --level gnn_tile build/gnn_tile/reports/synth/synth_stat.txt \
+	  --netlist build/gnn_tile/synth/1_2_yosys.v
+	$(PYTHON) scripts/synth_sizes.py --level gnn_top build/gnn_top/reports/synth/synth_stat.txt \
+	  --netlist build/gnn_top/synth/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed tile

@@ -60,11 +60,15 @@ Item                   Value                      Source
 Tile insertion delay   352 ps SS, 245 ps TT,      routed tile (run T7),
                        184 ps FF                  extracted
 Tile skew              41.7 ps SS                 routed tile (run T7)
+Top register           974.1 ps SS mean, 266.9    tree stage of run P13
+insertion delay        ps spread between          (971.7 ps in P12)
+                       registers
 =====================  =========================  ============================
 
-The top's own insertion delay is not yet final. The plan estimates about
-450 ps; the first clock tree of the top reached 1,225.6 ps at SS with
-268.1 ps of spread (run P7), which does not meet the plan and will change.
+The top's insertion delay follows from the floorplan. The far tiles lie about
+1,170 um from the west-edge clock pin, and each tile's own tree adds 289 to
+354 ps at SS behind its pin. The figure is not final until the top is signed
+off.
 
 3 Power
 =======

@@ -51,9 +51,9 @@ Clocks                         ``core_clk`` 1.0 GHz, ``fabric_clk`` 500 MHz,
 Data                           INT8 operands, 24-bit accumulators, INT8 results
 Aggregation rate               one edge per cycle (128 multiply-accumulates)
 Transform rate                 128 multiply-accumulates per cycle
-Cells                          about 26,000 per tile and 14,000 in the top's own
-                               logic, about 430,000 as placed (estimate);
-                               ceilings 52,000 and 28,000
+Cells at synthesis             27,503 per tile and 25,334 in the top's own
+                               logic (estimates 26,000 and 14,000, ceilings
+                               52,000 and 28,000), section 12.2
 Cell mix                       SLVT at most 35% of the cells at each level
 SRAMs                          32 ``fakeram_256x128``, 2 ``fakeram7_256x32``
 =============================  =================================================
@@ -622,11 +622,19 @@ values 8.4e-3 for M8 and 8.9e-3 for M9).
 top. It reaches the sixteen tile clock pins, the 34 SRAM clock pins and the
 top's own flops, and every top flop, port registers included, is balanced to one
 latency. Each tile has its own tree, and the top's tree reaches the tile pins
-early by the tile's insertion delay so that flops at both levels line up. The
-far tiles lie about 1,000 um from the clock pin, so the top's insertion delay
-will be about 450 ps (estimate). This value is given to integration, and the
-port budgets are unaffected because they count from the mean arrival at the
-top's registers.
+early by the tile's insertion delay so that flops at both levels line up.
+
+The insertion delay follows from the floorplan. The far tiles lie about
+1,170 um of trunk from the west-edge clock pin, and the tile's own tree adds
+289 to 354 ps behind its pin at SS (289 ps in the tile's slow view, 353.8 ps
+in routed tile T9), so the top's registers sit near 1 ns. At the tree stage of
+run P13 the mean register insertion is 974.1 ps at SS with 266.9 ps of spread
+between registers (971.7 ps in P12). The plan's first figure of 450 ps left
+out the tile's own delay and took the trunk as 1,000 um. The insertion delay
+is given to integration. The port budgets count from the mean register
+arrival, so the insertion delay does not enter them, but every port register
+must lie within 30 ps of that mean, and on this tree some do not (the Sfax-GNN
+design review, item 7).
 
 ``fabric_clk`` clocks only the west strip. Clock gates are inferred at every
 enable group (accumulator entries, lane registers, drain-buffer rows, spine
@@ -659,8 +667,13 @@ The top passes chain *c* of tile *t* to ``scan_in[18t+c]`` and
 ====================
 
 The main sizes and margins follow from the figures above. Figures marked as an
-estimate rest on the cell estimate or on the typical-only SRAM model and are
-replaced by measured values as the flow reaches them.
+estimate rest on the cell estimate or on the typical-only SRAM model. The
+sizes that synthesis has measured are given in sections 12.2 and 12.3.
+
+12.1 Derived figures
+--------------------
+
+The derivations are below.
 
 =============================  ================================================
 Quantity                       Derivation
@@ -681,7 +694,8 @@ Aggregation egress load        4 beats per destination row, which is 1.0 beat
 Transform stream load          4 ingress beats and 4 egress beats per node of
                                128 cycles, 3.1% of either stream.
 Edge refill                    A half is read in 256 cycles and refilled in
-                               the next 256 at one edge beat per eight cycles.
+                               the next 256 at one edge beat per eight cycles,
+                               since an edge beat takes eight cycles to write.
                                Inside a job at least one ingress beat in eight
                                must therefore be an edge beat (edge period 7
                                or less, or an edge-only fill). At edge period
@@ -706,19 +720,99 @@ IR drop                        Tile 1.0% and top 2.0% per rail, within 3% for
 SRAM power                     32 x 1.5 mW + 2 x 0.5 mW = 49 mW.
 Power                          16 x 30 mW of tiles, 50 mW of SRAM and 50 mW of
                                top logic, about 0.6 W (estimate).
-Tile flops                     16 x 8 x 24 = 3,072 accumulator, 2 x 16 x 64 =
-                               2,048 drain buffer and 1,807 lanes, Booth
-                               operands, drain registers and control: 6,927
-                               at the first synthesis, against about 6,000
-                               planned. 18 chains of at most 385 hold them.
-Top flops                      7,477 at the first synthesis (about 6,500
-                               planned) in 20 chains, at most 374 a chain. The 8 reset-synchroniser flops are not
-                               scanned.
 Tile area                      26,000 cells in about 128 x 64 um at 60%, which
                                is 0.19 um\ :sup:`2` a cell on average
-                               (estimate).
+                               (estimate). Built: 131.76 x 65.88 um at 62.0%
+                               after routing (run T9).
 Queue depths                   Fill 4, job 4 and completion 8 (the two
                                descriptor queues together). Edge staging 4
                                beats, ingress buffer 2 beats, drain buffer 2
                                banks.
 =============================  ================================================
+
+12.2 Cells
+----------
+
+The top's own logic synthesised to 25,334 cells against the estimate of
+14,000, and the tile to 27,503 against 26,000. Both stay under their ceilings
+of 28,000 and 52,000. The RTL is at full size, and no logic was added or
+removed to reach either figure. The top's cells are listed below by instance,
+with the SRAMs and tiles left out. The figures come from the top's synthesis
+report of the frozen RTL (``synth_stat.txt``, the same in runs P12 and P13),
+summed by ``scripts/synth_sizes.py``. Gates are clock gates.
+
+====================  ========  =======  =====  ==========================================
+Instance              Cells     Flops    Gates  Largest registers
+====================  ========  =======  =====  ==========================================
+``u_egress``          3,216     1,477    5      output FIFO of 4 x 257 bits, result
+                                                register
+``u_edges``           2,612     1,096    4      edge staging buffer of 4 x 256 bits
+``u_control``         2,439     489      16     AHB-Lite slave and the three queues
+``u_col0``            1,751     426      4      write spine, drain spine and operand
+                                                registers (128 bits each)
+``u_col1``            1,751     426      4      as ``u_col0``
+``u_col2``            1,742     419      4      as ``u_col0``
+``u_col3``            1,741     419      4      as ``u_col0``
+``u_col4``            1,727     412      4      as ``u_col0``
+``u_col5``            1,726     412      4      as ``u_col0``
+``u_col6``            1,703     405      4      as ``u_col0``
+``u_col7``            1,702     405      4      as ``u_col0``
+``u_skid``            1,626     520      2      ingress capture register and skid entry
+                                                (257 bits each)
+``u_sequencer``       996       301      3      edge word, issue and activation
+                                                registers
+``u_ingress``         445       63       0      fill state
+``u_buffer_state``    131       17       0      half flags
+Top level             26        0        0      port buffers and a tie cell
+Total                 25,334    7,287    62
+====================  ========  =======  =====  ==========================================
+
+The report shows three reasons why the top exceeds its estimate:
+
+* It holds 7,287 flops against about 6,500 planned. The registers that hold
+  whole stream beats take 2,823 of them: the egress FIFO and result register
+  (1,285), the edge staging buffer (1,024) and the ingress capture register
+  and skid entry (514).
+* Synthesis maps every flop to ``DFFHQNx1_ASAP7_75t_R``, whose only output is
+  inverted, and 4,439 of the top's 4,727 inverters sit on a flop's QN output.
+  The flops and these inverters make 11,726 cells, 46% of the top's own logic.
+* The eight columns come to 13,843 cells, about the whole estimate. Each holds
+  405 to 426 flops with their inverters and its multiplexers, which take 785
+  AND, OR and AND-OR cells in ``u_col0``.
+
+The tile exceeds its estimate by 6%. Its cells are 10,824 in the accumulator
+files, 4,576 in the drain buffer, 11,466 in the lanes and 637 in the row
+control and the tile's own level.
+
+12.3 Flops and scan chains
+--------------------------
+
+The tile synthesised to 6,927 flops against about 6,000 planned. The split
+below comes from the tile's synthesis report through the same script.
+
+==================  ============  =======  ==============================================
+Group               Plan          Flops    Content
+==================  ============  =======  ==============================================
+Accumulator file    3,072         3,072    16 rows x 8 lanes x 24 bits
+Drain buffer        2,048         2,118    2 banks x 16 rows x 64 bits, the 64-bit read
+                                           register and 6 bits of read request
+Lanes               900 with      1,672    per lane 140 stage registers (Booth digits
+                    control                and partial-product rows 52, product 16,
+                                           accumulator read 24, sum 24, row tags and
+                                           valid bits) and 41 in the drain shifter,
+                                           and the transform weight delay of 8j bits in
+                                           lane j, 224 in all
+Control             in lanes      65       clear and pending flags of the 16 rows,
+                                           drain row and bank, shift and ReLU settings
+Total               about 6,000   6,927
+==================  ============  =======  ==============================================
+
+Three groups of lane registers, the Booth stage registers (416), the
+accumulator read registers (192) and the weight delay (224), make 832 flops,
+nearly all of the 837 by which the lanes and control exceed the plan. The
+drain buffer adds its read register to the 2,048 entries.
+
+The 6,927 flops of a tile lie in 18 chains of 384 or 385 flops. The top's
+7,287 flops less the eight reset-synchroniser flops lie in 19 ``core_clk``
+chains of 365 or 366 flops and one ``fabric_clk`` chain of 338 (scan report
+of run P12).
