@@ -668,7 +668,8 @@ The top passes chain *c* of tile *t* to ``scan_in[18t+c]`` and
 
 The main sizes and margins follow from the figures above. Figures marked as an
 estimate rest on the cell estimate or on the typical-only SRAM model. The
-sizes that synthesis has measured are given in sections 12.2 and 12.3.
+sizes that synthesis and the testbench have measured are given in sections
+12.2 to 12.4.
 
 12.1 Derived figures
 --------------------
@@ -816,3 +817,49 @@ The 6,927 flops of a tile lie in 18 chains of 384 or 385 flops. The top's
 7,287 flops less the eight reset-synchroniser flops lie in 19 ``core_clk``
 chains of 365 or 366 flops and one ``fabric_clk`` chain of 338 (scan report
 of run P12).
+
+12.4 Rates and limits
+---------------------
+
+The testbench measures the rates below and prints each one as a FIGURE line
+of the run named. The values are from the runs of ``make bench`` on the RTL
+at freeze.
+
+======================================== ========  ========================  ====================================
+Figure                                   Value     Run                       Condition
+======================================== ========  ========================  ====================================
+``agg_edges_per_cycle``                  1.000     ``test=workload``         one 1,024-edge job, idle halves
+                                                                             filling, egress always ready
+``agg_stream_edges_per_cycle``           0.890     ``test=workload``         two back-to-back 1,024-edge jobs
+``xform_macs_per_cycle``                 128.000   ``test=workload``         one 32-node transform job
+``egress_beats_per_cycle_backpressure``  0.307     ``test=backpressure``     ``res_out_ready`` high in every
+                                                                             second cycle, one 256-edge job at
+                                                                             four edges per destination node
+======================================== ========  ========================  ====================================
+
+The engine has three known limits on its rates.
+
+Ingress bound. At four edges per source node the ingress carries 1.125 beats
+per edge (section 12.1), so across back-to-back aggregation jobs the long-run
+rate cannot exceed 1,024 / 1,152 = 0.889 edges per cycle. One edge per cycle
+holds inside a job while the ingress fills the next feature half and the job's
+later edge halves.
+
+Edge-beat period. An edge beat takes eight cycles to write, so inside a job at
+least one ingress beat in eight must be an edge beat (edge refill, section
+12.1). A longer edge period stalls edge issue when the reader reaches a half
+that is not yet full.
+
+Egress under back-pressure. The egress reads one row of a drain bank every
+four cycles while its four-entry FIFO holds at most one beat, and it does not
+count the beats already in flight on the drain spine. When ``res_out_ready``
+is low, a beat that finds the FIFO full is dropped and the reads stop. Once
+the reads in flight have returned, up to 12 cycles later, they restart from
+the row of the dropped beat. Nothing is lost, because a bank is kept until its
+last beat has been stored, but the stream loses the cycles of the repeated
+reads. With ``res_out_ready`` high in every second cycle the egress sends
+0.307 beats a cycle, not the 0.5 that ready allows, and at four edges per
+destination node edge issue can go no faster. The run ``test=backpressure``
+fails when this figure lies outside 0.300 to 0.500. A trial of the same job
+with ``res_out_ready`` always high, which is not one of the committed runs,
+sent 1.000 beats a cycle, so the engine itself is not the limit.

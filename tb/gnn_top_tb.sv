@@ -45,6 +45,7 @@ module gnn_top_tb;
   localparam logic [7:0] OP_CHECK_IRQ     = 8'h19;
   localparam logic [7:0] OP_ACCESS        = 8'h1A;
   localparam logic [7:0] OP_PIPELINE      = 8'h1B;
+  localparam logic [7:0] OP_FIGURE_RANGE  = 8'h1C;
   localparam logic [7:0] OP_HEADER        = 8'hF0;
   localparam logic [7:0] OP_COUNTS        = 8'hF1;
 
@@ -273,6 +274,7 @@ module gnn_top_tb;
   int   egress_param1  = 100;
   int   egress_param2  = 0;
   int   stretch_left   = 0;
+  int   period_count   = 0;
   int   hold_idx       = -1;
   int   hold_cycles    = 0;
   int   hold_left      = 0;
@@ -344,6 +346,10 @@ module gnn_top_tb;
       end else begin
         ready_next = ($urandom_range(99) < 60);
       end
+    end else if (egress_mode == 4) begin
+      // Fixed pattern: param1 cycles high, then param2 cycles low
+      ready_next   = period_count < egress_param1;
+      period_count = (period_count + 1) % (egress_param1 + egress_param2);
     end else begin
       ready_next = 1'b0;
     end
@@ -756,9 +762,16 @@ module gnn_top_tb;
   //   agg_edges_per_cycle        edges of blocks 2..n of the first job
   //   agg_stream_edges_per_cycle edges of all blocks of both jobs but the first
   //   xform_macs_per_cycle       (blocks - 1) * ACC_ROWS * 128 * 128
+  //   egress_beats_per_cycle_backpressure
+  //                              beats accepted under a fixed ready pattern
+  // A figure given a range fails the run outside it.
+  int figure_low  [8] = '{default: 0};
+  int figure_high [8] = '{default: 0};
+
   task automatic figure(input int work, input int figure_id, input int first_beat, input int last_beat);
     real   value;
     int    cycles;
+    int    thousandths;
     string name;
 
     if (last_beat >= out_idx || first_beat >= out_idx) begin
@@ -775,11 +788,19 @@ module gnn_top_tb;
       1:       name = "agg_edges_per_cycle";
       2:       name = "agg_stream_edges_per_cycle";
       3:       name = "xform_macs_per_cycle";
+      4:       name = "egress_beats_per_cycle_backpressure";
       default: name = "unknown";
     endcase
     $display("FIGURE %s %0.3f", name, value);
     $display("  (%0d over %0d cycles, result beats %0d to %0d, %0d ingress beats taken meanwhile)", work, cycles,
              first_beat, last_beat, beat_ingress[last_beat] - beat_ingress[first_beat]);
+    thousandths = $rtoi(value * 1000.0 + 0.5);
+    if (figure_id < 8 && figure_high[figure_id] > 0) begin
+      if (thousandths < figure_low[figure_id] || thousandths > figure_high[figure_id]) begin
+        fail($sformatf("%s is %0.3f, outside %0.3f to %0.3f", name, value, real'(figure_low[figure_id]) / 1000.0,
+                       real'(figure_high[figure_id]) / 1000.0));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -953,6 +974,7 @@ module gnn_top_tb;
           egress_mode   = int'(arg_a);
           egress_param1 = int'(arg_b);
           egress_param2 = int'(arg_c);
+          period_count  = 0;
           @(posedge fabric_clk);
         end
 
@@ -985,6 +1007,12 @@ module gnn_top_tb;
           out_idx    = int'(arg_a);
           prev_offer = 1'b0;
           @(posedge fabric_clk);
+        end
+
+        OP_FIGURE_RANGE: begin
+          // a figure, b lowest and c highest value in thousandths
+          figure_low[arg_a[2:0]]  = int'(arg_b);
+          figure_high[arg_a[2:0]] = int'(arg_c);
         end
 
         OP_FIGURE: begin

@@ -51,6 +51,7 @@ OP_WAIT_CORE     = 0x18
 OP_CHECK_IRQ     = 0x19
 OP_ACCESS        = 0x1A
 OP_PIPELINE      = 0x1B
+OP_FIGURE_RANGE  = 0x1C
 OP_HEADER        = 0xF0
 OP_COUNTS        = 0xF1
 
@@ -77,11 +78,19 @@ READY_ALWAYS  = 0
 READY_RANDOM  = 1
 READY_STRETCH = 2
 READY_NEVER   = 3
+READY_PERIOD  = 4
 
 # Figures
 FIGURE_AGG    = 1
 FIGURE_STREAM = 2
 FIGURE_XFORM  = 3
+FIGURE_EGRESS = 4
+
+# Egress rate in thousandths of a beat a cycle with res_out_ready high in
+# every second cycle. Ready allows 0.5, and the repeated row reads of a full
+# output FIFO hold the egress to 0.307.
+EGRESS_BACKPRESSURE_LOW  = 300
+EGRESS_BACKPRESSURE_HIGH = 500
 
 BEATS_PER_ROW   = 4
 BEATS_PER_BLOCK = ACC_ROWS * BEATS_PER_ROW
@@ -469,6 +478,24 @@ def case_backpressure():
     edge_fill(c, second_edges)
     c.job(0, FA, 64, shift=7, relu=1, tag=0x22, edges=second_edges)
     c.pop()
+
+    # Egress rate with res_out_ready high in every second cycle. The job
+    # closes a block every 64 cycles and the egress needs at least 128 for
+    # one, so the egress is the bottleneck from the job's first beat to its
+    # last.
+    third_features = random_rows(rng, 64)
+    third_edges    = workload_edges(rng, nodes=64)
+    first_beat     = c.segment.first_result + sum(len(job) for job in c.segment.jobs)
+    c.fill(FB, 1, 0, rows=third_features)
+    edge_fill(c, third_edges)
+    c.op(OP_WAIT_RESULTS, first_beat)
+    c.op(OP_EGRESS_MODE, READY_PERIOD, 1, 1)
+    c.job(0, FB, 256, shift=8, tag=0x23, edges=third_edges)
+    c.pop()
+    last_beat = first_beat + 4 * BEATS_PER_BLOCK - 1
+    c.op(OP_WAIT_RESULTS, last_beat + 1)
+    c.op(OP_FIGURE_RANGE, FIGURE_EGRESS, EGRESS_BACKPRESSURE_LOW, EGRESS_BACKPRESSURE_HIGH)
+    c.op(OP_FIGURE, last_beat - first_beat, FIGURE_EGRESS << 24 | first_beat, last_beat)
     c.finish()
     return c
 

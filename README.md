@@ -68,6 +68,7 @@ figures named P13 are from its tree, global and detailed route stages).
 | Aggregation rate (`agg_edges_per_cycle`) | at least 1.0 edge a cycle | 1.000 | testbench `workload`, T9 sign-off |
 | Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | testbench `workload`, T9 sign-off |
 | Back-to-back aggregation (`agg_stream_edges_per_cycle`) | none (ingress-bound, 0.889 planned) | 0.890 | testbench `workload` |
+| Egress with `res_out_ready` high every second cycle (`egress_beats_per_cycle_backpressure`) | none (the run checks 0.300 to 0.500) | 0.307 | testbench `backpressure` |
 | Testbench runs | all pass | 11 of 11 | `make bench` |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20; the survivor is proved equivalent | `make mutants`, `make mutant-proof` (`d778e8c`) |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% at the top | `make bench` |
@@ -200,8 +201,9 @@ Open (each is listed in `signoff/pending`):
 - The top's own logic is 25,334 cells against the 14,000 estimate (under the
   28,000 ceiling); the tile has 6,927 flops against about 6,000 planned.
 - The egress re-reads a row when its four-entry FIFO is full, which lowers its
-  rate under back-pressure; the testbench checks results under back-pressure
-  but does not measure that rate.
+  rate under back-pressure: with `res_out_ready` high in every second cycle it
+  sends 0.307 beats a cycle (testbench run `backpressure`, specification
+  section 12.4). This is a limit of the frozen RTL, not a test gap.
 
 ## Tools
 
