@@ -199,7 +199,9 @@ Open (each is listed in `signoff/pending`):
   they change the tile's final-stage stamp, the next `make` rebuilds from
   the tile's final stage on.
 - The top's own logic is 25,334 cells against the 14,000 estimate (under the
-  28,000 ceiling); the tile has 6,927 flops against about 6,000 planned.
+  28,000 ceiling); the tile has 6,927 flops against about 6,000 planned. The
+  specification (sections 12.2 and 12.3) gives both by instance and group
+  from the synthesis reports (`make sizes`), with the reasons they show.
 - The egress re-reads a row when its four-entry FIFO is full, which lowers its
   rate under back-pressure: with `res_out_ready` high in every second cycle it
   sends 0.307 beats a cycle (testbench run `backpressure`, specification
@@ -237,7 +239,7 @@ command on each and then the own checks.
 | `model/` | The bit-exact Python reference model |
 | `tests/` | Model tests, the case generator and its cases, the four-state check |
 | `flow/` | Constraints, ORFS settings and the project's own Tcl stages |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and the size tables of the specification |
 | `signoff/` | Sign-off configurations, limits and the pending list |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table, run records and layout pictures |
