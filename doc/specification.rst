@@ -854,7 +854,7 @@ Egress under back-pressure. The egress reads one row of a drain bank every
 four cycles while its four-entry FIFO holds at most one beat, and it does not
 count the beats already in flight on the drain spine. When ``res_out_ready``
 is low, a beat that finds the FIFO full is dropped and the reads stop. Once
-the reads in flight have returned, up to 12 cycles later, they restart from
+the reads in flight have returned, about 12 cycles later, they restart from
 the row of the dropped beat. Nothing is lost, because a bank is kept until its
 last beat has been stored, but the stream loses the cycles of the repeated
 reads. With ``res_out_ready`` high in every second cycle the egress sends
