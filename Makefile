@@ -31,10 +31,15 @@ endef
 
 FORCE:
 
+# $(call require_files,FILES) stops a recipe when one of the files that it
+# should have written is missing or empty
+require_files = @for file in $(1); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
+
 include flow/tile.mk
 include flow/top/top.mk
 include tests/equivalent_mutants/proof.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and test inputs

@@ -136,16 +136,25 @@ $(TILE_BUILD)/11_final.gds: $(TILE_BUILD)/11_final.odb $(TILE_BUILD)/objects/kla
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# One session a corner; the slow one writes the abstract too. The view
-# files are not make targets here, because top.mk has rules for the same
-# names, and make would add this flow's prerequisites to those rules.
-TILE_VIEWS := $(TILE_BUILD)/abstract
+# One session a corner; the slow one writes the abstract and both netlists
+# too. The view files are not make targets here, because top.mk has rules
+# for the same names, and make would add this flow's prerequisites to
+# those rules. Those rules run the same stages.
+TILE_VIEWS      := $(TILE_BUILD)/abstract
+TILE_NETLISTS   := $(TILE_VIEWS)/gnn_tile.v $(TILE_VIEWS)/gnn_tile_power.v
+TILE_VIEW_FILES := $(TILE_VIEWS)/gnn_tile.lef $(TILE_NETLISTS) \
+                   $(foreach corner,slow typical fast,$(TILE_VIEWS)/gnn_tile_$(corner).lib)
 
-tile-views: $(TILE_BUILD)/11_final.odb
+define tile_views_stages
 	mkdir -p $(TILE_VIEWS)
 	$(call tile_stage,views.tcl,12_views_slow,VIEW_CORNER=slow)
 	$(call tile_stage,views.tcl,12_views_typical,VIEW_CORNER=typical)
 	$(call tile_stage,views.tcl,12_views_fast,VIEW_CORNER=fast)
+	$(call require_files,$(TILE_VIEW_FILES))
+endef
+
+tile-views: $(TILE_BUILD)/11_final.odb
+	$(tile_views_stages)
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -76,8 +76,8 @@ TOP_HOLD_IN   := $(call top_script,hold_cells.tcl)
 top-tile-views: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP)
 
 ifeq ($(TILE_SOURCE),)
-$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP) &: $(TILE_BUILD)/11_final.odb
-	$(MAKE) --no-print-directory tile-views
+$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP) $(TILE_NETLISTS) &: $(TILE_BUILD)/11_final.odb
+	$(tile_views_stages)
 else
 define tile_view
 	mkdir -p $(TOP_TILE_VIEWS)
@@ -120,7 +120,6 @@ top-eco:       $(TOP_BUILD)/12_eco.odb
 top-fill:      $(TOP_BUILD)/13_fill.odb
 top-final:     $(TOP_BUILD)/14_final.odb
 top-gds:       $(TOP_BUILD)/14_final.gds
-top-views:     $(TOP_BUILD)/views/gnn_top_fast.lib
 
 # Yosys's slang front end gives each black-box tile instance the tile's
 # generate variable as a parameter, which no netlist reader accepts. The
@@ -240,18 +239,21 @@ $(TOP_BUILD)/14_final.gds: $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/objects/klayou
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# One session a corner; the slow one writes the abstract, netlist, SPEF
-# and SDC too.
-TOP_VIEWS := $(TOP_BUILD)/views
+# One session a corner; the slow one writes the abstract and both netlists
+# too. The tiles are read through their own views, as sign-off reads them.
+TOP_VIEWS      := $(TOP_BUILD)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/gnn_top.lef $(TOP_VIEWS)/gnn_top.v $(TOP_VIEWS)/gnn_top_power.v \
+                  $(foreach corner,slow typical fast,$(TOP_VIEWS)/gnn_top_$(corner).lib)
+TOP_EXPORT_IN  := $(call top_script,export_views.tcl) $(TOP_SDC_IN) $(call content,top_handoff,flow/common/handoff.tcl)
 
-$(TOP_BUILD)/views/gnn_top_fast.lib: $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.gds \
-                                     $(call top_script,export_views.tcl) $(TOP_SDC_IN) \
-                                     $(call content,top_handoff,flow/common/handoff.tcl)
+$(TOP_VIEW_FILES) &: $(TOP_BUILD)/14_final.odb $(TOP_EXPORT_IN) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP)
 	mkdir -p $(TOP_VIEWS)
-	cp $(TOP_BUILD)/14_final.gds $(TOP_VIEWS)/gnn_top.gds
 	$(call top_stage,export_views.tcl,15_views_slow,VIEW_CORNER=slow)
 	$(call top_stage,export_views.tcl,15_views_typical,VIEW_CORNER=typical)
 	$(call top_stage,export_views.tcl,15_views_fast,VIEW_CORNER=fast)
+	$(call require_files,$(TOP_VIEW_FILES))
+
+top-views: $(TOP_VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 # Reports
