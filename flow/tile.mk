@@ -123,6 +123,7 @@ $(TILE_BUILD)/objects/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt
 	  --template $< --output $@ --lef-files $(TILE_LEFS) --reference-dir $(TILE_BUILD)
 
 $(TILE_BUILD)/11_final.gds: $(TILE_BUILD)/11_final.odb $(TILE_BUILD)/objects/klayout.lyt
+	mkdir -p $(TILE_BUILD)/logs
 	klayout -zz -rd design_name=gnn_tile \
 	  -rd in_def=$(TILE_BUILD)/11_final.def \
 	  -rd in_files="$(TILE_GDS_IN)" \

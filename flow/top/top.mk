@@ -226,6 +226,7 @@ $(TOP_BUILD)/objects/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt $(TILE_LEF)
 	  --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 
 $(TOP_BUILD)/14_final.gds: $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/objects/klayout.lyt $(TILE_GDS)
+	mkdir -p $(TOP_BUILD)/logs
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gnn_top \
 	  -rd in_def=$(TOP_BUILD)/14_final.def \
 	  -rd in_files="$(TOP_GDS_IN)" \
