@@ -9,100 +9,335 @@ Sfax-GNN integration notes
 ``gnn_top`` is delivered as one hard macro that contains the sixteen
 ``gnn_tile`` copies and the 34 SRAMs. The SoC sees only the ports of
 ``gnn_top`` (Sfax-GNN interface, section 1), its supply pins and its views.
-These notes give what the SoC must provide and what it can rely on. Figures
-marked as an estimate rest on the typical-only SRAM model or on a layout that
-has not passed sign-off. No view of the top has passed sign-off yet.
+These notes give what the SoC must provide and what it can rely on. Every
+figure names the run that made it. Figures marked as an estimate rest on the
+typical-only SRAM model. The tile is signed off and the top is not (section
+7), so the top's figures are those of its best routed database, run P12.
 
 1 Views
 =======
 
-Every view is built by the Makefile from a clean checkout. The table gives
-each view and the target that writes it.
+1.1 Hand-off set
+----------------
 
-===========  =============================================  =============
-View         Files in ``build/gnn_top/views/``              Target
-===========  =============================================  =============
-Layout       ``gnn_top.gds``                                ``top-views``
-Abstract     ``gnn_top.lef``                                ``top-views``
-Timing       ``gnn_top_slow.lib``, ``_typical``, ``_fast``  ``top-views``
-Netlist      ``gnn_top.v``                                  ``top-views``
-Parasitics   ``gnn_top.spef``                               ``top-views``
-Constraints  ``gnn_top.sdc``                                ``top-views``
-===========  =============================================  =============
+``make handoff`` writes the views of both levels from their final databases
+(``11_final`` of the tile, ``14_final`` of the top) and collects them in
+``build/handoff/gnn_tile/`` and ``build/handoff/gnn_top/``. The views of each
+level are below.
 
-The tile's own views (``gnn_tile.lef`` and one Liberty view a corner) are
-written by ``tile-views`` into ``build/gnn_tile/abstract/``, and its layout
-is ``build/gnn_tile/11_final.gds``.
+==============  ============================================  =====================
+View            Files                                         Corner or mode
+==============  ============================================  =====================
+Layout          ``LEVEL.gds``                                 all
+Abstract        ``LEVEL.lef``                                 all
+Timing model    ``LEVEL_slow.lib``, ``_typical``, ``_fast``   SS, TT, FF
+Netlist         ``LEVEL.v`` (no supply pins),                 all
+                ``LEVEL_power.v`` (with ``VDD``, ``VSS``)
+Parasitics      ``LEVEL.spef``                                SS, TT and FF
+Constraints     ``LEVEL_MODE_CORNER.sdc``                     ``func``, ``shift``
+                                                              at SS, TT and FF
+==============  ============================================  =====================
 
-Each Liberty view is written in an OpenROAD session that loads only its own
-corner, from a copy of the SDC without ``set_driving_cell``. With several
-corners loaded, the fast view would take the slow corner's clock-to-output
-and hide hold misses at the next level up.
+Each folder holds ``MANIFEST.tsv``, which lists every file with its SHA-256,
+level, kind, corner or mode and basis, the commit that wrote it and whether
+the checkout was clean. A ``README.txt`` beside the folders restates the
+conventions of this section and lists the estimates. The views are build
+outputs and are not kept in the repository. To write them for a build made
+at an earlier commit, the final databases are named old, so that make
+rebuilds nothing behind them::
 
-The SRAMs are the platform's ``fakeram_256x128`` and ``fakeram7_256x32``
-models, which have a typical Liberty view only. Their timing at SS and FF is
-the typical view with a 10% derate, so every figure that passes through an
-SRAM is an estimate.
+    make handoff NUM_CORES=4 -o build/gnn_tile/11_final.odb -o build/gnn_top/14_final.odb \
+      HANDOFF_SOURCE="run P12"
 
-2 Clocks
+Every step stops when a file that it should write is missing or empty.
+
+1.2 How the views are written
+-----------------------------
+
+Each Liberty model is written in an OpenROAD session with its own corner
+alone loaded. With several corners loaded, the fast model would take the
+slow corner's clock-to-output and hide hold misses at the SoC. The model is
+written from the functional mode of the block's SDC without
+``set_driving_cell``, because ``write_timing_model`` would count the clock
+port's driving cell into every arc.
+
+The clocks of these sessions are propagated through the built trees, and
+``write_timing_model`` sets the SDC's port delays and derates aside. Every
+arc therefore counts from the clock pin. A clock-to-output arc holds the
+insertion delay, an input's setup and hold are shifted by it (the setup of a
+top input is negative), and the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin give the delay itself
+(section 3). The models carry no on-chip variation, so the SoC applies its
+own 5% derate. They describe the functional mode only.
+
+The SDC files are the block's own constraints, ``set_driving_cell`` included,
+written back by ``write_sdc`` once for each mode and corner with every
+variable resolved. The source SDC selects the mode through the variable
+``SIGNOFF_MODE``, as sign-off does, and measures the mean register arrival
+on the loaded layout. A resolved top port delay therefore counts from the
+clock pin (section 3.2).
+
+The platform has one set of extraction rules (``rcx_patterns.rules``, one
+model) and none for a corner. One extraction of the final database therefore
+serves SS, TT and FF, and each SPEF is that extraction.
+
+The top's views read every tile through the tile's own abstract and Liberty
+models, exactly as sign-off reads the top. The SRAMs have a typical view only.
+The top's SDC derates it by 10% for the missing corners, but a Liberty model
+sets that derate aside, so ``gnn_top_slow.lib`` and ``gnn_top_fast.lib`` time
+the SRAMs at their typical values and are estimates. The manifest marks them
+so.
+
+2 Pins
+======
+
+The pins are placed by ``flow/top/pins.tcl``, which finds the ports by name
+and places each interface as one group along its edge, with four empty tracks
+between groups. The scan pins face the band and alternate between M4 and M6.
+The tables of this section and of sections 3 and 5 are generated by
+``scripts/integration_tables.py`` from the hand-off views of run P12 and are
+included here unchanged.
+
+.. include:: integration_tables.inc
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+Chain *c* of tile *t* uses ``scan_in[18t+c]`` and ``scan_out[18t+c]``, where
+tile *t* = 2k is Nk and *t* = 2k+1 is Sk. The top's own chain *c* uses
+``scan_in[288+c]`` and ``scan_out[288+c]``.
+
+3 Clocks
 ========
 
-``core_clk`` (1.0 GHz) and ``fabric_clk`` (500 MHz) are asynchronous and enter
-on the west edge. Both run at 100 MHz in scan shift. The macro contains its
-own balanced trees. The port budgets of the Sfax-GNN specification, section
-8.2, count from the mean clock arrival at the top's own registers, so the SoC
-must time the ports against that arrival, which is the insertion delay below,
-and not against the clock pin.
+3.1 Insertion delay
+-------------------
 
-=====================  =========================  ============================
-Item                   Value                      Source
-=====================  =========================  ============================
-Tile insertion delay   352 ps SS, 245 ps TT,      routed tile (run T7),
-                       184 ps FF                  extracted
-Tile skew              41.7 ps SS                 routed tile (run T7)
-=====================  =========================  ============================
+``core_clk`` (1.0 GHz) and ``fabric_clk`` (500 MHz) are asynchronous. Both
+run at 100 MHz in scan shift. The macro holds its own balanced tree for each
+clock. The ``core_clk`` tree reaches the top's registers, the SRAM clock pins
+and the sixteen tile clock pins, and each tile adds its own tree behind its
+pin. Each clock's pin and its insertion delays at every corner are below.
 
-The top's own insertion delay is not yet final. The plan estimates about
-450 ps; the first clock tree of the top reached 1,225.6 ps at SS with
-268.1 ps of spread (run P7), which does not meet the plan and will change.
+.. include:: integration_tables.inc
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
 
-3 Power
-=======
+The earliest and latest arrivals are those of ``report_clock_latency`` with
+each macro's own latency included, so the latest ``core_clk`` arrival can lie
+inside a tile. The mean for budgets is measured with the constraints'
+``BUFx2_ASAP7_75t_R`` driving the clock pin, whereas the models count from an
+ideal edge at the pin. Timed on run P12's final database at SS without that
+driving cell, the means fall from 900.1 to 873.3 ps for ``core_clk`` and from
+239.3 to 176.4 ps for ``fabric_clk``, which is why the ``fabric_clk`` mean
+lies above its latest arrival in the table. This was measured at SS only. The
+SoC's own driver of each clock pin takes the place of that buffer.
 
-The macro has one ``VDD`` and one ``VSS`` net. The power grid runs to M9, and
-the SoC feeds it from bumps on a 50 um grid for each rail, as the IR-drop
-analysis assumes. The ``VDD`` bumps stand at (12.5 + 50i, 12.5 + 50j) um and
-the ``VSS`` bumps at (37.5 + 50i, 37.5 + 50j) um from the macro's origin, and
-each feeds the nearest M9 strap of its rail. The M9 straps are 2.0 um wide at
-a 6.0 um pitch for each rail. Static IR drop is shared between the levels: at most 1.0%
-of the supply inside a tile and 2.0% in the top's grid, 3% per rail for the
-two together. The SRAMs are taken at 1.5 mW per ``fakeram_256x128`` and
-0.5 mW per ``fakeram7_256x32`` at full rate.
+3.2 Port budgets
+----------------
+
+The port budgets of the Sfax-GNN specification, section 8.2, count from the
+mean clock arrival at the top's own registers, so the long balanced tree does
+not eat into them. The constraints turn each budget into a delay from the
+clock pin by adding that corner's mean (an output delay is the budget less
+the mean). The resolved values are below.
+
+.. include:: integration_tables.inc
+   :start-after: .. budgets-start
+   :end-before: .. budgets-end
+
+The budgets therefore hold when the SoC's registers at the ports are clocked
+at the macro's mean arrival of the corner, so that the macro's clock pin is
+reached that much earlier than those registers. An SoC timed with the Liberty
+models and its own propagated clocks sees exactly this, since the models'
+arcs hold the insertion delay.
+
+Every register on a port path must lie within 30 ps of the mean, and
+sign-off's bar is 50 ps. Run P12 does not meet either yet (section 7). 9 of
+565 port registers lie more than 50 ps from the mean at SS, the worst at
++97.5 ps.
 
 4 Resets
 ========
 
 Each reset port is asynchronous and active low, and must be held low for at
-least four ``fabric_clk`` cycles. Either can be pulsed alone. Its effects are
-in the Sfax-GNN specification, section 7. No port accepts a transfer while the
-logic behind it is in reset.
+least four ``fabric_clk`` cycles. Either can be pulsed alone, and the two can
+overlap in any order. Each domain leaves reset two cycles of its own clock
+after its port rises. Both clocks must run while a reset is low, because
+every flop but the synchronisers resets synchronously. The effects inside the
+engine are in the Sfax-GNN specification, section 7, and the outcomes at the
+ports cycle by cycle in the Sfax-GNN interface, sections 2, 3 and 8. What the
+ports do meanwhile is below.
 
-5 Test
++------------------+------------------------------------+------------------------------------+
+| Reset            | Stream ports (``core_clk``)        | AHB-Lite and ``irq``               |
+|                  |                                    | (``fabric_clk``)                   |
++==================+====================================+====================================+
+| ``core_rst_n``   | ``dma_in_ready`` and               | Transfers are answered. A push to  |
+| alone            | ``res_out_valid`` fall in the      | FILL_PUSH or JOB_PUSH gets ERROR   |
+|                  | cycle in which the port falls and  | once STATUS.ENGINE_RESET reads 1,  |
+|                  | stay 0 until the core has left     | and a push in the first three      |
+|                  | reset. Beats in flight are lost.   | ``fabric_clk`` cycles can get OKAY |
+|                  |                                    | and is lost.                       |
++------------------+------------------------------------+------------------------------------+
+| ``fabric_rst_n`` | The core flushes two to three      | ``ahb_hreadyout`` is 1 and         |
+| alone            | ``core_clk`` cycles after the port | ``ahb_hresp`` 0 while no transfer  |
+|                  | falls. ``dma_in_ready`` and        | is pending. A transfer that        |
+|                  | ``res_out_valid`` are 0 while the  | arrives is held with wait states   |
+|                  | flush is held.                     | until the slave leaves reset.      |
+|                  |                                    | ``irq`` is 0 from the first        |
+|                  |                                    | ``fabric_clk`` edge.               |
++------------------+------------------------------------+------------------------------------+
+| Both             | As for ``core_rst_n`` alone. The   | As for ``fabric_rst_n`` alone,     |
+|                  | flush is then held until the later | then as for ``core_rst_n`` alone   |
+|                  | of the two resets has ended.       | while the core is still in reset.  |
+|                  |                                    | Pushes wait up to 16 ``fabric_clk``|
+|                  |                                    | cycles after the later reset ends, |
+|                  |                                    | while the queues are emptied.      |
++------------------+------------------------------------+------------------------------------+
+
+An AHB-Lite transfer in the first cycle after ``fabric_rst_n`` rises is taken
+and completed once the slave has left reset. Stream beats taken after a reset
+belong to fills pushed after it.
+
+5 Power
+=======
+
+5.1 Feed and grid
+-----------------
+
+The macro has one ``VDD`` and one ``VSS`` net, fed on M9 only. The SoC places
+one bump a rail on a 50 um grid: ``VDD`` at (12.5 + 50i, 12.5 + 50j) um and
+``VSS`` at (37.5 + 50i, 37.5 + 50j) um from the macro's origin. Each bump
+feeds its rail's nearest M9 strap, at the point on the strap's centre line
+that the sign-off configuration lists. The supply pins are below.
+
+.. include:: integration_tables.inc
+   :start-after: .. supply-start
+   :end-before: .. supply-end
+
+The grid below the pins is written by ``flow/top/pdn.tcl``. Its layers are
+below.
+
+=========  ======================  ==========  ============================================
+Layer      Straps                  Pitch (um)  Role
+=========  ======================  ==========  ============================================
+M1, M2     row rails, 0.018 um     0.54        standard-cell rails
+M5         upright, 0.12 um        2.7         joins the rails and the SRAMs' M4 pins
+M6         level, 0.288 um         10.8        kept sparse, since M6 carries the spines
+M7         upright, 0.544 um       10.8        crosses the band, and pairs every 5.4 um
+                                               over the tiles join their M6 supply pins
+M8         level, 2.0 um           6.0         feed mesh, power only
+M9         upright, 2.0 um         6.0         feed mesh and supply pins, power only
+=========  ======================  ==========  ============================================
+
+5.2 IR drop
+-----------
+
+Static IR drop is shared between the levels, since their drops add. The
+limit is 3% of the supply per rail, of which the tile takes 1.0% and the top's
+grid 2.0%. The analysis takes 1.5 mW per ``fakeram_256x128`` and 0.5 mW per
+``fakeram7_256x32`` at full rate (49 mW for the 34 SRAMs), and each tile at
+the power that its own analysis found (19.70 mW, run P12's tile). These SRAM
+figures are the specification's and not a model's. The results of the
+project's own check (``scripts/check_ir_split.tcl``, SS, 0.63 V, run P12) are
+below.
+
+========  ==========  ==========  ========  ========
+Rail      Tile        Top grid    Sum       Limit
+========  ==========  ==========  ========  ========
+``VDD``   0.72%       1.23%       1.95%     3%
+``VSS``   0.79%       1.38%       2.17%     3%
+========  ==========  ==========  ========  ========
+
+Sign-off's own IR check passed on the same database, at 0.94% (6.6 mV) at TT.
+The SoC's grid above the bumps is not included, so its drop must come from
+what remains of its own budget.
+
+6 Test
 ======
 
-The macro has 308 scan chains of at most 400 flops, each in one clock domain.
-Chain *c* of tile *t* runs from ``scan_in[18t+c]`` to ``scan_out[18t+c]``, and
-the top's own chains from ``scan_in[288]`` to ``scan_in[307]``. During scan
-test ``test_mode`` is 1, both reset ports are held high, and ``scan_en``
-selects shift and makes every clock gate transparent. SDFH flops have only an
-inverted output, so each flop inverts the data shifted through it. The eight
-reset-synchroniser flops are not on a chain.
+The macro has 308 scan chains, each in one clock domain, with every flop on a
+chain except the eight reset-synchroniser flops. The chains of run P12 are
+below.
 
-The constraints time the scan ports and the test enables on that protocol:
-``scan_en`` and ``test_mode`` change only at the 100 MHz test clock, at
-least one test period from a capture edge, and the tester reads
-``scan_out`` only while shifting. Outside shift mode the scan ports' setup
-paths get one test period (ten ``core_clk`` cycles). That ``scan_in`` has
-no effect while ``scan_en`` is low is shown by the sign-off equivalence
-check, which compares the layouts with ``scan_en`` at 0; the protocol
-itself is the tester's, and no check here sees it.
+==========================  ======  ==============  ========================================
+Chains                      Count   Flops a chain   Ports
+==========================  ======  ==============  ========================================
+Tile chains, ``core_clk``   288     384 or 385      ``scan_in[287:0]``, ``scan_out[287:0]``
+Top chains, ``core_clk``    19      365 or 366      ``scan_in[307:288]`` but one
+Top chain, ``fabric_clk``   1       338             ``scan_in[306]``, ``scan_out[306]``
+==========================  ======  ==============  ========================================
+
+Each tile has 6,927 scan flops in 18 chains and the top 7,279 in 20, so the
+macro holds 118,111. The top's chains are stitched by position after global
+placement, so the port of the ``fabric_clk`` chain is that of run P12 and
+is read again from the scan report of each build. SDFH flops have only an
+inverted output, so each flop inverts the data shifted through it.
+
+During scan test ``test_mode`` is 1, both reset ports are held high, and
+``scan_en`` selects shift and makes every clock gate transparent. Both clocks
+shift at 100 MHz (10 ns), and in the ``shift`` constraints every port has an
+input and output delay of 4.0 ns.
+
+The constraints time the test enables and the scan ports on that protocol.
+``scan_en`` and ``test_mode`` change only between tests at the 100 MHz test
+clock, at least one test period from a capture edge. The ``func`` and
+``shift`` constraints hold them constant (0 and 1), and the flow times their
+paths to both domains in one test period (``set_max_delay`` 10 ns), since a
+single ``core_clk`` cycle for the ``scan_en`` tree to every scan flop and
+clock gate would set the clock. Outside shift mode the scan ports carry no
+data, and their setup paths get one test period (``set_multicycle_path
+-setup 10``, hold kept at the same edge with ``-hold 9``). For ``scan_in``
+this rests on sign-off's equivalence check, which compares the layouts with
+``scan_en`` at 0 and so shows that no scan flop takes its scan input then.
+For ``scan_out`` it rests on the tester reading the chains only while
+shifting. That protocol is the tester's, and no check here sees it. A chain
+may start or end 1,100 um from its port, so the ``func`` constraints leave
+100 ps outside the macro for each scan port.
+
+7 Sign-off status
+=================
+
+The state of each level at this hand-off is below.
+
+==============  ====================  ==================================================
+Level           Run                   Verdict
+==============  ====================  ==================================================
+``gnn_tile``    T9, again T10, T11    SIGNOFF PASS. T11 (the tile of run P12): 27
+                                      checks, setup +11.4 ps, hold +9.2 ps.
+``gnn_top``     P12                   SIGNOFF OPEN. 26 classes pass, among them
+                                      routing, DRC, LVS, IR drop, gate simulation,
+                                      equivalence, crossings and the SDC. Slack,
+                                      clocks, electrical and the run record are open.
+==============  ====================  ==================================================
+
+The top's open classes are listed with their figures in the sign-off pending
+list and in the README. In P12's sign-off run setup misses by 69.0 ps at SS on
+17 endpoints and hold by 83.4 ps at SS, every hold miss at the ingress
+(``dma_in_valid`` into the skid buffer's capture register, with the port
+delays of P12's own SDC). 9 of 565 port registers lie over 50 ps from the
+mean, 11 register clock pins are over the 60 ps slew limit at TT, and 57 pins
+are over the 320 ps slew limit at SS.
+
+The constraints of this hand-off are those of the commit that wrote it, which
+turn each port budget into a number from the mean. P12 was built and signed
+off with the earlier form, which referred the budgets to the clock pin of one
+register near the mean. The sessions that wrote the hand-off read the worst
+slacks below with the resolved constraints, on P12's databases. They are OpenROAD's own timing, not
+sign-off's, and show the constraints as delivered.
+
+==========  =====  ======  ==============  =============
+Level       Mode   Corner  Setup (ps)      Hold (ps)
+==========  =====  ======  ==============  =============
+gnn_tile    func   SS      +11.4           +29.5
+gnn_tile    func   FF      +72.7           +9.2
+gnn_tile    shift  SS      +5,483.2        +46.3
+gnn_tile    shift  FF      +5,718.4        +12.1
+gnn_top     func   SS      -69.1           -25.0
+gnn_top     func   FF      +102.1          -25.7
+gnn_top     shift  SS      +769.0          -18.2
+gnn_top     shift  FF      +884.1          -15.3
+==========  =====  ======  ==============  =============
+
+Until the top passes sign-off, every top view of this hand-off is that of a
+macro that is not signed off, and the SoC must not take its timing as final.
