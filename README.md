@@ -146,6 +146,10 @@ Closed at this commit:
   slew nets behind drivers at their strongest size buffered.
 - A clean clone of `c032622` passed `.ci/run` with an empty HOME in 16.9
   minutes.
+- The hand-off views of both levels, written by `make handoff` from P12's
+  final databases in 10 minutes (`runs/handoff_p12.rst`); they equal P12's
+  own views apart from their first line, and the top's are those of a macro
+  that is not signed off.
 
 Open (each is listed in `signoff/pending`):
 - Top sign-off is open (P12, full run made by hand on the build folder of
@@ -224,8 +228,12 @@ check, and the early sign-off check of the top on its synthesised netlist.
 Each flow stage saves a database under `build/` (a link to a cache folder in
 practice) and redoes only what changed in content. `make tile-gds` and
 `make top-gds` take each level to GDS, `make tile-views` and `make top-views`
-write the hand-off views, and `make checks` runs the project's own checks on
-the final databases. `make signoff` rebuilds every level, runs the sign-off
+write each level's abstract, Liberty models and netlists, and `make checks`
+runs the project's own checks on the final databases. `make handoff` collects
+both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists with
+and without supply pins, SPEF, and the SDC resolved for each mode and corner)
+under `build/handoff/` with a manifest of their SHA-256 sums and the commit
+that wrote them (Sfax-GNN integration notes, section 1). `make signoff` rebuilds every level, runs the sign-off
 command on each and then the own checks.
 
 | Folder | Contents |
