@@ -285,7 +285,8 @@ clock, at least one test period from a capture edge. The ``func`` and
 ``shift`` constraints hold them constant (0 and 1), and the flow times their
 paths to both domains in one test period (``set_max_delay`` 10 ns), since a
 single ``core_clk`` cycle for the ``scan_en`` tree to every scan flop and
-clock gate would set the clock. Outside shift mode the scan ports carry no
+clock gate would set the clock. The tile's flow gives the same paths ten
+``core_clk`` cycles (``set_multicycle_path -setup 10``, ``-hold 9``). Outside shift mode the scan ports carry no
 data, and their setup paths get one test period (``set_multicycle_path
 -setup 10``, hold kept at the same edge with ``-hold 9``). For ``scan_in``
 this rests on sign-off's equivalence check, which compares the layouts with
