@@ -47,7 +47,8 @@ proc layer_level {name} {
 # ----------------------------------------------------------------------------
 # Tile: 2:1 outline, 60% final utilisation, pins on the long south edge, M1
 # to M6. Top: mirrored tile rows, channels of at most 10 um, streams and
-# AHB-Lite west, scan east, signals on M1 to M7 and power up to M9.
+# AHB-Lite west, scan east, core_clk north, signals on M1 to M7 and power
+# up to M9.
 # Chains hold at most 400 flops, so the flop count bounds the chain count,
 # which the RTL package gives.
 proc package_value {name} {
@@ -136,6 +137,9 @@ proc wanted_side {name} {
   }
   if {[regexp {^(scan_in|scan_out|scan_en|test_mode)} $name]} {
     return east
+  }
+  if {$name eq "core_clk"} {
+    return north
   }
   return west
 }

@@ -5,7 +5,7 @@
 # slew limit at TT, up to 266 ps, on nets whose sinks lay 130 to 320 um
 # from their driver: leaves of the sparse top registers, clock gates moved
 # up their branch, and the delay buffers beside them. On every clock net
-# but the tile spine, the register and clock gate pins farther than the
+# but the trunk, the register and clock gate pins farther than the
 # reach from the driver are moved behind one buffer at their centre. Tree
 # buffers are left alone, since their trunks are long by design and each
 # new level would add its delay to the whole tree (a trial that buffered
@@ -100,7 +100,7 @@ proc buffer_long_clock_nets {root_net reach pass} {
         set driver $term
       }
     }
-    if {$driver eq "" || [regexp {^tile_clock_(spine|tap)_} [[$driver getInst] getName]]} {
+    if {$driver eq "" || [string match clock_htree_* [[$driver getInst] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl  Top clock trees, SRAM clocks on the register tree
+# cts.tcl  Top clock trunk, trees, SRAM clocks and repair
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/top/views.tcl
@@ -38,8 +38,8 @@ if {[llength $sram_pins] != 34} {
 # ----------------------------------------------------------------------------
 # Left on core_clk, the tiles form the builder's macro tree, which takes
 # the clock gates with it: run P7 reached 1.2 ns of insertion with 268 ps
-# of spread. The tiles get a spine of their own once the register tree
-# is built.
+# of spread. They hang on the central trunk's column leaves instead,
+# behind a buffer of their own.
 source $::env(FLOW_DIR)/top/tile_clock.tcl
 
 set tile_pins {}
@@ -62,6 +62,10 @@ if {[llength $tile_pins] != 16} {
 # ----------------------------------------------------------------------------
 # core_clk reaches the clock gates and the free registers, fabric_clk
 # only the west strip. Every level is BUFx12, as in the tile.
+# Central trunk to the column taps, then a tree below each tap
+source $::env(FLOW_DIR)/top/clock_trunk.tcl
+set taps [build_clock_trunk $tile_pins]
+
 set gate_clocks [dict create]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -72,6 +76,7 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 
 clock_tree_synthesis \
+  -clk_nets               [clock_trunk_tree_nets $taps] \
   -root_buf               BUFx12_ASAP7_75t_R \
   -buf_list               BUFx12_ASAP7_75t_R \
   -sink_clustering_enable \
@@ -121,13 +126,13 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     if {[[$inst findITerm CLK] getNet] eq "NULL"} {
       lappend lost_gates $inst
-    } elseif {[dict get $gate_clocks [$inst getName]] eq "core_clk"} {
+    } elseif {[string match clock_htree_tap_* [dict get $gate_clocks [$inst getName]]]} {
       lappend kept_gates $inst
     }
   }
 }
 foreach inst $lost_gates {
-  if {[dict get $gate_clocks [$inst getName]] ne "core_clk"} {
+  if {![string match clock_htree_tap_* [dict get $gate_clocks [$inst getName]]]} {
     error "cts: [$inst getName] lost its clock [dict get $gate_clocks [$inst getName]]"
   }
   lassign [$inst getLocation] x y
@@ -188,11 +193,7 @@ if {[llength $tile_insertion] != 4} {
 set tile_insertion [expr {([lindex $tile_insertion 1] + [lindex $tile_insertion 3]) / 2.0}]
 puts [format "cts: tile insertion delay %.1f ps" $tile_insertion]
 
-set register_root [$block findInst clkbuf_0_core_clk]
-if {$register_root eq "NULL"} {
-  error "cts: no root buffer clkbuf_0_core_clk"
-}
-set register_root_pin [$register_root findITerm A]
+set register_root_net [$block findNet core_clk]
 
 # Long leaf wires cut first, since the gates are balanced against the
 # registers behind them
@@ -203,22 +204,20 @@ buffer_long_clock_nets [$block findNet core_clk] 45.0 0
 
 # Clock gates next, since they set the registers' mean arrival
 source $::env(FLOW_DIR)/top/gate_clock.tcl
+balance_clock_taps $taps $tile_insertion 0
 for {set pass 0} {$pass < 2} {incr pass} {
-  if {[balance_clock_gates [$register_root_pin getNet] 25.0 $pass] == 0} {
+  if {[balance_clock_gates $register_root_net 25.0 $pass] == 0} {
     break
   }
 }
-
-lassign [$register_root getLocation] root_x root_y
-lassign [build_tile_clock $tile_pins [$register_root_pin getNet] $root_x] spine_input tap_inputs
-balance_tile_clock $spine_input $tap_inputs [$register_root_pin getNet] $tile_insertion 20.0
+balance_clock_taps $taps $tile_insertion 1
 
 # Each SRAM gets a clock buffer of its own, on the tree net that brings it
 # nearest the registers' mean arrival. The gates that moved up their
 # branch left long wires, which are cut again.
-buffer_sram_clocks $sram_pins [$register_root_pin getNet] 20.0 0.5 25.0 200.0
+buffer_sram_clocks $sram_pins $register_root_net 20.0 0.5 25.0 200.0
 buffer_long_clock_nets [$block findNet core_clk] 45.0 1
-balance_port_registers [$register_root_pin getNet] 20.0 0.5 40.0
+balance_port_registers $register_root_net 20.0 0.5 40.0
 
 # ----------------------------------------------------------------------------
 # Long wires

@@ -58,7 +58,8 @@ proc clock_buffer_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
       set inst [$term getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]] &&
+          ![string match clock_htree_* [$inst getName]]} {
         return $inst
       }
       return ""

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pins.tcl  Top pins: streams and AHB-Lite west, scan east
+# pins.tcl  Top pins: streams west, scan east, clock north
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/top/views.tcl
@@ -63,8 +63,8 @@ proc place_edge_groups {groups side layers low high} {
 # West edge
 # ----------------------------------------------------------------------------
 # North to south: the AHB-Lite slave and its clock and reset, the DMA
-# ingress, core_clk and core_rst_n at the height where the band starts, and
-# the result egress. The ingress lies above the band centre and the egress
+# ingress, core_rst_n at the height where the band starts, and the result
+# egress. The ingress lies above the band centre and the egress
 # below it, beside the ends of the write and drain spines.
 set west_groups [list \
   [concat [port_names ahb_hsel] [port_names ahb_htrans*] [port_names ahb_hwrite] [port_names ahb_hsize*] \
@@ -72,7 +72,7 @@ set west_groups [list \
   [concat [port_names ahb_hreadyout] [port_names ahb_hresp] [port_names ahb_hrdata*] [port_names irq]] \
   [concat [port_names fabric_clk] [port_names fabric_rst_n]] \
   [concat [port_names dma_in_valid] [port_names dma_in_last] [port_names dma_in_ready] [port_names dma_in_data*]] \
-  [concat [port_names core_clk] [port_names core_rst_n]] \
+  [port_names core_rst_n] \
   [concat [port_names res_out_valid] [port_names res_out_last] [port_names res_out_ready] [port_names res_out_data*]]]
 
 set die_top [expr {[$die yMax] / double($dbu)}]
@@ -124,6 +124,20 @@ set tile_height [expr {[[$db findMaster gnn_tile] getHeight] / double($dbu)}]
 set band_low    [expr {$tile_height + 1.0}]
 set band_high   [expr {$die_top - $tile_height - 1.0}]
 incr placed [place_edge_groups $east_groups east {M4 M6} $band_low $band_high]
+
+# ----------------------------------------------------------------------------
+# North edge
+# ----------------------------------------------------------------------------
+# core_clk enters on M7 in the channel between tiles N3 and N4, above the
+# band centre, where the clock trunk starts (flow/top/clock_trunk.tcl).
+set west_strip   60.0
+set tile_channel 8.0
+set tile_width   [expr {[$tile_master getWidth] / double($dbu)}]
+set clock_x      [expr {$west_strip + 4 * ($tile_width + $tile_channel) - $tile_channel / 2.0}]
+set clock_x      [expr {0.016 + 0.064 * round(($clock_x - 0.016) / 0.064)}]
+place_pin -pin_name core_clk -layer M7 -location [list $clock_x [expr {$die_top - 0.1}]] \
+  -pin_size {0.032 0.2} -force_to_die_boundary
+incr placed
 
 set all_ports [llength [get_ports *]]
 if {$placed != $all_ports} {

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # sram_clock.tcl  SRAM clock buffers at the registers' mean arrival
 # ----------------------------------------------------------------------------
-# Sourced by cts.tcl once the register tree and the tile spine are built.
+# Sourced by cts.tcl once the trunk and the register trees are built.
 # Hung on a register leaf, a far SRAM's clock pin took the leaf's wire:
 # in P9's sign-off u_col7/u_wb saw 546 ps of slew and 241 ps of wire delay
 # at SS, so its read path missed setup and its inputs missed hold. Each
@@ -14,7 +14,7 @@ set sram_clock_buffer BUFx12_ASAP7_75t_R
 # Nets of the register tree, reached from its root through buffers alone,
 # with the driver's location and output arrival. Only nets that a tree
 # buffer drives are taken, and none that clocks a gate, so that the gates'
-# balance holds; the tile spine is left out for the same reason.
+# balance holds; the trunk is left out for the same reason.
 proc sram_clock_tree_nets {root_net} {
   set nets    {}
   set pending [list $root_net]
@@ -27,7 +27,7 @@ proc sram_clock_tree_nets {root_net} {
       if {[$term isOutputSignal]} {
         set driver $term
       } elseif {[string match BUF* [[$inst getMaster] getName]] &&
-                ![regexp {^(sram_clock_|tile_clock_(spine|tap|pad)_)} [$inst getName]]} {
+                ![regexp {^(sram_clock_|clock_htree_tiles_)} [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output

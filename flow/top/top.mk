@@ -162,7 +162,7 @@ $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/7_2_place_resize.odb $(call top_script,pl
 	$(call top_stage,place_detail.tcl,7_3_place_detail)
 
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(call top_script,clock_report.tcl) \
-                        $(call top_script,tile_clock.tcl) $(call top_script,gate_clock.tcl) $(call top_script,sram_clock.tcl) \
+                        $(call top_script,tile_clock.tcl) $(call top_script,clock_trunk.tcl) $(call top_script,gate_clock.tcl) $(call top_script,sram_clock.tcl) \
                         $(call top_script,clock_wires.tcl) $(call top_script,drivers.tcl) $(TOP_HOLD_IN) \
                         $(TOP_SDC_IN)
 	$(call top_stage,cts.tcl,8_cts)
