@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
-# drivers.tcl  Stronger drivers on slew and capacitance violators
+# drivers.tcl  Tile pin drivers, stronger drivers on slew violators
 # ----------------------------------------------------------------------------
-# Sourced by groute.tcl. The resizer's repair_design buffers long nets but
-# does not upsize a driver whose own output slew is over the limit: on
-# P10's routed top it found 31 such nets (the column drivers of the tiles'
-# op_vec pins, AO221x1 into 30 fF) and changed none, and 259 pins were over
-# 320 ps at sign-off. Each driver of a violating net is moved here to the
-# next drive strength of its own function and threshold flavour.
+# Sourced by place_resize.tcl, cts.tcl, groute.tcl and eco.tcl. The
+# resizer's repair_design buffers long nets but does not upsize a driver
+# whose own output slew is over the limit: on P10's routed top it found 31
+# such nets (the column drivers of the tiles' op_vec pins, AO221x1 into
+# 30 fF) and changed none, and 259 pins were over 320 ps at sign-off. Each
+# driver of a violating net is moved here to the next drive strength of
+# its own function and threshold flavour.
 
 proc slew_violator_pins {} {
   with_output_to_variable text {
@@ -95,4 +96,120 @@ proc upsize_slew_drivers {passes estimate} {
     estimate_parasitics -$estimate
   }
   return $total
+}
+
+# ----------------------------------------------------------------------------
+# Tile pin drivers
+# ----------------------------------------------------------------------------
+# Sourced by place_resize.tcl after global placement. The tile's view times
+# its input pins for an ideal edge, and its own sign-off for a BUFx2 at the
+# pin. A column multiplexer that drives the 100 to 170 um to an op_vec pin
+# itself delivers 250 ps there at SS, and the tile's first cell then takes
+# 50 ps more than its view allows (P12, flat timing). Every signal input of
+# every tile therefore gets a buffer of its own in the band, right in front
+# of the pin, so that the wire into the pin is a few microns long; the long
+# run from the column or the sequencer ends at that buffer, where the
+# repair sizes and buffers it against the flow's slew limit. A pin whose
+# net already has its one driver that close keeps it (the scan inputs).
+proc place_tile_pin_drivers {buffer_cell gap near} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    error "drivers: no master $buffer_cell"
+  }
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set gap    [expr {round($gap * $dbu)}]
+  set near   [expr {round($near * $dbu)}]
+
+  set inserted 0
+  set kept     0
+  set clocks   0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gnn_tile"} {
+      continue
+    }
+    set tile_box [$inst getBBox]
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set name "[$inst getName]/[[$term getMTerm] getName]"
+      set pin  [sta::find_pin $name]
+      if {[get_property $pin is_clock]} {
+        incr clocks
+        continue
+      }
+
+      # Pin centre and the side of the tile that it lies on
+      lassign [$term getAvgXY] found x y
+      if {!$found} {
+        error "drivers: $name has no pin shape"
+      }
+
+      # A single driver already within reach of the pin stays
+      set drivers {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers $other
+        }
+      }
+      if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0 && [llength $drivers] == 1} {
+        lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+        if {$found && abs($driver_x - $x) + abs($driver_y - $y) <= $near} {
+          incr kept
+          continue
+        }
+      }
+
+      if {abs($y - [$tile_box yMin]) < abs($y - [$tile_box yMax])} {
+        set buffer_y [expr {[$tile_box yMin] - $gap - $height}]
+      } else {
+        set buffer_y [expr {[$tile_box yMax] + $gap}]
+      }
+      set buffer_x [expr {$x - $width / 2}]
+      insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
+        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+        -buffer_name tile_driver_$inserted -net_name tile_driver_net_$inserted
+      incr inserted
+    }
+  }
+  puts "drivers: $inserted tile pin drivers ($buffer_cell) placed, $kept pins kept their near driver, $clocks clock pins left"
+  return $inserted
+}
+
+# Slew at the tiles' signal inputs against a limit, at one corner
+proc report_tile_pin_slew {limit corner} {
+  set worst     0.0
+  set worst_pin ""
+  set over      0
+  set count     0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == gnn_tile" *] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    # report_slews writes past with_output_to_variable
+    sta::redirect_string_begin
+    report_slews -scenes $corner $pin
+    set text [sta::redirect_string_end]
+    set slew 0.0
+    foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+      set slew [expr {max($slew, $value)}]
+    }
+    incr count
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst     $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "drivers: tile signal pins at %s, %d of %d over %.0f ps, worst %.1f ps at %s" \
+    $corner $over $count $limit $worst $worst_pin]
 }

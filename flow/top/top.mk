@@ -155,7 +155,8 @@ $(TOP_BUILD)/7_1_place_global.odb: $(TOP_BUILD)/6_pdn.odb $(call top_script,plac
                                    $(TILE_LIB_SLOW) $(TILE_LIB_FAST) flow/common/scan_chains.tcl
 	$(call top_stage,place_global.tcl,7_1_place_global)
 
-$(TOP_BUILD)/7_2_place_resize.odb: $(TOP_BUILD)/7_1_place_global.odb $(call top_script,place_resize.tcl)
+$(TOP_BUILD)/7_2_place_resize.odb: $(TOP_BUILD)/7_1_place_global.odb $(call top_script,place_resize.tcl) \
+                                   $(call top_script,drivers.tcl)
 	$(call top_stage,place_resize.tcl,7_2_place_resize)
 
 $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/7_2_place_resize.odb $(call top_script,place_detail.tcl)
