@@ -13,4 +13,8 @@ set build_dir $::env(BUILD_DIR)
 read_db   $build_dir/11_final.odb
 read_spef $build_dir/11_final.spef
 
-write_handoff_views gnn_tile $corner 11_final $build_dir/abstract flow/tile/views.tcl
+# The tile's SDC drives every input with a BUFx2 at the pin. Into the
+# heaviest port net (op_vec[2], run T11) that gives the edges below, and
+# the views are written for them, so that the top must deliver them.
+set input_slew [dict get {slow 68 typical 44 fast 30} $corner]
+write_handoff_views gnn_tile $corner 11_final $build_dir/abstract flow/tile/views.tcl $input_slew

@@ -76,7 +76,8 @@ TOP_HOLD_IN   := $(call top_script,hold_cells.tcl)
 top-tile-views: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP)
 
 ifeq ($(TILE_SOURCE),)
-$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP) &: $(TILE_BUILD)/11_final.odb
+$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP) &: $(TILE_BUILD)/11_final.odb \
+                                                                 $(call content,tile_views,flow/tile/views.tcl flow/common/handoff.tcl)
 	$(MAKE) --no-print-directory tile-views
 else
 define tile_view
