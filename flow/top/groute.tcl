@@ -188,7 +188,8 @@ if {$overflows > 0} {
 # Slew and capacitance, then setup, each followed by a legal placement and
 # a route of the nets that moved.
 global_route -start_incremental
-repair_design
+# Limits at 90%, for what detailed routing adds to the global routes
+repair_design -slew_margin 10
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/10_congestion_design.rpt
 
