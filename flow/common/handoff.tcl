@@ -23,19 +23,21 @@ proc copy_with_header {scratch path header} {
 proc limit_input_transition {text slew} {
   set result  {}
   set limited 0
-  set pin     ""
+  set input   0
+  set clock   0
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+    # Each pin or bus group states its own direction
+    if {[regexp {^\s*(pin|bus)\(} $line]} {
       set input 0
       set clock 0
     }
-    if {$pin ne "" && [regexp {^\s*direction\s*:\s*input\s*;} $line]} {
+    if {[regexp {^\s*direction\s*:\s*input\s*;} $line]} {
       set input 1
     }
-    if {$pin ne "" && [regexp {^\s*clock\s*:\s*true\s*;} $line]} {
+    if {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
       set clock 1
     }
-    if {$pin ne "" && [regexp {^(\s*)capacitance\s*:} $line -> indent] && $input && !$clock} {
+    if {[regexp {^(\s*)capacitance\s*:} $line -> indent] && $input && !$clock} {
       lappend result "${indent}max_transition : $slew;"
       incr limited
     }
