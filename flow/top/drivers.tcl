@@ -176,6 +176,12 @@ proc place_tile_pin_drivers {buffer_cell gap near} {
       insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
         -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
         -buffer_name tile_driver_$inserted -net_name tile_driver_net_$inserted
+
+      # The setup repair removes buffers without a slew check: in trial S1
+      # it took 11 drivers off op_vec pins, which read up to 266 ps after
+      # global routing. The driver itself is held, the nets on either side
+      # stay free for the repair.
+      [$block findInst tile_driver_$inserted] setDoNotTouch 1
       incr inserted
     }
   }
