@@ -173,15 +173,16 @@ proc place_tile_pin_drivers {buffer_cell gap near} {
         set buffer_y [expr {[$tile_box yMax] + $gap}]
       }
       set buffer_x [expr {$x - $width / 2}]
-      insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
+      # The tool appends a unique number to both names
+      set buffer [insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
         -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
-        -buffer_name tile_driver_$inserted -net_name tile_driver_net_$inserted
+        -buffer_name tile_driver_ -net_name tile_driver_net_]
 
       # The setup repair removes buffers without a slew check: in trial S1
       # it took 11 drivers off op_vec pins, which read up to 266 ps after
       # global routing. The driver itself is held, the nets on either side
       # stay free for the repair.
-      [$block findInst tile_driver_$inserted] setDoNotTouch 1
+      [sta::sta_to_db_inst $buffer] setDoNotTouch 1
       incr inserted
     }
   }
