@@ -180,9 +180,10 @@ proc place_tile_pin_drivers {buffer_cell gap near} {
 
       # The setup repair removes buffers without a slew check: in trial S1
       # it took 11 drivers off op_vec pins, which read up to 266 ps after
-      # global routing. The driver itself is held, the nets on either side
-      # stay free for the repair.
-      [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+      # global routing. The short net into the pin is held, which keeps the
+      # driver in place. A dont_touch driver stops repair_design on its
+      # input net instead (RSZ-3006).
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setDoNotTouch 1
       incr inserted
     }
   }
