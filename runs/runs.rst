@@ -72,4 +72,9 @@ P13  top    clock tree         +5.7      0         -25.5      --        --      
 P13  top    global route       -118.5    -2,314    -52.7      0         --      --          Top sixth pass to GDS, 3
 P13  top    groute repair      +5.0      0         -52.7      0         --      --          Top sixth pass to GDS, 3
 P13  top    detailed route     --        --        --         --        0       --          Top sixth pass to GDS, 4
+S1   top    placement (ideal)  +3.3      0         -48.7      --        --      --          Edges at the tile inputs, 5
+S1   top    clock tree         +9.1      0         -34.9      --        --      --          Edges at the tile inputs, 6
+S1   top    groute repair      +1.4      0         -46.7      0         --      --          Edges at the tile inputs, 6
+S2   top    global route       -62.3     -2,395    -31.0      0         --      --          Edges at the tile inputs, 6
+S2   top    groute repair      +0.8      0         -46.8      0         --      --          Edges at the tile inputs, 6
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
