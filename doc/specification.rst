@@ -575,8 +575,9 @@ West strip               About 60 um wide and full height, holding the
 Spines                   256-bit write spine from the west strip to the
                          columns and 256-bit drain spine back, on M6 over the
                          SRAMs, with a register stage about every 300 um.
-Ports                    Streams, AHB-Lite, ``irq``, clocks and resets on the
-                         west edge, scan ports on the east edge.
+Ports                    Streams, AHB-Lite, ``irq``, ``fabric_clk`` and the
+                         resets on the west edge, ``core_clk`` on the north
+                         edge, scan ports on the east edge.
 Layers                   Signals on M1 to M7, power on M8 and M9.
 =======================  =======================================================
 
@@ -585,13 +586,14 @@ on about 1,300 M6 tracks. The band's routing is judged by the congestion report
 of the top's first global route.
 
 The pin counts are below. On M4 (48 nm pitch) the west edge offers about 4,800
-tracks for its 609 pins.
+tracks for its 608 pins.
 
 ==========  =====================================================  =====
 Edge        Ports                                                  Pins
 ==========  =====================================================  =====
-West        DMA ingress 259, result egress 259, AHB-Lite 86,       609
-            ``irq``, two clocks, two resets
+West        DMA ingress 259, result egress 259, AHB-Lite 86,       608
+            ``irq``, ``fabric_clk``, two resets
+North       ``core_clk``                                           1
 East        ``scan_in`` and ``scan_out`` 616, ``scan_en``,         618
             ``test_mode``
 ==========  =====================================================  =====
@@ -618,23 +620,48 @@ values 8.4e-3 for M8 and 8.9e-3 for M9).
 10 Clock plan
 =============
 
-``core_clk`` enters on the west edge and is built as one balanced tree at the
-top. It reaches the sixteen tile clock pins, the 34 SRAM clock pins and the
-top's own flops, and every top flop, port registers included, is balanced to one
-latency. Each tile has its own tree, and the top's tree reaches the tile pins
-early by the tile's insertion delay so that flops at both levels line up.
+``core_clk`` enters on M7 at the middle of the north edge, in the channel
+between tiles N3 and N4, and reaches the band through an entry buffer at the
+band's north edge. From there two branches of equal depth run along the band
+centre. An H-tree spans the eight columns and gives every column's leaf the
+same number of buffers and the same length of wire. A repeated line of the same
+depth runs to the west strip. Long segments are repeated at most every 110 um,
+so that the trunk's slew stays under 50 ps at TT. Each column leaf drives a
+buffer for the column's two tile clock pins and a tap buffer at the centre of
+the column's own registers and clock gates. The west line's leaf drives the
+west strip's tap. The tree builder grows a register tree below each tap, and
+below every clock gate. Each SRAM gets a clock buffer on the register tree net
+whose arrival lies nearest the registers' mean.
 
-The insertion delay follows from the floorplan. The far tiles lie about
-1,170 um of trunk from the west-edge clock pin, and the tile's own tree adds
-289 to 354 ps behind its pin at SS (289 ps in the tile's slow view, 353.8 ps
-in routed tile T9), so the top's registers sit near 1 ns. At the tree stage of
-run P13 the mean register insertion is 974.1 ps at SS with 266.9 ps of spread
-between registers (971.7 ps in P12). The plan's first figure of 450 ps left
-out the tile's own delay and took the trunk as 1,000 um. The insertion delay
-is given to integration. The port budgets count from the mean register
-arrival, so the insertion delay does not enter them, but every port register
-must lie within 30 ps of that mean, and on this tree some do not (the Sfax-GNN
-design review, item 7).
+Every top flop, port registers included, is balanced to one latency. Each tile
+has its own tree, and the top reaches the tile pins early by the tile's
+insertion delay (289 ps in the tile's slow view), so that flops at both levels
+line up. The balance pads each tap and each column's tile buffer with delay
+buffers until every tap's registers and every column's tile registers lie
+within one buffer of the latest. Clock gates whose registers come late move up
+their branch, never above their tap.
+
+The structure gives each tap the same mix of cell and wire delay, so that the
+taps stay aligned at every corner. Its sizes are below, from the tree stage of
+a trial on the placed database of run P13 (placement estimates, one corner a
+session). The west-entry tree of P13 is given for comparison.
+
+==================================  ===============  ===============
+Figure                              West entry P13   Central trunk
+==================================  ===============  ===============
+Buffers from entry to a tap         varies           8
+Mean register insertion, SS (ps)    974.1            716.5
+Register spread, SS (ps)            266.9            222.8
+Mean register insertion, FF (ps)    583.4            441.3
+Port registers from the mean, SS    -36.0 to +28.1   -29.3 to +33.1
+Port registers over 30 ps, SS       107 of 536       1 of 537
+Port registers from the mean, FF    -24.2 to +16.3   -13.8 to +19.1
+==================================  ===============  ===============
+
+The insertion delay is given to integration. The port budgets count from the
+mean register arrival, so the insertion delay does not enter them, but every
+port register must lie within 30 ps of that mean (the Sfax-GNN design review,
+items 7 and R1).
 
 ``fabric_clk`` clocks only the west strip. Clock gates are inferred at every
 enable group (accumulator entries, lane registers, drain-buffer rows, spine

@@ -76,7 +76,8 @@ TOP_HOLD_IN   := $(call top_script,hold_cells.tcl)
 top-tile-views: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP)
 
 ifeq ($(TILE_SOURCE),)
-$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP) $(TILE_NETLISTS) &: $(TILE_BUILD)/11_final.odb
+$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_TYP) $(TILE_NETLISTS) &: $(TILE_BUILD)/11_final.odb \
+    $(call content,tile_views,flow/tile/views.tcl flow/common/handoff.tcl)
 	$(tile_views_stages)
 else
 define tile_view
@@ -154,7 +155,8 @@ $(TOP_BUILD)/7_1_place_global.odb: $(TOP_BUILD)/6_pdn.odb $(call top_script,plac
                                    $(TILE_LIB_SLOW) $(TILE_LIB_FAST) flow/common/scan_chains.tcl
 	$(call top_stage,place_global.tcl,7_1_place_global)
 
-$(TOP_BUILD)/7_2_place_resize.odb: $(TOP_BUILD)/7_1_place_global.odb $(call top_script,place_resize.tcl)
+$(TOP_BUILD)/7_2_place_resize.odb: $(TOP_BUILD)/7_1_place_global.odb $(call top_script,place_resize.tcl) \
+                                   $(call top_script,drivers.tcl)
 	$(call top_stage,place_resize.tcl,7_2_place_resize)
 
 $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/7_2_place_resize.odb $(call top_script,place_detail.tcl)
