@@ -227,7 +227,7 @@ balance_port_registers $register_root_net 20.0 0.5 40.0
 # unbuffered (P9 after the tree: scan_out[29] at 3,461 ps of slew and
 # -533 ps of slack). Wires are cut at 200 um.
 estimate_parasitics -placement
-repair_design -max_wire_length 200
+repair_design -max_wire_length 200 -slew_margin 20
 source $::env(FLOW_DIR)/top/drivers.tcl
 upsize_slew_drivers 3 placement
 
