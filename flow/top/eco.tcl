@@ -10,6 +10,7 @@ set asap7_corners {slow typical fast}
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/top/views.tcl
 source $::env(FLOW_DIR)/top/drivers.tcl
+source $::env(FLOW_DIR)/top/eco_route.tcl
 
 set build_dir $::env(BUILD_DIR)
 set eco_from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "11_route"}]
@@ -27,113 +28,51 @@ proc instance_unchanged {before inst} {
                 [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
 
-# Cells in bins of 5 um, for the neighbour searches below
-proc cell_bins {block} {
-  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict lappend bins $x,$y $inst
-      }
-    }
-  }
-  return [list $bin $bins]
-}
-
-# Removes the wires of every net on the cells within margin of inst
-proc unroute_around {cell_bins inst margin} {
-  lassign $cell_bins bin bins
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set cleared 0
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $bins $x,$y]} {
-        continue
-      }
-      foreach other [dict get $bins $x,$y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-          continue
-        }
-        foreach term [$other getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-          }
-        }
-      }
-    }
-  }
-  return $cleared
-}
-
-# Hold endpoints that repair_timing leaves get delay cells on their data
-# pin, one a pass, while setup at the pin keeps its margin. In P12,
-# repair_timing -hold spent 1,810 iterations on u_skid/capture_valid_q
-# (its input buffer drives the register's D pin alone) without inserting
-# a buffer (RSZ-0064), and the ingress registers behind it were never
-# taken. The cell is chosen by the slack to mend: HB1 for up to 20 ps,
-# HB2 beyond.
-proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
+# One line for the run record: cells added, removed, resized or moved,
+# and nets added or routed again, in the log and in reports/STAGE_changes.txt
+proc write_change_count {build_dir stage before nets_before rerouted} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set mended 0
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
-                -group_path_count $limit -endpoint_path_count 1]
-    # Path ends go stale once a cell is inserted, pins do not: read them all
-    # first, then setup at each pin (a setup query also leaves them stale),
-    # all before any cell goes in
-    set found {}
-    foreach path_end $ends {
-      lappend found [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  set added   0
+  set resized 0
+  set moved   0
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $before $name]} {
+      incr added
+      continue
     }
-    set checked {}
-    foreach item $found {
-      lassign $item pin slack
-      set setup [get_property $pin slack_max]
-      if {$setup eq "INF" || $setup eq ""} {
-        set setup 1e6
-      }
-      lappend checked [list $pin [get_property $pin is_port] $slack $setup]
-    }
-    set inserted 0
-    set skipped  0
-    foreach item $checked {
-      lassign $item pin is_port slack setup
-      if {$is_port} {
-        incr skipped
-        continue
-      }
-      # A cell is taken to add up to twice the slack it mends, at the
-      # slow corner, so setup must keep its margin after that
-      set need [expr {$hold_margin - $slack}]
-      if {$setup - 2 * $need < $setup_margin} {
-        puts [format "eco: hold at %s (%.1f ps) left, setup %.1f ps" [get_full_name $pin] [expr {$hold_margin - $need}] $setup]
-        incr skipped
-        continue
-      }
-      set cell [expr {$need > 20.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      insert_buffer -load_pins $pin -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name hold_mend_${pass}_$mended -net_name hold_mend_net_${pass}_$mended
-      incr inserted
-      incr mended
-    }
-    puts "eco: hold mend pass $pass, [llength $found] endpoints within $hold_margin ps, $inserted delay cells, $skipped left"
-    if {$inserted == 0} {
-      break
+    lassign [dict get $before $name] location master
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    } elseif {[$inst getLocation] ne $location} {
+      incr moved
     }
   }
-  return $mended
+  set removed 0
+  foreach name [dict keys $before] {
+    if {![dict exists $present $name]} {
+      incr removed
+    }
+  }
+  set new_nets 0
+  foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]]} {
+      incr new_nets
+    }
+  }
+  write_change_line $build_dir $stage \
+    [format "eco: %s changed %d cells (%d added, %d removed, %d resized, %d moved) and %d nets (%d added, %d routed again)" \
+       $stage [expr {$added + $removed + $resized + $moved}] $added $removed $resized $moved \
+       [expr {$new_nets + $rerouted}] $new_nets $rerouted]
+}
+
+proc write_change_line {build_dir stage line} {
+  puts $line
+  set file [open $build_dir/reports/${stage}_changes.txt w]
+  puts $file $line
+  close $file
 }
 
 # The point halfway between a driver pin and the centroid of its loads, in um
@@ -205,6 +144,7 @@ proc buffer_slew_nets {buffer_cell} {
 # must reach sign-off before its routed timing is closed.
 if {!$::env(ECO_REPAIR)} {
   puts "eco: repair skipped (ECO_REPAIR=0)"
+  write_change_line $build_dir $eco_to "eco: $eco_to changed 0 cells and 0 nets, repair skipped"
   save_stage $build_dir/$eco_to.odb
   exit
 }
@@ -229,6 +169,10 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
 }
 
 # The incremental global route follows every change from here on, the
@@ -530,12 +474,12 @@ set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max
 if {$met} {
   global_route -end_incremental
   puts "eco: timing met, no change"
+  write_change_count $build_dir $eco_to $before $nets_before 0
 } else {
   repair_design
   # Hold first, as in the tile: P10's one combined call repaired setup and
   # inserted no hold buffer
-  repair_timing -hold -hold_margin 10 -verbose
-  mend_hold_endpoints 10.0 5.0 4 1000
+  repair_hold 10.0 5.0
   # Again after the hold buffers, which load their drivers and whose own
   # outputs are slow; then the nets that it leaves
   repair_design
@@ -560,79 +504,44 @@ if {$met} {
   puts "eco: [llength $locked] unchanged cells held in legalisation"
 
   # Nets of new, moved or resized cells lose their wires and are routed again
-  set changed 0
+  set rerouted [dict create]
   foreach inst [$block getInsts] {
     if {[instance_unchanged $before $inst]} {
       continue
     }
-    incr changed
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getId] 1
       }
     }
   }
-  puts "eco: $changed cells added, moved or resized"
 
   # As after the repair at global route, the incremental route is allowed
   # to end with congestion (P10: GRT-0116 after 1,606 changed cells); the
   # detailed router resolves it.
   global_route -end_incremental -allow_congestion
 
-  # A kept wire beside a new cell can take every access point of a pin, and
-  # the router then stops with DRT-1231 (P11: u_col4/activation_pick[8]/SI,
-  # 22 minutes into the first round). The wires of the nets on each changed
-  # cell's neighbours go first, and on DRT-1231 those around the named pin
-  # too, read from this stage's log, before the route runs again. Should it
-  # stop so a second time, every signal wire goes and the whole top is
-  # routed again on its global routes, which are kept.
+  # A kept wire beside a new cell can take every access point of a pin, so
+  # the signal nets on each changed cell's neighbours lose their wires too.
+  # Clock nets keep theirs: in P13's first round this rule removed the
+  # wires of 572 of the top's 1,440 clock nets (5,728 pins, 26 of them
+  # root nets with the tree's double-spacing rule) for 1,110 changed cells,
+  # and 307 of the 850 markers that its route could not clear lay on clock
+  # nets.
   set margin [expr {[$block getDbUnitsPerMicron] / 2}]
   set bins [cell_bins $block]
   set cleared 0
   foreach inst [$block getInsts] {
     if {![instance_unchanged $before $inst]} {
-      incr cleared [unroute_around $bins $inst $margin]
+      incr cleared [unroute_around $bins $inst $margin 1]
     }
   }
   puts "eco: wires of $cleared nets around changed cells removed"
-  set log_path $build_dir/logs/$eco_log.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -verbose 1} message]} {
-      puts "eco: route attempt $attempt finished"
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
-      error $message
-    }
-    set cleared 0
-    if {$attempt == 1} {
-      set file [open $log_path]
-      set text "$message\n[read $file]"
-      close $file
-      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst ne "NULL"} {
-          incr cleared [unroute_around $bins $inst [expr {4 * $margin}]]
-        }
-      }
-    }
-    if {$cleared == 0} {
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-      puts "eco: route attempt $attempt stopped on DRT-1231, every signal wire ($cleared nets) removed"
-    } else {
-      puts "eco: route attempt $attempt stopped on DRT-1231, wires of $cleared nets removed"
-    }
-  }
+  write_change_count $build_dir $eco_to $before $nets_before [expr {[dict size $rerouted] + $cleared}]
+
+  route_eco $build_dir $eco_to $build_dir/logs/$eco_log.log $bins $::env(ROUTE_ITERATIONS)
   check_antennas -report_file $build_dir/reports/${eco_to}_antennas.txt
   if {![design_is_routed]} {
     error "eco: some nets are not routed"

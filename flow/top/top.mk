@@ -192,13 +192,17 @@ TOP_ECO ?= 1
 # round timed its hold buffers without them, EST-0027, and sign-off then
 # missed setup by 69 ps through them). A round whose timing is met passes
 # its database through unchanged.
-TOP_ECO_IN := $(call top_script,eco.tcl) $(TOP_HOLD_IN) $(call content,top_extract,flow/tile/extract.tcl)
+# TOP_ECO_ROUTE_ITERATIONS caps each ECO route's rounds: 11_route reached
+# no marker in 7.
+TOP_ECO_ROUTE_ITERATIONS ?= 10
+TOP_ECO_IN := $(call top_script,eco.tcl) $(call top_script,eco_route.tcl) $(TOP_HOLD_IN) \
+              $(call content,top_extract,flow/tile/extract.tcl)
 
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/11_route.odb $(TOP_ECO_IN)
-	$(call top_stage,eco.tcl,12_1_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=11_route ECO_TO=12_1_eco,$(TOP_ROUTE_CORES))
+	$(call top_stage,eco.tcl,12_1_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=11_route ECO_TO=12_1_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_ECO_IN)
-	$(call top_stage,eco.tcl,12_2_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=12_1_eco ECO_TO=12_eco ECO_LOG=12_2_eco,$(TOP_ROUTE_CORES))
+	$(call top_stage,eco.tcl,12_2_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=12_1_eco ECO_TO=12_eco ECO_LOG=12_2_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb $(call top_script,fill.tcl)
 	$(call top_stage,fill.tcl,13_fill)
