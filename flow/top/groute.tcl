@@ -82,7 +82,8 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # The router writes its congestion report only when there is congestion,
 # so an old report is removed first
 file delete -force $build_dir/reports/9_congestion.rpt $build_dir/reports/10_congestion_design.rpt \
-  $build_dir/reports/10_congestion_drivers.rpt $build_dir/reports/10_congestion_timing.rpt
+  $build_dir/reports/10_congestion_drivers.rpt $build_dir/reports/10_congestion_timing.rpt \
+  $build_dir/reports/10_congestion_hold.rpt
 
 pin_access
 global_route \
@@ -207,25 +208,43 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # EST-0104. A placement estimate clears it first.
 estimate_parasitics -placement
 
-# Setup only: hold was repaired after the tree on placement wires, and
-# under incremental routing each hold endpoint cost a route update, so P9's
-# hold pass ran 1,600 endpoints in 20 minutes with no gain after the first
-# 1,260. What hold the routes take is repaired on the extracted wires of
-# the routed database.
+# Setup, then hold, each to the margin that P13's extracted timing took
+# back from its global-route timing (hold_cells.tcl). P13 repaired only
+# setup here, to 5 ps: its extracted top then read -58.4 ps of setup at SS
+# and had 856 hold endpoints within 10 ps at FF, and the first ECO round
+# changed 1,110 cells. Hold keeps the setup margin, so that an endpoint
+# short of both is left to the ECO, and its buffers are capped.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 50 -verbose
+repair_timing -setup -setup_margin $setup_margin_routed -repair_tns 50 -verbose
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/10_congestion_timing.rpt
+
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_stage_slack
+set hold_before [sta::worst_slack -min -corner fast]
+set tile_clock_pins [set_tile_hold_margin 8.0]
+puts [format "repair: hold WNS at FF %.1f ps, %.1f ps with the tiles' margin" \
+        $hold_before [sta::worst_slack -min -corner fast]]
+global_route -start_incremental
+repair_hold $hold_margin_routed $setup_margin_routed
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/10_congestion_hold.rpt
+unset_clock_uncertainty -hold $tile_clock_pins
 
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_slack
+puts [format "setup WNS %.1f ps (fast); hold WNS %.1f ps, TNS %.1f ps (slow), TNS %.1f ps (fast)" \
+  [sta::worst_slack -max -corner fast] [sta::worst_slack -min -corner slow] \
+  [sta::total_negative_slack -min -corner slow] [sta::total_negative_slack -min -corner fast]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set overflows [expr {[overflow_count $build_dir/reports/10_congestion_design.rpt] \
                      + [overflow_count $build_dir/reports/10_congestion_drivers.rpt] \
-                     + [overflow_count $build_dir/reports/10_congestion_timing.rpt]}]
+                     + [overflow_count $build_dir/reports/10_congestion_timing.rpt] \
+                     + [overflow_count $build_dir/reports/10_congestion_hold.rpt]}]
 # The repair's moves can crowd a few gcells again (P9: GRT-0116 after the
 # setup repair). They are counted here and left to the detailed router.
 puts "repair: $overflows gcells over capacity after the incremental routes"
