@@ -112,21 +112,6 @@ tile *t* = 2k is Nk and *t* = 2k+1 is Sk. The top's own chain *c* uses
 3.1 Insertion delay
 -------------------
 
-Item                   Value                      Source
-=====================  =========================  ============================
-Tile insertion delay   352 ps SS, 245 ps TT,      routed tile (run T7),
-                       184 ps FF                  extracted
-Tile skew              41.7 ps SS                 routed tile (run T7)
-Top register           974.1 ps SS mean, 266.9    tree stage of run P13
-insertion delay        ps spread between          (971.7 ps in P12)
-                       registers
-=====================  =========================  ============================
-
-The top's insertion delay follows from the floorplan. The far tiles lie about
-1,170 um from the west-edge clock pin, and each tile's own tree adds 289 to
-354 ps at SS behind its pin. The figure is not final until the top is signed
-off.
-=======
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (500 MHz) are asynchronous. Both
 run at 100 MHz in scan shift. The macro holds its own balanced tree for each
 clock. The ``core_clk`` tree reaches the top's registers, the SRAM clock pins
@@ -136,6 +121,14 @@ pin. Each clock's pin and its insertion delays at every corner are below.
 .. include:: integration_tables.inc
    :start-after: .. clocks-start
    :end-before: .. clocks-end
+
+The tables were generated from run P12's hand-off views, whose ``core_clk``
+entered on the west edge. The flow of this commit places ``core_clk`` on M7 at
+the middle of the north edge, above the band centre, and distributes it by a
+central trunk (Sfax-GNN specification, section 10). Its tree stage on run P13's
+placement gave a mean register insertion of 716.5 ps at SS and 441.3 ps at FF,
+against 974.1 and 583.4 ps with the west entry (placement estimates). The
+tables are regenerated from the first hand-off built with the new entry.
 
 The earliest and latest arrivals are those of ``report_clock_latency`` with
 each macro's own latency included, so the latest ``core_clk`` arrival can lie

@@ -20,7 +20,8 @@ port delays of the Sfax-GNN specification, section 8.2.
 ==================  ===  =====  ==========  ==============================================
 Port                Dir  Width  Clock       Description
 ==================  ===  =====  ==========  ==============================================
-``core_clk``        in   1                  core clock
+``core_clk``        in   1                  core clock, on the north edge
+                                            above the band centre
 ``fabric_clk``      in   1                  bus clock, asynchronous to
                                             ``core_clk``
 ``core_rst_n``      in   1      none        core reset, asynchronous, active low
