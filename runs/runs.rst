@@ -72,4 +72,7 @@ P13  top    clock tree         +5.7      0         -25.5      --        --      
 P13  top    global route       -118.5    -2,314    -52.7      0         --      --          Top sixth pass to GDS, 3
 P13  top    groute repair      +5.0      0         -52.7      0         --      --          Top sixth pass to GDS, 3
 P13  top    detailed route     --        --        --         --        0       --          Top sixth pass to GDS, 4
+P13  top    extracted route    -58.4     -303      -30.6      --        0       --          ECO route cap and margins, 3
+P13  top    first ECO round    --        --        --         --        850     --          ECO route cap and margins, 1
+P13  top    setup at 30 ps     +29.8     0         -52.7      0         --      --          ECO route cap and margins, 4
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
