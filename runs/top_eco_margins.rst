@@ -160,8 +160,8 @@ touched::
   [ERROR DRT-1231] Pin u_edges/g_entry\[0\].data\[147\]$_DFF_P_/SE does not have access point
   eco: route attempt 1 stopped on DRT-1231, wires of 173 nets removed
 
-The route then started again, as the script provides, and stood at 403
-markers at 20% of its first round after 11 minutes, when it was stopped
+The route then started again, as the script provides, and stood at 410
+markers at 30% of its first round, 41 minutes after the start, when it was stopped
 for time. The error at the end of a capped route with markers was
 therefore not seen.
 
