@@ -160,3 +160,79 @@ The first review did not reach the IR-drop analysis with the platform's M8 and M
 the width of the rounding add at shift 23, the switch between transform and
 aggregation jobs, scan with ``test_mode``, or the area and pin counts. These
 are settled in the Sfax-GNN specification, sections 9.3, 6, 5.3, 11, 9 and 12.
+
+
+Review of the central clock trunk
+=================================
+
+The central clock trunk (Sfax-GNN specification, section 10) changes the
+clock plan, so it was reviewed in the same way, by a reviewer who had only the
+requirements, the plan and the changed clock section, and who worked its
+budgets through. The faults below were reported with their failing cases.
+Rows R2 and R3 stay open until a routed pass meets them.
+
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| No.  | Failing case                                 | Severity   | Fix or reason for none                   | Covered by                               |
++======+==============================================+============+==========================================+==========================================+
+| R1   | Port budgets count from the mean register    | Serious    | None in the clock plan. The budgets are  | sign-off slack class, ingress paths      |
+|      | arrival, but sign-off derates each port      |            | the specification's, and sign-off times  | (runs P12 and later)                     |
+|      | register's own clock path by 5%. For         |            | each port path with the derate on the    |                                          |
+|      | ``dma_in_ready`` launched 33.1 ps after the  |            | register's own clock path. The central   |                                          |
+|      | mean at SS (749.6 ps), the block keeps about |            | trunk lowers that derate with the        |                                          |
+|      | 249 ps of the 1,000 ps period, not the 320   |            | insertion delay.                         |                                          |
+|      | ps that the ingress budget suggests.         |            |                                          |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R2   | The trial leaves one of 537 port registers   | Serious,   | The tree stage moves port registers to a | clock report of the tree stage (run C1:  |
+|      | at +33.1 ps from the mean at SS, against the | open       | leaf nearer the mean (aim 20 ps), and    | 1 over 30 ps; P13: 107), sign-off clocks |
+|      | specification's 30 ps. Sign-off checks 50    |            | the ECO again (aim 45 ps). The clock     | class                                    |
+|      | ps.                                          |            | report of each tree stage counts port    |                                          |
+|      |                                              |            | registers over 30 ps.                    |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R3   | The trial's registers spread over 222.8 ps   | Serious,   | The spread is between registers behind   | stage slack after the tree and global    |
+|      | at SS. A path from a late register to an     | open       | clock gates and free ones at opposite    | route, sign-off slack class              |
+|      | early one loses that much setup, and the     |            | ends of the band. Gates are moved up     |                                          |
+|      | plan sets no limit on spread.                |            | their branch towards the free registers' |                                          |
+|      |                                              |            | mean. Paths between registers are timed  |                                          |
+|      |                                              |            | with their real arrivals, so the spread  |                                          |
+|      |                                              |            | shows as setup and hold.                 |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R4   | Columns 3 and 4 lie 136 um apart but share   | Minor      | Accepted. The paths that cross columns   | stage slack after global route, sign-off |
+|      | only the entry buffer, so nearly all of      |            | are the broadcast from the sequencer and | slack class                              |
+|      | their insertion delay is off the common      |            | the spines, which are registered stages. |                                          |
+|      | path. 5% OCV on about 680 ps each side costs |            | Their slack is timed with the derate and |                                          |
+|      | about 68 ps of setup at SS and 42 ps of hold |            | repaired.                                |                                          |
+|      | at FF on a path between them.                |            |                                          |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R5   | The trunk runs east and west, and M7 is      | Minor      | The trunk adds about 20 nets along the   | global-route congestion report of each   |
+|      | vertical, so the trunk lies on M6, which     |            | band, under 2% of the tracks. The router | pass                                     |
+|      | already carries about 600 broadcast and      |            | chooses its layers; the congestion       |                                          |
+|      | spine nets on about 1,300 tracks.            |            | report counts it.                        |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R6   | The sequencer, the edge SRAMs and the        | Minor      | Every sink takes the tap of the column   | tap sink counts in the tree stage's log  |
+|      | broadcast stages at the band centre have no  |            | pitch it lies in, so the band centre's   | (run C1: 381 on tap 3)                   |
+|      | tap of their own.                            |            | logic hangs on the tap of column 3, and  |                                          |
+|      |                                              |            | the SRAMs on the register tree nearest   |                                          |
+|      |                                              |            | the mean.                                |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R7   | The west line carries 13 to 20% more wire    | Minor      | The balance pads each tap at SS. The     | clock report at SS, TT and FF (run C1)   |
+|      | than a column path at the same buffer count, |            | port registers are read at every corner, |                                          |
+|      | so the west tap, which holds the stream      |            | and the trial's west-strip ports stay    |                                          |
+|      | registers, does not see the same mix of cell |            | within 20 ps at FF.                      |                                          |
+|      | and wire delay.                              |            |                                          |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R8   | The tile's insertion delay is given only at  | Minor      | The balance uses the mean of the         | stage slack into the tile pins, sign-off |
+|      | SS, without saying whether it is the         |            | earliest and latest clock tree paths of  | slack class                              |
+|      | earliest, the latest or their mean, and tile |            | the tile's slow view (289 ps) at SS.     |                                          |
+|      | registers could land up to 60 ps after the   |            | Paths into and out of the tiles are      |                                          |
+|      | top's mean.                                  |            | timed through the views at each corner.  |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+| R9   | Figures: the die is 1,178 um wide, the entry | Minor      | The specification gives the built        | specification, sections 9 and 10         |
+|      | lies at x = 615 um rather than the die's     |            | figures. The trunk's slew aim stays at   |                                          |
+|      | middle, and the trunk's 50 ps slew aim is    |            | TT, the corner of sign-off's clock-pin   |                                          |
+|      | set at TT, about 81 ps at SS.                |            | slew limit.                              |                                          |
++------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
+
+That review did not reach the scan-shift clocking of the ``fabric_clk``
+flops, the ``fabric_clk`` tree and its bus budgets, clock power and IR near
+the root, the reset distribution, the SRAM clock-pin timing and the tile pin
+budgets.

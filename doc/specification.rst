@@ -629,14 +629,17 @@ depth runs to the west strip. Long segments are repeated at most every 110 um,
 so that the trunk's slew stays under 50 ps at TT. Each column leaf drives a
 buffer for the column's two tile clock pins and a tap buffer at the centre of
 the column's own registers and clock gates. The west line's leaf drives the
-west strip's tap. The tree builder grows a register tree below each tap, and
+west strip's tap. Every sink takes the tap of the column pitch it lies in, so
+the sequencer and the edge logic at the band centre hang on the tap of
+column 3. The tree builder grows a register tree below each tap, and
 below every clock gate. Each SRAM gets a clock buffer on the register tree net
 whose arrival lies nearest the registers' mean.
 
 Every top flop, port registers included, is balanced to one latency. Each tile
 has its own tree, and the top reaches the tile pins early by the tile's
-insertion delay (289 ps in the tile's slow view), so that flops at both levels
-line up. The balance pads each tap and each column's tile buffer with delay
+insertion delay, so that flops at both levels line up. The balance works at
+SS with the mean of the earliest and latest clock tree paths of the tile's
+slow view (289 ps). The balance pads each tap and each column's tile buffer with delay
 buffers until every tap's registers and every column's tile registers lie
 within one buffer of the latest. Clock gates whose registers come late move up
 their branch, never above their tap.
