@@ -112,12 +112,14 @@ proc hold_shortfall {hold_margin} {
 # margins it found 4,505 endpoints below 25 ps, had the endpoints below
 # 0 ps at -460.1 ps in total by iteration 500 and no better after, and was
 # still running after 4,320 iterations and 58 minutes; -max_passes 4 did
-# not stop it. The cap ends it with RSZ-0060, which is expected here.
+# not stop it. The buffer cap ends it with RSZ-0060, which is expected
+# here, and an iteration cap where it spins on such endpoints without
+# inserting: the trial gained nothing after iteration 500.
 proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
   if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-                -max_buffer_percent $buffer_percent -verbose} message]} {
+                -max_buffer_percent $buffer_percent -max_iterations 1000 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
