@@ -1,0 +1,77 @@
+.. ----------------------------------------------------------------------------
+.. top_seventh_pass.rst  Run P14: central clock trunk and tile-pin drivers
+.. ----------------------------------------------------------------------------
+
+#############################
+Top seventh pass (P14)
+#############################
+
+Run P14 takes the top from its pins to the detailed route with the central
+clock trunk, the tile-pin drivers and the repair margins before routing. It
+is a ``make top-views`` of ``c769972`` at eight threads, in a second
+checkout on a copy of P13's build folder, so that synthesis and the tile's
+routed stages were kept and the top started again at its pins.
+
+1 Changes
+=========
+
+* Clock: ``core_clk`` enters at the middle of the north edge, and a central
+  trunk reaches every column leaf and the west strip through eight buffers
+  (run record *Central clock trunk (run C1)*).
+* Tile inputs: a BUFx4f driver 0.5 um outside each tile signal pin, its net
+  held, and repair before routing at 80% (placement, tree) and 90% (global
+  route) of the slew limits (run record *Edges at the tile inputs*).
+* Tile views: written for the input edge that the tile's own sign-off
+  applies (68, 44 and 30 ps at SS, TT and FF), stated as each input pin's
+  ``max_transition``, so that the top's sign-off holds the tile pins to it.
+  The top's SDC cannot name the macro pins for a limit (STA-0100).
+* Repair at global route: setup to 30 ps, then hold to 25 ps (80 ps at the
+  tiles' pins), capped at 1% of the cells in buffers (run record *ECO route
+  cap and margins*).
+* ECO: the route is capped at ten rounds and a route that ends with markers
+  stops its stage with an error.
+
+2 Tile
+======
+
+The tile's routed database is T12's. Its views were written again, and
+``signoff run signoff/gnn_tile.toml`` on that database, with the locked
+outline goal now in its limits, ended ``SIGNOFF PASS gnn_tile`` with 28
+classes passed (lock, goals and record among them): die area 8,680.35 um2
+against 8,970, setup +11.4 ps and hold +9.2 ps (FF), as in T12.
+
+3 Placement and tree
+====================
+
+Placement put 1,552 tile-pin drivers within 5 um of their pins; no tile
+signal pin is over 68 ps at SS (worst 35.5 ps at ``u_tile_s7/op_vec[2]``).
+
+The table compares the tree stage with P13's and with the trial C1 on
+P13's placement. Clock figures are the clock report's, one corner a
+session, on placement estimates.
+
+=====================================  ===============  ===============  ===============
+Figure                                 P13              C1               P14
+=====================================  ===============  ===============  ===============
+Mean register insertion, SS (ps)       974.1            716.5            711.1
+Register spread, SS (ps)               266.9            222.8            200.9
+Mean register insertion, FF (ps)       583.4            441.3            438.1
+Port registers from the mean, SS (ps)  -36.0 to +28.1   -29.3 to +33.1   -23.7 to +38.7
+Port registers over 30 ps, SS          107 of 536       1 of 537         1 of 537
+Port registers from the mean, FF (ps)  -24.2 to +16.3   -13.8 to +19.1   -10.4 to +22.6
+Setup after the stage's repair (ps)    +5.7             -13.0            -9.9
+Hold after the stage's repair, FF      -25.5            +3.1             +3.3
+Hold buffers of the stage              39               147              83
+=====================================  ===============  ===============  ===============
+
+4 Global route
+==============
+
+=====================================  ===============  ===============
+Figure                                 P13              P14
+=====================================  ===============  ===============
+Setup at global route, SS (ps)         -118.5           -75.6
+Hold at global route, FF (ps)          -52.7            -14.9
+Setup after repair, SS (ps)            +5.0             +29.3
+Hold endpoints below 25 ps, FF         --               3,977
+=====================================  ===============  ===============

@@ -44,9 +44,9 @@ history of the passes*.
 | Tile timing, extracted | setup at SS, hold at SS and FF, both modes | setup +12.2 ps, hold +9.5 ps | T9 |
 | Tile clock tree | port registers within 30 ps of the mean | 353.8 ps insertion, 48.9 ps skew, port registers -24.8 to +19.0 ps (SS) | T9 |
 | Tile routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's | T9 |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11) | T9, T11 |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11); 28 checks with the outline goal, die area 8,680.35 um2 of 8,970 (T12's database) | T9, T11, T12 |
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
-| Top clock tree | one latency, port registers within 30 ps | 971.7 ps mean insertion, 267.8 ps spread; port registers -33.7 to +30.4 ps (SS, 95 of 536 over 30 ps, none over 50 ps); tile registers 973.0 ps, top 978.9 ps | P11 |
+| Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge: 711.1 ps mean insertion, 200.9 ps spread; port registers -23.7 to +38.7 ps (SS, 1 of 537 over 30 ps), -10.4 to +22.6 ps (FF); west entry of P13: 974.1 ps, 107 over 30 ps | P14, P13 (tree stage) |
 | Top global route | no overflow, timing nearly met | 0 overflows, setup +5.0 ps after repair, hold -52.7 ps (FF); P12 +5.2 ps, -53.4 ps, 205 pins over the 290 ps slew aim | P13 |
 | Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds | P13, P12 |
 | Channels between tiles | at most 10 um | 7.97 to 8.18 um, 6.98 to 8.18 um to the band | P10, P11, P12 |
@@ -66,6 +66,8 @@ are from the sign-off runs of this commit's RTL.
 | P11 | flow of `51321d0`, `TOP_ECO=0` |
 | P12, T11 | one `make signoff` of `18d955c`, ECO stage from the script of `b3795c5` |
 | P13, T12 | one `make signoff` of `1407879`, ECO rounds from the scripts of `69282e8` and `ca7f544`, figures from the tree and route stages |
+| C1 | the tree stage of `0bbe1b3` on P13's placement |
+| P14 | `make top-views` of `c769972` from P13's build folder, top from its pins; the tile's sign-off again on T12's database at `5c2e743` |
 | Mutants | a clean clone of `d778e8c`, the RTL before the tile's assertion guard |
 
 ## Closed and open items
@@ -80,7 +82,16 @@ Closed at this commit:
 - RTL freeze at `86b2b87`, with one later change to the tile's assertion
   guards only (run record *RTL changes after the freeze*).
 - The tile is signed off with `SIGNOFF PASS gnn_tile` on T9, and again on its
-  rebuilds T10, T11 and T12.
+  rebuilds T10, T11 and T12, and on T12's database with the locked outline
+  goal (28 classes).
+- The top's clock enters at the middle of the north edge and reaches every
+  column and the west strip through a central trunk of equal depth (run
+  records *Central clock trunk (run C1)* and *Top seventh pass (P14)*),
+  reviewed as a plan change (design review, rows R1 to R9).
+- Every tile signal input has a driver beside its pin, and the tile's views
+  limit the edge at each input to what its own sign-off assumed.
+- A clean clone of `5c2e743` passed `.ci/run` with an empty HOME in 17.2
+  minutes.
 - Hand-off views of both levels from P12's final databases. The top's views
   are those of a macro that is not signed off.
 
