@@ -75,3 +75,10 @@ Hold at global route, FF (ps)          -52.7            -14.9
 Setup after repair, SS (ps)            +5.0             +29.3
 Hold endpoints below 25 ps, FF         --               3,977
 =====================================  ===============  ===============
+
+.. image:: top_tree_p14.png
+
+The tree stage of P14 (``make top-tree-image``), with the central trunk's
+buffers in cyan, drawn 6 um wide: the entry buffer at the band's north edge
+above the band centre, the H-tree's buffers along the band centre, the
+column leaves beside each column's tile pins and the line to the west strip.

@@ -25,6 +25,9 @@ proc cell_group {inst} {
   if {[string match TAPCELL* $master]} {
     return tap
   }
+  if {[string match clock_htree_* $name]} {
+    return trunk
+  }
   if {[regexp {^u_col[0-7]/} $name]} {
     return column
   }
@@ -49,9 +52,13 @@ foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  puts $boxes [format "%s %.3f %.3f %.3f %.3f" [cell_group $inst] \
-    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set box   [$inst getBBox]
+  set group [cell_group $inst]
+  # Trunk buffers are drawn 6 um wide, so that the trunk shows at full width
+  set grow  [expr {$group eq "trunk" ? 2.5 : 0.0}]
+  puts $boxes [format "%s %.3f %.3f %.3f %.3f" $group \
+    [expr {[um [$box xMin]] - $grow}] [expr {[um [$box yMin]] - $grow}] \
+    [expr {[um [$box xMax]] + $grow}] [expr {[um [$box yMax]] + $grow}]]
 }
 close $boxes
 puts "Wrote $boxes_path"

@@ -21,6 +21,7 @@ GROUPS = {
     "west":       (5,  0xd040ff, True),
     "buffer":     (6,  0xffffff, True),
     "tap":        (7,  0x505050, True),
+    "trunk":      (8,  0x00ffff, True),
 }
 
 boxes_path, image_path = sys.argv[1], sys.argv[2]

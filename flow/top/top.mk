@@ -104,7 +104,7 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-pins top-macros top-taps top-pdn top-place top-cts \
         top-groute top-repair top-route top-eco top-fill top-final top-gds top-views \
-        top-report top-groute-report top-clock top-image top-final-image top-early top-clean
+        top-report top-groute-report top-clock top-image top-tree-image top-final-image top-early top-clean
 
 top-synth:     $(TOP_BUILD)/synth/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -280,6 +280,10 @@ top-clock: $(TOP_BUILD)/14_final.odb
 top-image: $(TOP_BUILD)/7_place.odb
 	$(call top_stage,image.tcl,7_image,IMAGE_STAGE=7_place QT_QPA_PLATFORM=offscreen)
 	$(PYTHON) $(TOP_SCRIPTS)/layout_image.py $(TOP_BUILD)/reports/7_place_boxes.txt $(TOP_BUILD)/reports/7_place.png
+
+top-tree-image: $(TOP_BUILD)/8_cts.odb
+	$(call top_stage,image.tcl,8_image,IMAGE_STAGE=8_cts QT_QPA_PLATFORM=offscreen)
+	$(PYTHON) $(TOP_SCRIPTS)/layout_image.py $(TOP_BUILD)/reports/8_cts_boxes.txt $(TOP_BUILD)/reports/8_cts.png
 
 top-final-image: $(TOP_BUILD)/14_final.odb
 	$(call top_stage,image.tcl,14_image,IMAGE_STAGE=14_final QT_QPA_PLATFORM=offscreen)
