@@ -21,6 +21,7 @@ set_top_parasitics
 set_dont_use $dont_use_cells
 source $::env(FLOW_DIR)/top/hold_cells.tcl
 unset_dont_use $hold_cells
+source $::env(FLOW_DIR)/top/hold_repair.tcl
 
 proc instance_unchanged {before inst} {
   set name [$inst getName]

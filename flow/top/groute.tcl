@@ -60,6 +60,7 @@ estimate_parasitics -placement
 set_dont_use $dont_use_cells
 source $::env(FLOW_DIR)/top/hold_cells.tcl
 unset_dont_use $hold_cells
+source $::env(FLOW_DIR)/top/hold_repair.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M3-M5 0.25
 
@@ -210,7 +211,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 estimate_parasitics -placement
 
 # Setup, then hold, each to the margin that P13's extracted timing took
-# back from its global-route timing (hold_cells.tcl). P13 repaired only
+# back from its global-route timing (hold_repair.tcl). P13 repaired only
 # setup here, to 5 ps: its extracted top then read -58.4 ps of setup at SS
 # and had 856 hold endpoints within 10 ps at FF, and the first ECO round
 # changed 1,110 cells. Hold keeps the setup margin, so that an endpoint

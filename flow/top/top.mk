@@ -65,6 +65,7 @@ TOP_SDC_IN    := $(call content,top_sdc,$(TOP_SDC))
 TOP_VIEWS_IN  := $(call content,top_tile_views,$(TOP_SCRIPTS)/tile_views.tcl flow/constraints/gnn_tile.sdc)
 top_script     = $(call content,top_$(basename $(1)),$(TOP_SCRIPTS)/$(1))
 TOP_HOLD_IN   := $(call top_script,hold_cells.tcl)
+TOP_REPAIR_IN := $(call top_script,hold_repair.tcl)
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -173,7 +174,7 @@ $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(ca
 # Global route and the repair on its wires share one session, since the
 # incremental routes of the repair need the router's own state
 $(TOP_BUILD)/9_groute.odb $(TOP_BUILD)/10_repair.odb &: $(TOP_BUILD)/8_cts.odb $(call top_script,groute.tcl) \
-                                                     $(call top_script,drivers.tcl) $(TOP_HOLD_IN)
+                                                     $(call top_script,drivers.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN)
 	$(call top_stage,groute.tcl,9_groute)
 
 # TOP_ROUTE_ITERATIONS caps the detailed router's rounds. Detailed routing
@@ -196,7 +197,7 @@ TOP_ECO ?= 1
 # TOP_ECO_ROUTE_ITERATIONS caps each ECO route's rounds: 11_route reached
 # no marker in 7.
 TOP_ECO_ROUTE_ITERATIONS ?= 10
-TOP_ECO_IN := $(call top_script,eco.tcl) $(call top_script,eco_route.tcl) $(TOP_HOLD_IN) \
+TOP_ECO_IN := $(call top_script,eco.tcl) $(call top_script,eco_route.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN) \
               $(call content,top_extract,flow/tile/extract.tcl)
 
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/11_route.odb $(TOP_ECO_IN)

@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# hold_repair.tcl  Hold margins and repair steps before and after routing
+# ----------------------------------------------------------------------------
+# Sourced after hold_cells.tcl by the global-route stage and the ECO.
+
+# Margins of the repairs before routing, from P13's slack per endpoint at
+# global route (10_repair) against its extracted routed top (11_route).
+# Hold at FF of the registers within 15 ps at global route moved by -23.3
+# ps at the first percentile (1,349 endpoints), so hold is repaired to
+# 25 ps. The tiles' input pins moved by -39.4 ps on average and -81.0 ps
+# at the first percentile (251 pins), since their clock arrives later on
+# extracted wires, so they are repaired to 80 ps. Setup at SS of the
+# endpoints within 30 ps at global route moved by -31.0 ps at the fifth
+# percentile (99 endpoints), so setup is repaired to 30 ps.
+set hold_margin_routed  25.0
+set hold_margin_tiles   80.0
+set setup_margin_routed 30.0
+
+# The tiles' extra hold margin is a hold uncertainty on their clock pins,
+# the clock's own (8 ps in the SDC) plus the difference of the two margins,
+# set for a repair and removed after it
+proc set_tile_hold_margin {clock_uncertainty} {
+  global hold_margin_routed hold_margin_tiles
+  set pins [get_pins -quiet u_tile_*/core_clk]
+  if {[llength $pins] != 16} {
+    error "hold margins: [llength $pins] tile clock pins, 16 expected"
+  }
+  set_clock_uncertainty -hold [expr {$clock_uncertainty + $hold_margin_tiles - $hold_margin_routed}] $pins
+  return $pins
+}
+
+# Hold endpoints that repair_timing leaves get delay cells on their data
+# pin, one a pass, while setup at the pin keeps its margin. In P12,
+# repair_timing -hold spent 1,810 iterations on u_skid/capture_valid_q
+# (its input buffer drives the register's D pin alone) without inserting
+# a buffer (RSZ-0064), and the ingress registers behind it were never
+# taken. The cell is chosen by the slack to mend: HB1 for up to 20 ps,
+# HB2 beyond.
+proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set mended 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
+                -group_path_count $limit -endpoint_path_count 1]
+    # Path ends go stale once a cell is inserted, pins do not: read them all
+    # first, then setup at each pin (a setup query also leaves them stale),
+    # all before any cell goes in
+    set found {}
+    foreach path_end $ends {
+      lappend found [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
+    set checked {}
+    foreach item $found {
+      lassign $item pin slack
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup eq ""} {
+        set setup 1e6
+      }
+      lappend checked [list $pin [get_property $pin is_port] $slack $setup]
+    }
+    set inserted 0
+    set skipped  0
+    foreach item $checked {
+      lassign $item pin is_port slack setup
+      if {$is_port} {
+        incr skipped
+        continue
+      }
+      # A cell is taken to add up to twice the slack it mends, at the
+      # slow corner, so setup must keep its margin after that
+      set need [expr {$hold_margin - $slack}]
+      if {$setup - 2 * $need < $setup_margin} {
+        puts [format "eco: hold at %s (%.1f ps) left, setup %.1f ps" [get_full_name $pin] [expr {$hold_margin - $need}] $setup]
+        incr skipped
+        continue
+      }
+      set cell [expr {$need > 20.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+      # A tile pin's net from its driver is held, so the cell goes in front
+      # of the driver (P14: RSZ-3017 at u_tile_s6/ctl_shift[3])
+      set load [sta::sta_to_db_pin $pin]
+      if {[[$load getNet] isDoNotTouch]} {
+        set load [held_net_driver_input [$load getNet]]
+        if {$load eq ""} {
+          puts "eco: hold at [get_full_name $pin] left, its held net has no buffer driver"
+          incr skipped
+          continue
+        }
+      }
+      # At the pin, not the cell's origin, which on a tile lies far from it
+      lassign [$load getAvgXY] found x y
+      set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      insert_buffer -load_pins [get_pins $load_name] -buffer_cell $cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_mend_${pass}_$mended -net_name hold_mend_net_${pass}_$mended
+      incr inserted
+      incr mended
+    }
+    puts "eco: hold mend pass $pass, [llength $found] endpoints within $hold_margin ps, $inserted delay cells, $skipped left"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $mended
+}
+
+# Input pin of the buffer that drives a held net, or "" if another cell
+# drives it
+proc held_net_driver_input {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set input [[$term getInst] findITerm A]
+      if {$input ne "NULL" && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+        return $input
+      }
+    }
+  }
+  return ""
+}
+
+# The hold shortfall: the sum over endpoints below margin of how far below
+# it they lie, in ps
+proc hold_shortfall {hold_margin} {
+  set sum 0.0
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    set sum [expr {$sum + $hold_margin - [get_property $path_end slack]}]
+  }
+  return [list [llength $ends] $sum]
+}
+
+# repair_timing -hold up to a cap on its buffers, then delay cells on what
+# it leaves. Uncapped, it does not end once it meets an endpoint that it
+# cannot mend (RSZ-0064): on P13's global-route database with this file's
+# margins it found 4,505 endpoints below 25 ps, had the endpoints below
+# 0 ps at -460.1 ps in total by iteration 500 and no better after, and was
+# still running after 4,320 iterations and 58 minutes; -max_passes 4 did
+# not stop it. The buffer cap ends it with RSZ-0060, which is expected
+# here, and an iteration cap where it spins on such endpoints without
+# inserting: the trial gained nothing after iteration 500.
+proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
+  lassign [hold_shortfall $hold_margin] count shortfall
+  puts [format "hold: %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+                -max_buffer_percent $buffer_percent -max_iterations 1000 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold: repair_timing stopped at its cap of $buffer_percent% of the cells in buffers"
+  }
+  lassign [hold_shortfall $hold_margin] count shortfall
+  puts [format "hold: after repair_timing, %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
+  mend_hold_endpoints $hold_margin $setup_margin 4 1000
+  lassign [hold_shortfall $hold_margin] count shortfall
+  puts [format "hold: after delay cells, %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
+}
