@@ -76,6 +76,27 @@ Setup after repair, SS (ps)            +5.0             +29.3
 Hold endpoints below 25 ps, FF         --               3,977
 =====================================  ===============  ===============
 
+The global-route stage's first attempt reached the table's figures and
+then stopped in the hold step:
+
+.. code-block:: text
+
+   hold: 3977 endpoints below 25 ps, shortfall 31797.2 ps
+   [INFO RSZ-0032] Inserted 643 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   hold: after repair_timing, 1581 endpoints below 25 ps, shortfall 4308.0 ps
+   [ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'u_tile_s6/ctl_shift[3]'
+
+The buffer cap ended ``repair_timing -hold`` as intended, after 643
+buffers. The delay-cell step then tried to put a cell on a tile pin whose
+net from its driver is held (``dont_touch``), which ``insert_buffer``
+refuses. The step now puts such a cell in front of the pin's driver
+(``b7573e3``); on the tree-stage database an HB2 there added 29 ps of hold
+at ``u_tile_s6/ctl_shift[3]``. The hold steps moved to a file of their own,
+apart from the cell list that the tree stage reads, and that file's new
+content made the tree stage run again. The run was restarted from the tree
+stage at ``b7573e3``.
+
 .. image:: top_tree_p14.png
 
 The tree stage of P14 (``make top-tree-image``), with the central trunk's
