@@ -81,4 +81,7 @@ S1   top    groute repair      +1.4      0         -46.7      0         --      
 S2   top    global route       -62.3     -2,395    -31.0      0         --      --          Edges at the tile inputs, 6
 S2   top    groute repair      +0.8      0         -46.8      0         --      --          Edges at the tile inputs, 6
 C1   top    clock tree         -13.0     -69       +3.1       --        --      --          Central clock trunk, 3
+P14  top    clock tree         -9.9      -27       +3.3       --        --      --          Top seventh pass (P14), 3
+P14  top    global route       -75.6     -1,236    -14.9      0         --      --          Top seventh pass (P14), 4
+P14  top    groute repair      +29.3     0         --         --        --      --          Top seventh pass (P14), 4
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
