@@ -184,3 +184,16 @@ check-scan: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB)
 check-scan-bad: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB)
 	$(call check_bad,$(CHECKS)/scan/bad_tile.log,$(CHECK_SCAN_TILE) --break 0 --build $(CHECKS)/scan/bad_tile,^SCAN SHIFT FAIL)
 	$(call check_bad,$(CHECKS)/scan/bad_top.log,$(CHECK_SCAN_TOP) --break 290 --build $(CHECKS)/scan/bad_top,^SCAN SHIFT FAIL)
+
+# ----------------------------------------------------------------------------
+# The top's ECO route cap, on a bad input
+# ----------------------------------------------------------------------------
+# The tile's routed database without its signal wires, routed again under
+# a cap of one round, must stop route_eco on its markers. Not part of
+# checks-bad: it reroutes the whole tile (two rounds).
+ECO_ROUTE_BAD_THREADS ?= 4
+.PHONY: eco-route-bad
+eco-route-bad: $(TILE_BUILD)/9_route.odb
+	$(call check_bad,$(CHECKS)/eco_route_bad/route.log,FLOW_DIR=$(CURDIR)/flow TILE_ROUTED=$(TILE_BUILD)/9_1_droute.odb \
+	  OUT=$(CHECKS)/eco_route_bad LOG_PATH=$(CHECKS)/eco_route_bad/route.log ROUTE_ITERATIONS=1 \
+	  openroad -exit -no_init -threads $(ECO_ROUTE_BAD_THREADS) tests/eco_route/route_cap_bad.tcl,^FAIL  eco route: route (ended with|stalled at))

@@ -66,6 +66,7 @@ TOP_VIEWS_IN  := $(call content,top_tile_views,$(TOP_SCRIPTS)/tile_views.tcl flo
 top_script     = $(call content,top_$(basename $(1)),$(TOP_SCRIPTS)/$(1))
 TOP_HOLD_IN   := $(call top_script,hold_cells.tcl)
 TOP_REPAIR_IN := $(call top_script,hold_repair.tcl)
+TOP_DRIVERS_IN := $(call top_script,drivers.tcl)
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -157,7 +158,7 @@ $(TOP_BUILD)/7_1_place_global.odb: $(TOP_BUILD)/6_pdn.odb $(call top_script,plac
 	$(call top_stage,place_global.tcl,7_1_place_global)
 
 $(TOP_BUILD)/7_2_place_resize.odb: $(TOP_BUILD)/7_1_place_global.odb $(call top_script,place_resize.tcl) \
-                                   $(call top_script,drivers.tcl)
+                                   $(TOP_DRIVERS_IN)
 	$(call top_stage,place_resize.tcl,7_2_place_resize)
 
 $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/7_2_place_resize.odb $(call top_script,place_detail.tcl)
@@ -165,7 +166,7 @@ $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/7_2_place_resize.odb $(call top_script,pl
 
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(call top_script,clock_report.tcl) \
                         $(call top_script,tile_clock.tcl) $(call top_script,clock_trunk.tcl) $(call top_script,gate_clock.tcl) $(call top_script,sram_clock.tcl) \
-                        $(call top_script,clock_wires.tcl) $(call top_script,drivers.tcl) $(TOP_HOLD_IN) \
+                        $(call top_script,clock_wires.tcl) $(TOP_DRIVERS_IN) $(TOP_HOLD_IN) \
                         $(TOP_SDC_IN)
 	$(call top_stage,cts.tcl,8_cts)
 	$(call top_stage,clock_report.tcl,8_clock_slow,CLOCK_STAGE=8_cts CLOCK_CORNER=slow)
@@ -174,7 +175,7 @@ $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_place.odb $(call top_script,cts.tcl) $(ca
 # Global route and the repair on its wires share one session, since the
 # incremental routes of the repair need the router's own state
 $(TOP_BUILD)/9_groute.odb $(TOP_BUILD)/10_repair.odb &: $(TOP_BUILD)/8_cts.odb $(call top_script,groute.tcl) \
-                                                     $(call top_script,drivers.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN)
+                                                     $(TOP_DRIVERS_IN) $(TOP_HOLD_IN) $(TOP_REPAIR_IN)
 	$(call top_stage,groute.tcl,9_groute)
 
 # TOP_ROUTE_ITERATIONS caps the detailed router's rounds. Detailed routing

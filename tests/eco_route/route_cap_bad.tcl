@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# route_cap_bad.tcl  The ECO route's cap on a bad input
+# ----------------------------------------------------------------------------
+# The top's ECO route (flow/top/eco_route.tcl) must stop its stage with an
+# error when its capped rounds leave markers. The bad input is the tile's
+# routed database with every signal wire removed, routed again under a cap
+# of ROUTE_ITERATIONS rounds (1 by default): the tile's own route needs
+# more rounds than that to clear its markers, so the cap must stop it.
+# Prints "FAIL  eco route: ..." and exits 1 when route_eco stops on its
+# markers, which is the result that the make target wants; prints "pass"
+# and exits 0 when the route came out clean; any other error propagates.
+source $::env(FLOW_DIR)/common/asap7.tcl
+source $::env(FLOW_DIR)/top/eco_route.tcl
+
+set out $::env(OUT)
+file mkdir $out/reports
+read_db $::env(TILE_ROUTED)
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "note  eco route: wires of $cleared nets removed"
+if {$cleared == 0} {
+  error "route_cap_bad: $::env(TILE_ROUTED) has no routed signal net"
+}
+
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 1}]
+if {[catch {route_eco $out cap_bad $::env(LOG_PATH) [cell_bins $block] $iterations} message]} {
+  if {![regexp {^eco: route (ended with|stalled at) } $message]} {
+    error $message
+  }
+  puts "FAIL  eco route: $message"
+  exit 1
+}
+puts "pass  eco route: no markers after at most $iterations rounds"
