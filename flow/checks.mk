@@ -188,9 +188,9 @@ check-scan-bad: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB)
 # ----------------------------------------------------------------------------
 # The top's ECO route cap, on a bad input
 # ----------------------------------------------------------------------------
-# The tile's routed database without its signal wires, routed again under
-# a cap of one round, must stop route_eco on its markers. Not part of
-# checks-bad: it reroutes the whole tile (two rounds).
+# The tile's routed database without the signal wires of its lower left
+# quarter, routed again under a cap of one round, must stop route_eco on
+# its markers. Not part of checks-bad: it reroutes a quarter of the tile.
 ECO_ROUTE_BAD_THREADS ?= 4
 .PHONY: eco-route-bad
 eco-route-bad: $(TILE_BUILD)/9_route.odb

@@ -179,9 +179,12 @@ $(TOP_BUILD)/9_groute.odb $(TOP_BUILD)/10_repair.odb &: $(TOP_BUILD)/8_cts.odb $
 	$(call top_stage,groute.tcl,9_groute)
 
 # TOP_ROUTE_ITERATIONS caps the detailed router's rounds. Detailed routing
-# runs on its own pinned thread count, since its result depends on it.
+# runs on its own pinned thread count, since its result depends on it:
+# twelve from P15 on (eight before), which leaves three cores to the rest
+# of the machine; by then the tile's sign-off, which make signoff runs
+# beside the top's build, has ended.
 TOP_ROUTE_ITERATIONS ?= 20
-TOP_ROUTE_CORES      ?= 8
+TOP_ROUTE_CORES      ?= 12
 
 $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/10_repair.odb $(call top_script,route.tcl)
 	$(call top_stage,route.tcl,11_route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))

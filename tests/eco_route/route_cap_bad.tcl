@@ -3,9 +3,11 @@
 # ----------------------------------------------------------------------------
 # The top's ECO route (flow/top/eco_route.tcl) must stop its stage with an
 # error when its capped rounds leave markers. The bad input is the tile's
-# routed database with every signal wire removed, routed again under a cap
-# of ROUTE_ITERATIONS rounds (1 by default): the tile's own route needs
-# more rounds than that to clear its markers, so the cap must stop it.
+# routed database with the wires removed from every signal net that has a
+# pin in the lower left quarter of the core, routed again under a cap of
+# ROUTE_ITERATIONS rounds (1 by default): the tile's own route left 12,323
+# markers after its first round and 1,811 after its second (T13), so the
+# cap must stop it.
 # Prints "FAIL  eco route: ..." and exits 1 when route_eco stops on its
 # markers, which is the result that the make target wants; prints "pass"
 # and exits 0 when the route came out clean; any other error propagates.
@@ -18,14 +20,24 @@ read_db $::env(TILE_ROUTED)
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set x_mid [expr {([$core xMin] + [$core xMax]) / 2}]
+set y_mid [expr {([$core yMin] + [$core yMax]) / 2}]
 set cleared 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    if {$x < $x_mid && $y < $y_mid} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+      break
+    }
   }
 }
-puts "note  eco route: wires of $cleared nets removed"
+puts "note  eco route: wires of $cleared nets with a pin in the lower left quarter removed"
 if {$cleared == 0} {
   error "route_cap_bad: $::env(TILE_ROUTED) has no routed signal net"
 }
