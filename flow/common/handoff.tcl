@@ -20,36 +20,171 @@ proc copy_with_header {scratch path header} {
   file delete $scratch
 }
 
-# Each signal input pin of a Liberty model gets a max_transition, so that
-# the next level's sign-off holds the edge at the pin to what the model
-# was written for
+# Each input pin of a Liberty model, the clock's among them, gets a
+# max_transition, so that the next level's sign-off holds the edge at the
+# pin to what the model and its check arcs were written for
 proc limit_input_transition {text slew} {
   set result  {}
   set limited 0
   set input   0
-  set clock   0
   foreach line [split $text "\n"] {
     # Each pin or bus group states its own direction
     if {[regexp {^\s*(pin|bus)\(} $line]} {
       set input 0
-      set clock 0
     }
     if {[regexp {^\s*direction\s*:\s*input\s*;} $line]} {
       set input 1
     }
-    if {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
-      set clock 1
-    }
-    if {[regexp {^(\s*)capacitance\s*:} $line -> indent] && $input && !$clock} {
+    if {[regexp {^(\s*)capacitance\s*:} $line -> indent] && $input} {
       lappend result "${indent}max_transition : $slew;"
       incr limited
     }
     lappend result $line
   }
   if {$limited == 0} {
-    error "handoff: no signal input pin found to limit"
+    error "handoff: no input pin found to limit"
   }
   return [join $result "\n"]
+}
+
+# ----------------------------------------------------------------------------
+# Check arcs at the worst edges and with the derates
+# ----------------------------------------------------------------------------
+# write_timing_model sets the SDC's derates aside and times the clock port
+# with an ideal edge, so the setup and hold arcs that it writes are those
+# of the netlist without on-chip variation. T13's slow view read hold at
+# the tile's inputs 19.2 to 33.3 ps better than its routed netlist under
+# the same constraints (8 to 15 ps at FF), and equal to the netlist's
+# figure without derates and with ideal edges (scripts/view_accuracy.tcl;
+# run record Tile views against the netlist). Each input pin's arcs are
+# moved here by the difference of the netlist's own constraint between the
+# model's conditions and the worst that the next level may bring within
+# the model's limits: the derates on, the clock edge at the limit for hold
+# and ideal for setup, the data edge ideal for hold and at the limit for
+# setup.
+
+# Check at an input port for one data edge, from its worst path, as the
+# Liberty constraint counts it: relative to the clock pin, whatever the
+# port's input delay. For hold (min) that is the required time less the
+# data's own delay inside the block, which comes to the port's arrival less
+# the slack; for setup (max), the data's delay less the required time, or
+# minus the sum of arrival and slack.
+proc port_edge_constraint {port edge path_delay} {
+  set path [lindex [find_timing_paths -${edge}_from $port -path_delay $path_delay \
+                      -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  set start [get_property [lindex [get_property $path points] 0] arrival]
+  set slack [get_property $path slack]
+  return [expr {$path_delay eq "min" ? $start - $slack : -($start + $slack)}]
+}
+
+# {port {hold_rise hold_fall setup_rise setup_fall}} of each signal input
+proc port_check_constraints {} {
+  set constraints [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set row {}
+    foreach path_delay {min max} {
+      foreach edge {rise fall} {
+        lappend row [port_edge_constraint $port $edge $path_delay]
+      }
+    }
+    dict set constraints [get_full_name $port] $row
+  }
+  return $constraints
+}
+
+# Derates of the model (1.0) or of the SDC (5% each way)
+proc set_check_derates {on} {
+  set early [expr {$on ? 0.95 : 1.0}]
+  set late  [expr {$on ? 1.05 : 1.0}]
+  foreach type {-cell_delay -net_delay} {
+    set_timing_derate -early $early $type
+    set_timing_derate -late  $late  $type
+  }
+}
+
+# Amounts in ps to add to each input pin's constraints:
+# {port {hold_rise hold_fall setup_rise setup_fall}}; a check that no path
+# times gets none. The session's SDC is put back afterwards.
+proc check_arc_corrections {clock_port input_slew} {
+  set limit [expr {$input_slew eq "" ? 0 : $input_slew}]
+  set_check_derates 0
+  set_input_transition 0 $clock_port
+  set model [port_check_constraints]
+  set_check_derates 1
+  set_input_transition -max $limit $clock_port
+  set_input_transition -min 0 $clock_port
+  set worst [port_check_constraints]
+  set_input_transition 0 $clock_port
+  set corrections [dict create]
+  dict for {port row} $model {
+    set amounts {}
+    foreach modelled $row measured [dict get $worst $port] {
+      if {$modelled eq "" || $measured eq ""} {
+        lappend amounts ""
+      } else {
+        lappend amounts [expr {$measured - $modelled}]
+      }
+    }
+    dict set corrections $port $amounts
+  }
+  return $corrections
+}
+
+# The Liberty text with each pin's hold_rising and setup_rising values
+# moved by its corrections. Bus members are written as pins. Every input
+# pin with a correction must be found, and each of its checks moved.
+proc correct_check_arcs {text corrections} {
+  set result {}
+  set pin   ""
+  set check ""
+  set moved 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin   [string map {\\ {}} $name]
+      set check ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(hold|setup)_rising\s*;} $line -> kind]} {
+      set check $kind
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set check ""
+    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+      set data_edge $edge
+    } elseif {$check ne "" && [dict exists $corrections $pin] &&
+              [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      set index [expr {($check eq "hold" ? 0 : 2) + ($data_edge eq "rise" ? 0 : 1)}]
+      set amount [lindex [dict get $corrections $pin] $index]
+      if {$amount ne ""} {
+        set line "$head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $amount}]}] {, }]$tail"
+        incr moved
+      }
+    }
+    lappend result $line
+  }
+  set expected 0
+  dict for {port amounts} $corrections {
+    foreach amount $amounts {
+      if {$amount ne ""} {
+        incr expected
+      }
+    }
+  }
+  if {$moved != $expected} {
+    error "handoff: $moved check values moved, $expected corrections computed"
+  }
+  puts "handoff: $moved check values moved by the netlist's derates and edges"
+  return [join $result "\n"]
+}
+
+# Summary of the corrections, one line a pin
+proc write_corrections {path corrections generator} {
+  set file [open $path w]
+  puts $file "# Generated by $generator: ps added to each input's hold (rise, fall) and setup (rise, fall) constraints"
+  dict for {port amounts} $corrections {
+    puts $file "$port [join [lmap amount $amounts {expr {$amount eq {} ? {-} : [format %.1f $amount]}}] { }]"
+  }
+  close $file
 }
 
 # ----------------------------------------------------------------------------
@@ -94,14 +229,17 @@ proc write_handoff_views {design corner stage views_dir generator {input_slew ""
   # sets the SDC's port delays and derates aside, so every arc counts from
   # the clock pin and carries the block's insertion delay.
   write_timing_model -library_name ${design}_${corner} -cell_name $design $views_dir/scratch.lib
+  set corrections [check_arc_corrections [get_ports core_clk] $input_slew]
+  write_corrections $views_dir/${design}_${corner}_check_corrections.txt $corrections $generator
+  set file [open $views_dir/scratch.lib]
+  set text [correct_check_arcs [read $file] $corrections]
+  close $file
   if {$input_slew ne ""} {
-    set file [open $views_dir/scratch.lib]
-    set text [read $file]
-    close $file
-    set file [open $views_dir/scratch.lib w]
-    puts -nonewline $file [limit_input_transition $text $input_slew]
-    close $file
+    set text [limit_input_transition $text $input_slew]
   }
+  set file [open $views_dir/scratch.lib w]
+  puts -nonewline $file $text
+  close $file
   copy_with_header $views_dir/scratch.lib $views_dir/${design}_${corner}.lib \
     "/* Generated by $generator from $stage.odb and $stage.spef */"
 
