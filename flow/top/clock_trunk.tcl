@@ -199,7 +199,7 @@ proc clock_trunk_tree_nets {taps} {
 # Balance
 # ----------------------------------------------------------------------------
 # Mean arrival at the registers behind a net, through buffers and clock
-# gates (late arrival at SS less the derate)
+# gates (late arrival at SS less the derate), by the walk of tile_clock.tcl
 proc clock_trunk_register_mean {net} {
   set sum   0.0
   set count 0
@@ -211,36 +211,6 @@ proc clock_trunk_register_mean {net} {
     return ""
   }
   return [expr {$sum / $count}]
-}
-
-proc clock_sinks_through_gates {net} {
-  set sinks   {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [$current getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      set inst   [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "CLK"} {
-        lappend sinks $term
-        continue
-      } else {
-        continue
-      }
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    }
-  }
-  return $sinks
 }
 
 # Taps and tile pins are padded with whole delay buffers until every tap's

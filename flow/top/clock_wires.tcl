@@ -22,31 +22,7 @@ proc clock_net_sinks {net} {
   return $sinks
 }
 
-# Nets of the clock network below a net: through buffers and clock gates
-proc clock_network_nets {root_net} {
-  set nets    {}
-  set pending [list $root_net]
-  while {[llength $pending] > 0} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach term [clock_net_sinks $net] {
-      set inst   [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-      } else {
-        continue
-      }
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    }
-  }
-  return $nets
-}
+# clock_network_nets comes from tile_clock.tcl
 
 # Sinks in groups whose bounding box spans no more than span (dbu, x plus
 # y), taken in order of x: one buffer at the centroid of all far sinks of

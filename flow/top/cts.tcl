@@ -18,20 +18,27 @@ set block [ord::get_db_block]
 # SRAMs far ahead of the registers that feed and read them. The SRAM clock
 # pins are taken off core_clk here and joined to leaves of the register
 # tree once it is built.
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set pin [$inst findITerm clk]
-    if {[[$pin getNet] getName] ne "core_clk"} {
-      error "cts: [$inst getName] is not clocked by core_clk"
+# Clock pins of the macros whose master matches a pattern, taken off
+# core_clk; the count found must be the one expected
+proc detach_macro_clock_pins {pattern pin_name expected} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm $pin_name]
+      if {[[$pin getNet] getName] ne "core_clk"} {
+        error "cts: [$inst getName] is not clocked by core_clk"
+      }
+      $pin disconnect
+      lappend pins $pin
     }
-    $pin disconnect
-    lappend sram_pins $pin
   }
+  if {[llength $pins] != $expected} {
+    error "cts: [llength $pins] $pattern clock pins found, $expected expected"
+  }
+  return $pins
 }
-if {[llength $sram_pins] != 34} {
-  error "cts: [llength $sram_pins] SRAM clock pins found, 34 expected"
-}
+
+set sram_pins [detach_macro_clock_pins fakeram* clk 34]
 
 # ----------------------------------------------------------------------------
 # Tile clock pins off the tree
@@ -42,20 +49,7 @@ if {[llength $sram_pins] != 34} {
 # behind a buffer of their own.
 source $::env(FLOW_DIR)/top/tile_clock.tcl
 
-set tile_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "gnn_tile"} {
-    set pin [$inst findITerm core_clk]
-    if {[[$pin getNet] getName] ne "core_clk"} {
-      error "cts: [$inst getName] is not clocked by core_clk"
-    }
-    $pin disconnect
-    lappend tile_pins $pin
-  }
-}
-if {[llength $tile_pins] != 16} {
-  error "cts: [llength $tile_pins] tile clock pins found, 16 expected"
-}
+set tile_pins [detach_macro_clock_pins gnn_tile core_clk 16]
 
 # ----------------------------------------------------------------------------
 # Trees

@@ -9,41 +9,7 @@
 # the net that brings its registers closest to the free registers' mean,
 # and the delay buffers that drove it alone are removed.
 
-# Register clock pins behind a net, through buffers only
-proc clock_sinks {net} {
-  set sinks   {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [$current getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      set inst   [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "CLK"} {
-        lappend sinks $term
-      }
-    }
-  }
-  return $sinks
-}
-
-# Timer pin of a database pin, by name
-proc timer_pin {term} {
-  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-  set pin  [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    error "gate_clock: no timer pin $name"
-  }
-  return $pin
-}
+# clock_sinks and timer_pin come from tile_clock.tcl
 
 proc mean_term_arrival {terms} {
   set sum 0.0

@@ -16,22 +16,12 @@ set sram_clock_buffer BUFx12_ASAP7_75t_R
 # buffer drives are taken, and none that clocks a gate, so that the gates'
 # balance holds; the trunk is left out for the same reason.
 proc sram_clock_tree_nets {root_net} {
-  set nets    {}
-  set pending [list $root_net]
-  while {[llength $pending] > 0} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver  ""
+  set nets {}
+  foreach net [lindex [clock_tree_walk $root_net 0 {^(sram_clock_|clock_htree_tiles_)}] 0] {
+    set driver ""
     foreach term [$net getITerms] {
-      set inst [$term getInst]
       if {[$term isOutputSignal]} {
         set driver $term
-      } elseif {[string match BUF* [[$inst getMaster] getName]] &&
-                ![regexp {^(sram_clock_|clock_htree_tiles_)} [$inst getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
       }
     }
     if {$driver eq "" || ![string match BUFx12_* [[[$driver getInst] getMaster] getName]]} {

@@ -2,7 +2,8 @@
 # tile_clock.tcl  Clock buffers, delay pads and clock arrival
 # ----------------------------------------------------------------------------
 # Sourced by cts.tcl. The clock steps of the tree stage (trunk, gates,
-# SRAMs, long wires) place their buffers and read arrivals through these.
+# SRAMs, long wires) place their buffers, walk the clock network and read
+# arrivals through these.
 
 set tile_clock_delay  BUFx4_ASAP7_75t_R
 
@@ -75,4 +76,72 @@ proc register_mean_arrival {} {
     error "tile_clock: no core_clk register"
   }
   return [expr {$sum / $count}]
+}
+
+# ----------------------------------------------------------------------------
+# Walk of the clock network
+# ----------------------------------------------------------------------------
+# Breadth first from a net, through buffers and, with through_gates, from
+# a clock gate's CLK to its GCLK. Buffers whose instance name matches
+# skip_buffers are not passed. Returns the nets in the order reached and
+# the register clock pins found, as two lists.
+proc clock_tree_walk {root_net through_gates {skip_buffers ""}} {
+  set nets    {}
+  set sinks   {}
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst   [$term getInst]
+      set master [[$inst getMaster] getName]
+      set port   [[$term getMTerm] getName]
+      if {[string match BUF* $master]} {
+        if {$skip_buffers ne "" && [regexp $skip_buffers [$inst getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+      } elseif {$through_gates && [string match ICG* $master] && $port eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && $port eq "CLK"} {
+        lappend sinks $term
+        continue
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# Register clock pins behind a net, through buffers only
+proc clock_sinks {net} {
+  return [lindex [clock_tree_walk $net 0] 1]
+}
+
+# Register clock pins behind a net, through buffers and clock gates
+proc clock_sinks_through_gates {net} {
+  return [lindex [clock_tree_walk $net 1] 1]
+}
+
+# Nets of the clock network below a net, through buffers and clock gates
+proc clock_network_nets {root_net} {
+  return [lindex [clock_tree_walk $root_net 1] 0]
+}
+
+# Timer pin of a database pin, by name
+proc timer_pin {term} {
+  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  set pin  [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "tile_clock: no timer pin $name"
+  }
+  return $pin
 }
