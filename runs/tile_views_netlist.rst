@@ -90,6 +90,7 @@ fall data edges):
 Corner   Hold, rise            Hold, fall            Setup, rise           Setup, fall
 =======  ====================  ====================  ====================  ====================
 SS       +43.9 (40.1 to 47.2)  +44.4 (40.5 to 48.0)  +23.7 (17.6 to 32.2)  +24.2 (17.7 to 31.6)
+TT       +27.7 (25.1 to 30.1)  +27.9 (25.3 to 30.5)  +16.7 (12.8 to 22.4)  +17.2 (12.7 to 22.1)
 FF       +18.1 (16.3 to 20.6)  +18.2 (16.4 to 20.9)  +12.7 (9.8 to 16.4)   +13.1 (9.7 to 16.7)
 =======  ====================  ====================  ====================  ====================
 
@@ -119,4 +120,5 @@ and the same with ``CORNER=fast``. The measurement read run T13's views,
 written at commit adcc6e8 without the correction. The corrected slow and
 fast views above were written by ``flow/tile/views.tcl`` at commit f322649
 in a scratch folder from T13's database; run P15 writes them again in its
-own build.
+own build, from the same database and with the same amounts at SS and FF;
+its TT row is from that run.
