@@ -196,4 +196,4 @@ ECO_ROUTE_BAD_THREADS ?= 4
 eco-route-bad: $(TILE_BUILD)/9_route.odb
 	$(call check_bad,$(CHECKS)/eco_route_bad/route.log,FLOW_DIR=$(CURDIR)/flow TILE_ROUTED=$(TILE_BUILD)/9_1_droute.odb \
 	  OUT=$(CHECKS)/eco_route_bad LOG_PATH=$(CHECKS)/eco_route_bad/route.log ROUTE_ITERATIONS=1 \
-	  openroad -exit -no_init -threads $(ECO_ROUTE_BAD_THREADS) tests/eco_route/route_cap_bad.tcl,^FAIL  eco route: route (ended with|stalled at))
+	  openroad -exit -no_init -threads $(ECO_ROUTE_BAD_THREADS) tests/eco_route/route_cap_bad.tcl,^FAIL  eco route: eco: route (ended with|stalled at))
