@@ -138,9 +138,33 @@ proc hold_shortfall {hold_margin} {
 # not stop it. The buffer cap ends it with RSZ-0060, which is expected
 # here, and an iteration cap where it spins on such endpoints without
 # inserting: the trial gained nothing after iteration 500.
+#
+# The tiles' signal pins are left to the delay cells: the net from each
+# pin's driver is held, so repair_timing cannot buffer it, and where such a
+# pin is the worst endpoint it spins without end. In P15's first global
+# route it stood 1,720 iterations at u_tile_s7/scan_in[1] (-1.5 ps) with no
+# gain, adding a buffer every ten iterations or so, and -max_iterations
+# does not bound the hold repair. Their hold checks are set aside for
+# repair_timing alone. scan_en and test_mode, which each mode holds by case
+# analysis, have no driver of their own and are not among them.
+proc tile_signal_pins {} {
+  set pins {}
+  foreach pin [get_pins -quiet u_tile_*/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin name] ni {core_clk scan_en test_mode}} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != 1840} {
+    error "hold: [llength $pins] tile signal pins, 1840 expected"
+  }
+  return $pins
+}
+
 proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
+  set tile_pins [tile_signal_pins]
+  set_false_path -hold -to $tile_pins
   if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
                 -max_buffer_percent $buffer_percent -max_iterations 1000 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
@@ -148,6 +172,7 @@ proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
     }
     puts "hold: repair_timing stopped at its cap of $buffer_percent% of the cells in buffers"
   }
+  unset_path_exceptions -hold -to $tile_pins
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: after repair_timing, %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
   mend_hold_endpoints $hold_margin $setup_margin 4 1000
