@@ -44,9 +44,9 @@ history of the passes*.
 | Tile timing, extracted | setup at SS, hold at SS and FF, both modes | setup +12.2 ps, hold +9.5 ps | T9 |
 | Tile clock tree | port registers within 30 ps of the mean | 353.8 ps insertion, 48.9 ps skew, port registers -24.8 to +19.0 ps (SS) | T9 |
 | Tile routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's | T9 |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11); 28 checks with the outline goal, die area 8,680.35 um2 of 8,970 (T12's database) | T9, T11, T12 |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11); 28 checks with the outline goal, die area 8,680.35 um2 of 8,970 (T12's database); 27 passed, setup +12.2 ps, hold +9.5 ps, die area 8,680.3 um2, rebuilt from an empty build folder (T13) | T9, T11, T12, T13 |
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
-| Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge: 711.1 ps mean insertion, 200.9 ps spread; port registers -23.7 to +38.7 ps (SS, 1 of 537 over 30 ps), -10.4 to +22.6 ps (FF); west entry of P13: 974.1 ps, 107 over 30 ps | P14, P13 (tree stage) |
+| Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge: 711.1 ps mean insertion, 200.9 ps spread; port registers -23.7 to +38.7 ps (SS, 1 of 537 over 30 ps), -10.4 to +22.6 ps (FF); west entry of P13: 974.1 ps, 107 over 30 ps | P14 and P15 alike, P13 (tree stage) |
 | Top global route | no overflow, timing nearly met | 0 overflows, setup +5.0 ps after repair, hold -52.7 ps (FF); P12 +5.2 ps, -53.4 ps, 205 pins over the 290 ps slew aim | P13 |
 | Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds | P13, P12 |
 | Channels between tiles | at most 10 um | 7.97 to 8.18 um, 6.98 to 8.18 um to the band | P10, P11, P12 |
@@ -68,6 +68,7 @@ are from the sign-off runs of this commit's RTL.
 | P13, T12 | one `make signoff` of `1407879`, ECO rounds from the scripts of `69282e8` and `ca7f544`, figures from the tree and route stages |
 | C1 | the tree stage of `0bbe1b3` on P13's placement |
 | P14 | `make top-views` of `c769972` from P13's build folder, top from its pins; the tile's sign-off again on T12's database at `5c2e743` |
+| T13, P15 | an empty build folder: the tile to its routed database at `adcc6e8`, then `make signoff` at `99b7f4d` (views and tile sign-off) and again at `693706d` from the top's global route |
 | Mutants | a clean clone of `d778e8c`, the RTL before the tile's assertion guard |
 
 ## Closed and open items
@@ -90,8 +91,16 @@ Closed at this commit:
   reviewed as a plan change (design review, rows R1 to R9).
 - Every tile signal input has a driver beside its pin, and the tile's views
   limit the edge at each input to what its own sign-off assumed.
-- A clean clone of `5c2e743` passed `.ci/run` with an empty HOME in 17.2
-  minutes.
+- A clean clone of `5d103b2` passed `.ci/run` with an empty HOME in 18.4
+  minutes, beside the top's build.
+- The tile's Liberty views carry the derates and the worst clock and data
+  edges in their check arcs, and limit the edge at the clock pin too: the
+  arcs that `write_timing_model` writes read hold at the tile's inputs 19 to
+  33 ps better than the routed netlist, which was the flat-timing gap of P12
+  (run record *Tile views against the netlist*).
+- The ECO route's cap was seen to stop its stage on a bad input (`make
+  eco-route-bad`, run record *Top eighth pass to GDS (P15)*).
+- The tree stage's clock walks are one procedure (`flow/top/tile_clock.tcl`).
 - Hand-off views of both levels from P12's final databases. The top's views
   are those of a macro that is not signed off.
 
@@ -103,10 +112,15 @@ Open (each is listed in `signoff/pending`):
   invocation. P13 stopped in its first ECO round, so none of its figures is a
   sign-off figure.
 
-The scan ports' multicycle paths, the unfactored clock and ECO scripts, the
-top's size against its estimate and the egress rate under back-pressure are
-also open. They are described in the run record *Status history of the
-passes*, with the earlier passes P10 to P13 and the clean-clone CI times.
+The scan ports' multicycle paths, the code shared by the tile's and the
+top's ECO scripts (not yet factored), the top's size against its estimate and
+the egress rate under back-pressure are also open. They are described in the
+run record *Status history of the passes*, with the earlier passes P10 to P13
+and the clean-clone CI times. Weaknesses found in P15: the top's tree stage
+does not repeat exactly at a fixed thread count (three registers mirrored
+differently in two runs), the tile views' output arcs still assume an ideal
+clock edge, and the early-start tile views (`TILE_SOURCE`) carry no
+check-arc correction.
 
 ## Tools
 
