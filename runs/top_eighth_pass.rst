@@ -86,10 +86,55 @@ tie between registers at the same x, which the long-wire step's grouping
 by x breaks by the order of the net's pins. Neither difference was traced
 further.
 
-3 Global route
-==============
+3 Global route, first attempt
+=============================
 
 First figures of ``9_groute``: setup -62.6 ps (TNS -1,182.9) at SS, hold
 -13.6 ps at FF, 0 gcells over capacity; after the slew and setup repairs
 setup +27.1 ps, and 4,155 hold endpoints below the 25 ps margin (80 ps at
-the tile pins), a shortfall of 35,912.3 ps.
+the tile pins), a shortfall of 35,912.3 ps (P14's first attempt: 3,977).
+
+``repair_timing -hold`` then spun. From iteration 240 to 1,720 its worst
+endpoint stayed ``u_tile_s7/scan_in[1]`` at -1.541 ps (TNS -2.137 ps), and
+its buffer count rose by about one every ten iterations::
+
+     1700 |      18 |     111 |            0 |    +0.1% |  -1.541 |  -2.137 | u_tile_s7/scan_in[1]
+     1720 |      18 |     127 |            0 |    +0.1% |  -1.541 |  -2.137 | u_tile_s7/scan_in[1]
+
+The net from each tile pin's driver is held (``dont_touch``), so no buffer
+can go where it would help, and ``-max_iterations 1000`` does not bound the
+hold repair; the 1% buffer cap would have ended it thousands of iterations
+later. The stage was stopped at 21:15, 25 minutes into its hold repair.
+
+Cause and fix: the tiles' 1,840 signal pins are set aside from
+``repair_timing -hold`` by a ``set_false_path -hold`` that is removed after
+it (``flow/top/hold_repair.tcl``, commit ``693706d``); the delay-cell step
+that follows mends them in front of their held drivers, as it did for
+P14's RSZ-3017 stop. ``make signoff`` was started again at 21:23 and redid
+only the global-route stage and what follows.
+
+4 The ECO route's cap on a bad input
+====================================
+
+``make eco-route-bad`` took T13's routed database, removed the wires of
+the 8,929 signal nets with a pin in the tile's lower left quarter and
+routed them again through ``route_eco`` with a cap of one round, at four
+threads (``build/checks/eco_route_bad/route.log``)::
+
+    [INFO DRT-0199]   Number of violations = 5354.
+    [INFO DRT-0199]   Number of violations = 1270.
+    eco: route attempt 1, 2 rounds, markers after each: 5354, 1270
+    FAIL  eco route: eco: route ended with 1270 markers at its cap of 1 rounds, see build/checks/eco_route_bad/reports/cap_bad_drc.rpt
+
+``route_eco`` stopped with its error, as it must. The make target itself
+failed on that run, because its pattern lacked the ``eco:`` prefix of the
+message; the pattern was corrected in commit ``24e85f0`` and matched the same log
+with ``grep``. The run took 75 minutes at four threads beside the tile's
+views and the top's placement.
+
+5 Continuous integration
+========================
+
+A clean clone of ``5d103b2`` passed ``.ci/run`` with an empty HOME in
+1,103 s (18.4 minutes), from 20:55, beside the top's tree and global-route
+stages.
