@@ -67,8 +67,20 @@ arc therefore counts from the clock pin. A clock-to-output arc holds the
 insertion delay, an input's setup and hold are shifted by it (the setup of a
 top input is negative), and the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin give the delay itself
-(section 3). The models carry no on-chip variation, so the SoC applies its
-own 5% derate. They describe the functional mode only.
+(section 3). The delay arcs carry no on-chip variation, so the SoC applies
+its own 5% derate to them as to any cell. The setup and hold arcs of each
+input are different: a derate does not reach a check arc, and
+``write_timing_model`` times them with an ideal clock edge, which made a
+tile input's hold read 19 to 33 ps better at SS than the routed netlist
+(run record *Tile views against the netlist*). The views stage therefore
+moves each input's check arcs by the netlist's own difference between those
+conditions and the worst within the model's limits: the block's 5% derates
+on, the clock edge at its limit for hold and ideal for setup, the data edge
+ideal for hold and at its limit for setup. The amounts are written beside
+each model (``*_check_corrections.txt``). On a tile they add 40 to 48 ps of
+hold and 18 to 32 ps of setup at SS. Every input of a tile model, its clock
+among them, carries the ``max_transition`` that its arcs assume (68, 44 and
+30 ps at SS, TT and FF). The models describe the functional mode only.
 
 The SDC files are the block's own constraints, ``set_driving_cell`` included,
 written back by ``write_sdc`` once for each mode and corner with every
