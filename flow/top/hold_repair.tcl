@@ -129,9 +129,16 @@ proc hold_shortfall {hold_margin} {
   return [list [llength $ends] $sum]
 }
 
-# repair_timing -hold up to a cap on its buffers, then delay cells on what
-# it leaves. Uncapped, it does not end once it meets an endpoint that it
-# cannot mend (RSZ-0064): on P13's global-route database with this file's
+# repair_timing -hold to a margin of 0 and up to a cap on its buffers, then
+# delay cells on what it leaves, to the full margin. Asked for the margin
+# itself, repair_timing spun in P15's second global-route attempt: every
+# endpoint met hold by iteration 70 (+1.2 ps), and from there to iteration
+# 420 and beyond it inserted and took back buffers at
+# u_sequencer/last_node[5]/SI, which its setup margin would not let it
+# raise to 25 ps.
+#
+# Uncapped, it does not end once it meets an endpoint that it cannot mend
+# (RSZ-0064): on P13's global-route database with this file's
 # margins it found 4,505 endpoints below 25 ps, had the endpoints below
 # 0 ps at -460.1 ps in total by iteration 500 and no better after, and was
 # still running after 4,320 iterations and 58 minutes; -max_passes 4 did
@@ -165,7 +172,7 @@ proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
   puts [format "hold: %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
   set tile_pins [tile_signal_pins]
   set_false_path -hold -to $tile_pins
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  if {[catch {repair_timing -hold -hold_margin 0 -setup_margin $setup_margin \
                 -max_buffer_percent $buffer_percent -max_iterations 1000 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
@@ -175,7 +182,7 @@ proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
   unset_path_exceptions -hold -to $tile_pins
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: after repair_timing, %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
-  mend_hold_endpoints $hold_margin $setup_margin 4 1000
+  mend_hold_endpoints $hold_margin $setup_margin 6 5000
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: after delay cells, %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
 }
