@@ -86,8 +86,8 @@ tie between registers at the same x, which the long-wire step's grouping
 by x breaks by the order of the net's pins. Neither difference was traced
 further.
 
-3 Global route, first attempt
-=============================
+3 Global route
+==============
 
 First figures of ``9_groute``: setup -62.6 ps (TNS -1,182.9) at SS, hold
 -13.6 ps at FF, 0 gcells over capacity; after the slew and setup repairs
@@ -112,6 +112,20 @@ it (``flow/top/hold_repair.tcl``, commit ``693706d``); the delay-cell step
 that follows mends them in front of their held drivers, as it did for
 P14's RSZ-3017 stop. ``make signoff`` was started again at 21:23 and redid
 only the global-route stage and what follows.
+
+Second attempt (``693706d``, from 21:23): the same figures up to the hold
+repair, which found 3,899 endpoints below the margin without the tile pins.
+Every endpoint met hold (+0.7 ps) by iteration 70, with 73 buffers, and
+from iteration 80 to 420 and beyond the worst endpoint stayed
+``u_sequencer/last_node[5]$_SDFFCE_PN1P_/SI`` at +1.249 ps while the buffer
+column rose and fell between 1 and 40: the tool inserted and took back
+buffers that its 30 ps setup margin would not keep. It was stopped at
+21:38.
+
+Fix (``2422b77``): ``repair_timing -hold`` repairs to 0 ps, which it had
+reached, and the delay-cell step takes every endpoint to the margin where
+setup allows, in up to six passes of up to 5,000 endpoints. ``make
+signoff`` was started again at 21:40.
 
 4 The ECO route's cap on a bad input
 ====================================
