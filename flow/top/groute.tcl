@@ -230,7 +230,7 @@ set tile_clock_pins [set_tile_hold_margin 8.0]
 puts [format "repair: hold WNS at FF %.1f ps, %.1f ps with the tiles' margin" \
         $hold_before [sta::worst_slack -min -corner fast]]
 global_route -start_incremental
-repair_hold $hold_margin_routed $setup_margin_routed
+repair_hold $hold_margin_routed $setup_margin_routed 1.0 1
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/10_congestion_hold.rpt
 unset_clock_uncertainty -hold $tile_clock_pins

@@ -36,7 +36,7 @@ proc set_tile_hold_margin {clock_uncertainty} {
 # a buffer (RSZ-0064), and the ingress registers behind it were never
 # taken. The cell is chosen by the slack to mend: HB1 for up to 20 ps,
 # HB2 beyond.
-proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
+proc mend_hold_endpoints {hold_margin setup_margin passes limit {routed_estimates 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set mended 0
@@ -61,6 +61,15 @@ proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
     }
     set inserted 0
     set skipped  0
+    # Inside an incremental global route, each insert_buffer routes its
+    # nets again at once (P15: FastRoute under every insertion, 18 minutes
+    # into the first pass of 4,044 endpoints), so the cells go in on
+    # placement estimates, and the routes of all new nets are made once,
+    # by the next estimate from global routes. An ECO, timed on extracted
+    # parasitics, keeps them.
+    if {$routed_estimates} {
+      estimate_parasitics -placement
+    }
     foreach item $checked {
       lassign $item pin is_port slack setup
       if {$is_port} {
@@ -95,6 +104,9 @@ proc mend_hold_endpoints {hold_margin setup_margin passes limit} {
         -buffer_name hold_mend_${pass}_$mended -net_name hold_mend_net_${pass}_$mended
       incr inserted
       incr mended
+    }
+    if {$routed_estimates} {
+      estimate_parasitics -global_routing
     }
     puts "eco: hold mend pass $pass, [llength $found] endpoints within $hold_margin ps, $inserted delay cells, $skipped left"
     if {$inserted == 0} {
@@ -167,7 +179,7 @@ proc tile_signal_pins {} {
   return $pins
 }
 
-proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
+proc repair_hold {hold_margin setup_margin {buffer_percent 1.0} {routed_estimates 0}} {
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
   set tile_pins [tile_signal_pins]
@@ -182,7 +194,7 @@ proc repair_hold {hold_margin setup_margin {buffer_percent 1.0}} {
   unset_path_exceptions -hold -to $tile_pins
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: after repair_timing, %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
-  mend_hold_endpoints $hold_margin $setup_margin 6 5000
+  mend_hold_endpoints $hold_margin $setup_margin 6 5000 $routed_estimates
   lassign [hold_shortfall $hold_margin] count shortfall
   puts [format "hold: after delay cells, %d endpoints below %.0f ps, shortfall %.1f ps" $count $hold_margin $shortfall]
 }
