@@ -127,6 +127,18 @@ reached, and the delay-cell step takes every endpoint to the margin where
 setup allows, in up to six passes of up to 5,000 endpoints. ``make
 signoff`` was started again at 21:40.
 
+Third attempt (``2422b77``): ``repair_timing -hold`` to 0 ps found 64
+endpoints, inserted 63 buffers and left 4,044 endpoints below the margin
+(shortfall 33,340.5 ps). The delay-cell step then gave no line for 18
+minutes. A stack of the process showed it in FastRoute under
+``insert_buffer``: inside the stage's incremental global route, every
+insertion routed its new nets at once. Stopped at 22:12.
+
+Fix (``58efe5c``): the delay cells go in on placement estimates, and one
+estimate from global routes at the end of each pass routes all new nets
+together; an ECO, which times on extracted parasitics, keeps them. ``make
+signoff`` was started again at 22:14.
+
 4 The ECO route's cap on a bad input
 ====================================
 
