@@ -84,4 +84,8 @@ C1   top    clock tree         -13.0     -69       +3.1       --        --      
 P14  top    clock tree         -9.9      -27       +3.3       --        --      --          Top seventh pass (P14), 3
 P14  top    global route       -75.6     -1,236    -14.9      0         --      --          Top seventh pass (P14), 4
 P14  top    groute repair      +29.3     0         --         --        --      --          Top seventh pass (P14), 4
+T13  tile   sign-off           +12.2     0         +9.5       0         0       5,252.5     Top eighth pass (P15), 1
+P15  top    clock tree         -9.9      -27       +3.3       --        --      --          Top eighth pass (P15), 2
+P15  top    global route       -62.6     -1,183    -13.6      0         --      --          Top eighth pass (P15), 3
+P15  top    groute repair      -20.3     -221      +9.7       0         --      --          Top eighth pass (P15), 3
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

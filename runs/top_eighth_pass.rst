@@ -139,7 +139,49 @@ estimate from global routes at the end of each pass routes all new nets
 together; an ECO, which times on extracted parasitics, keeps them. ``make
 signoff`` was started again at 22:14.
 
-4 The ECO route's cap on a bad input
+Fourth attempt (``58efe5c``, from 22:14), ``build/gnn_top/logs/9_groute.log``::
+
+    hold: after repair_timing, 4044 endpoints below 25 ps, shortfall 33340.5 ps
+    eco: hold mend pass 0, 1 endpoints within 25.0 ps, 4044 delay cells, 0 left
+    eco: hold mend pass 1, 1 endpoints within 25.0 ps, 487 delay cells, 0 left
+    eco: hold mend pass 2, 1 endpoints within 25.0 ps, 127 delay cells, 0 left
+    eco: hold mend pass 3, 1 endpoints within 25.0 ps, 26 delay cells, 0 left
+    eco: hold mend pass 4, 1 endpoints within 25.0 ps, 9 delay cells, 0 left
+    eco: hold mend pass 5, 0 endpoints within 25.0 ps, 0 delay cells, 0 left
+    hold: after delay cells, 0 endpoints below 25 ps, shortfall 0.0 ps
+    setup WNS -20.3 ps, TNS -220.7 ps (slow); hold WNS 9.7 ps (fast)
+    repair: 0 gcells over capacity after the incremental routes
+
+The endpoint count in the pass lines reads 1 because the pin-location
+query overwrote the list's variable (corrected for the next run; the cell
+counts are right). The stage took 18 minutes and added 4,693 delay cells
+and 63 hold buffers. Before the delay cells setup stood at +27.1 ps; after
+them it is -20.3 ps (TNS -220.7 ps) at SS: the setup guard of the
+delay-cell step counts twice the slack it mends, and the cells took more
+on some paths, or the new nets' routes took it. Hold is at least +9.7 ps at
+FF and +30.4 ps at SS with every endpoint above its margin before
+legalisation.
+
+``report_check_types`` at the end of the stage lists 64 slew pins over
+the flow's aims: 37 ``res_out_data`` and 7 ``scan_out`` output ports over
+the 290 ps aim (worst ``res_out_data[175]`` at 427.3 ps; sign-off's limit is
+320 ps), and all 16 tile clock pins over the tiles' new clock-pin limit
+(81.8 to 94.6 ps against 30 ps, reported against the fast limit). The
+clock buffer of each column drives both of its tiles' pins across the
+band; the tiles' views now state the edge that their arcs assume, and the
+top does not deliver it.
+
+Detailed routing started at 22:33 at twelve threads.
+
+5 Tile clock pins
+=================
+
+The tree stage now gives each tile clock pin a BUFx12f of its own just
+outside its tile, behind the column's tile buffer, in front of which the
+balance adds its delay (``flow/top/clock_trunk.tcl``). It was tried on
+P15's placement in a folder of its own, beside P15's detailed route.
+
+6 The ECO route's cap on a bad input
 ====================================
 
 ``make eco-route-bad`` took T13's routed database, removed the wires of
@@ -158,7 +200,7 @@ message; the pattern was corrected in commit ``24e85f0`` and matched the same lo
 with ``grep``. The run took 75 minutes at four threads beside the tile's
 views and the top's placement.
 
-5 Continuous integration
+7 Continuous integration
 ========================
 
 A clean clone of ``5d103b2`` passed ``.ci/run`` with an empty HOME in
