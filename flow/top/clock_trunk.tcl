@@ -158,12 +158,28 @@ proc build_clock_trunk {tile_pins} {
   }
 
   # Tile pins behind a buffer of their own beside the column's leaf, in
-  # front of which the balance adds its delay
+  # front of which the balance adds its delay. Each pin then has a buffer
+  # of its own just outside its tile, so that the edge at the pin is the
+  # one that the tile's views allow (68 ps at SS, 30 ps at FF): the leaf's
+  # buffer driving both pins across the band delivered 82 to 95 ps (P15's
+  # global route).
   global clock_trunk_buffer
+  set pin_master [tile_clock_master $clock_trunk_buffer]
   dict for {column entry} $columns_tree {
     set tile_net [tile_clock_net clock_htree_tiles_${column}_net]
     foreach row {n s} {
-      [lindex [dict get $columns $column $row] 0] connect $tile_net
+      lassign [dict get $columns $column $row] pin pin_x pin_y
+      set tile_box [[$pin getInst] getBBox]
+      set pin_y_dbu [expr {$pin_y * $dbu}]
+      if {abs($pin_y_dbu - [$tile_box yMin]) < abs($pin_y_dbu - [$tile_box yMax])} {
+        set buffer_y [expr {[$tile_box yMin] - 0.5 * $dbu - [$pin_master getHeight]}]
+      } else {
+        set buffer_y [expr {[$tile_box yMax] + 0.5 * $dbu}]
+      }
+      set buffer_x [expr {$pin_x * $dbu - [$pin_master getWidth] / 2.0}]
+      set pin_net [tile_clock_net clock_htree_tile_${row}${column}_net]
+      $pin connect $pin_net
+      tile_clock_stage clock_htree_tile_${row}${column} $clock_trunk_buffer $buffer_x $buffer_y $tile_net $pin_net
     }
     set leaf_x [lindex [dict get $columns $column n] 1]
     tile_clock_stage clock_htree_tiles_$column $clock_trunk_buffer [clock_trunk_um $leaf_x] \

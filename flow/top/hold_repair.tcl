@@ -97,7 +97,7 @@ proc mend_hold_endpoints {hold_margin setup_margin passes limit {routed_estimate
         }
       }
       # At the pin, not the cell's origin, which on a tile lies far from it
-      lassign [$load getAvgXY] found x y
+      lassign [$load getAvgXY] located x y
       set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
       insert_buffer -load_pins [get_pins $load_name] -buffer_cell $cell \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
