@@ -179,7 +179,28 @@ Detailed routing started at 22:33 at twelve threads.
 The tree stage now gives each tile clock pin a BUFx12f of its own just
 outside its tile, behind the column's tile buffer, in front of which the
 balance adds its delay (``flow/top/clock_trunk.tcl``). It was tried on
-P15's placement in a folder of its own, beside P15's detailed route.
+P15's placement in a folder of its own, at three threads beside P15's
+detailed route, with the tree stage's own clock reports and a slew query
+of the 16 tile clock pins:
+
+=======================================  ===================  ===================
+Figure                                   P15 tree stage       Trial
+=======================================  ===================  ===================
+Mean insertion, SS / FF (ps)             711.1 / 438.1        712.0 / 438.5
+Register spread, SS (ps)                 200.9                203.6
+Port registers from the mean, SS (ps)    -23.7 to +38.7 (1)   -24.6 to +37.8 (1)
+Port registers from the mean, FF (ps)    -10.4 to +22.6       -10.8 to +22.2
+Tile clock-pin slew (ps)                 81.8 to 94.6 (GR)    16.8 (placement)
+Setup after repair, SS (ps)              -9.9                 +10.3
+Hold after repair, FF (ps)               +3.3 (83 buffers)    +2.7 (140 buffers)
+=======================================  ===================  ===================
+
+The P15 slew is the global-route figure and the trial's is on placement
+estimates, so they are not like for like; the trial's pin nets are a few
+microns long. The change was taken (``702d778``), P15's detailed route was
+stopped at 23:02 in its second round (15,374 markers after its first; P13:
+15,187), and ``make signoff`` was started again from the tree stage as run
+P16, which this record does not cover.
 
 6 The ECO route's cap on a bad input
 ====================================
