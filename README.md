@@ -47,8 +47,8 @@ history of the passes*.
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11); 28 checks with the outline goal, die area 8,680.35 um2 of 8,970 (T12's database); 27 passed, setup +12.2 ps, hold +9.5 ps, die area 8,680.3 um2, rebuilt from an empty build folder (T13) | T9, T11, T12, T13 |
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
 | Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge: 711.1 ps mean insertion, 200.9 ps spread; port registers -23.7 to +38.7 ps (SS, 1 of 537 over 30 ps), -10.4 to +22.6 ps (FF); west entry of P13: 974.1 ps, 107 over 30 ps | P14 and P15 alike, P13 (tree stage) |
-| Top global route | no overflow, timing nearly met | 0 overflows, setup +5.0 ps after repair, hold -52.7 ps (FF); P12 +5.2 ps, -53.4 ps, 205 pins over the 290 ps slew aim | P13 |
-| Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds | P13, P12 |
+| Top global route | no overflow, timing nearly met | P15 with the corrected tile views: 0 overflows, hold to its 25 ps margin (80 ps at the tile pins) with 4,693 delay cells, then setup -20.3 ps (SS) and hold +9.7 ps (FF), 44 output ports and 16 tile clock pins over their slew limits; P13: setup +5.0 ps, hold -52.7 ps | P15, P13 |
+| Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds; P15 15,374 after its first, stopped for the tile clock-pin change | P13, P12, P15 |
 | Channels between tiles | at most 10 um | 7.97 to 8.18 um, 6.98 to 8.18 um to the band | P10, P11, P12 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366, one fabric chain of 338; shift simulation passes | T9, P10, `make check-scan` |
@@ -68,7 +68,7 @@ are from the sign-off runs of this commit's RTL.
 | P13, T12 | one `make signoff` of `1407879`, ECO rounds from the scripts of `69282e8` and `ca7f544`, figures from the tree and route stages |
 | C1 | the tree stage of `0bbe1b3` on P13's placement |
 | P14 | `make top-views` of `c769972` from P13's build folder, top from its pins; the tile's sign-off again on T12's database at `5c2e743` |
-| T13, P15 | an empty build folder: the tile to its routed database at `adcc6e8`, then `make signoff` at `99b7f4d` (views and tile sign-off) and again at `693706d` from the top's global route |
+| T13, P15 | an empty build folder: the tile to its routed database at `adcc6e8`, then `make signoff` at `99b7f4d` (views and tile sign-off, top to its tree stage) and again from the top's global route at `693706d`, `2422b77` and `58efe5c` (the figures) |
 | Mutants | a clean clone of `d778e8c`, the RTL before the tile's assertion guard |
 
 ## Closed and open items
@@ -110,7 +110,14 @@ Open (each is listed in `signoff/pending`):
 - Flat timing across the hierarchy misses on P12.
 - `make signoff` has not yet ended with every run complete in one
   invocation. P13 stopped in its first ECO round, so none of its figures is a
-  sign-off figure.
+  sign-off figure. P15, a clean rebuild on a new machine, signed off the tile
+  (T13) and reached the top's detailed route after three fixes to the hold
+  repair before routing; its tile clock pins then read 82 to 95 ps against
+  the 30 to 68 ps that the tile's views now state, so the tree stage gives
+  each pin a buffer of its own (16.8 ps in a trial) and the top is being
+  rebuilt from its tree stage (run record *Top eighth pass to GDS (P15)*).
+- After the delay cells, P15's global route read setup -20.3 ps at SS, and
+  44 output ports stay over the flow's 290 ps slew aim (worst 427.3 ps).
 
 The scan ports' multicycle paths, the code shared by the tile's and the
 top's ECO scripts (not yet factored), the top's size against its estimate and
