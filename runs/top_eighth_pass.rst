@@ -227,3 +227,13 @@ views and the top's placement.
 A clean clone of ``5d103b2`` passed ``.ci/run`` with an empty HOME in
 1,103 s (18.4 minutes), from 20:55, beside the top's tree and global-route
 stages.
+
+8 First figures of P16
+======================
+
+P16 (``make signoff`` at ``702d778``, from the tree stage on P15's
+placement), read from its logs while its detailed route ran: after global
+route and repair, 3,726 hold endpoints below the margin after
+``repair_timing``, none after the delay cells, setup -2.5 ps (TNS -4.1 ps)
+at SS, hold +12.6 ps at FF, 0 gcells over capacity; detailed route 2,511
+and then 470 markers in its early rounds. P16 gets a record of its own.
