@@ -138,9 +138,12 @@ top-early-netlist: $(TOP_BUILD)/synth/1_synth.v
 # checks beside the top's sign-off, each on its own threads. A level whose
 # sign-off fails does not stop the rest; the target fails at the end if
 # any run or check failed, and a top that did not build is not signed off.
+# The top's sign-off has the machine to itself but for the own checks, so
+# it takes more threads than the top's build (P12's took 1 h 46 min at 6).
 TILE_CORES         ?= 8
 TOP_CORES          ?= 6
 TILE_SIGNOFF_CORES ?= 6
+TOP_SIGNOFF_CORES  ?= 10
 CHECK_JOBS         ?= 4
 
 signoff:
@@ -151,7 +154,7 @@ signoff:
 	  > build/signoff/gnn_tile.log 2>&1 & tile_run=$$!; \
 	if $(MAKE) top-gds top-views NUM_CORES=$(TOP_CORES); then \
 	  $(MAKE) -k -j $(CHECK_JOBS) checks xprop > build/signoff/checks.log 2>&1 & checks_run=$$!; \
-	  $(SIGNOFF) run signoff/gnn_top.toml -j $(TOP_CORES) --out build/signoff/gnn_top || status=1; \
+	  $(SIGNOFF) run signoff/gnn_top.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/gnn_top || status=1; \
 	  wait $$checks_run || status=1; \
 	  cat build/signoff/checks.log; \
 	else \
