@@ -197,3 +197,27 @@ eco-route-bad: $(TILE_BUILD)/9_route.odb
 	$(call check_bad,$(CHECKS)/eco_route_bad/route.log,FLOW_DIR=$(CURDIR)/flow TILE_ROUTED=$(TILE_BUILD)/9_1_droute.odb \
 	  OUT=$(CHECKS)/eco_route_bad LOG_PATH=$(CHECKS)/eco_route_bad/route.log ROUTE_ITERATIONS=1 \
 	  openroad -exit -no_init -threads $(ECO_ROUTE_BAD_THREADS) tests/eco_route/route_cap_bad.tcl,^FAIL  eco route: eco: route (ended with|stalled at))
+
+# ----------------------------------------------------------------------------
+# The tile's Liberty views against its routed netlist
+# ----------------------------------------------------------------------------
+# A measurement, not a check: times the tile alone at SS and FF from its
+# final netlist and SPEF and from a wrapper around its Liberty view, with
+# the same constraints (scripts/view_accuracy.tcl), and prints the view's
+# slack minus the netlist's over the timed inputs. A positive hold figure
+# means the view is optimistic (run record Tile views against the netlist).
+VIEW_ACCURACY := $(CHECKS)/view_accuracy
+.PHONY: view-accuracy
+view-accuracy: $(CHECK_TILE_NETLIST) $(CHECK_TILE_LIB_SLOW) $(CHECK_TILE_LIB_FAST)
+	@mkdir -p $(VIEW_ACCURACY)
+	$(PYTHON) scripts/tile_wrapper.py $(CHECK_TILE_NETLIST) $(VIEW_ACCURACY)/wrapper.v
+	for corner in slow fast; do \
+	  VIEW=netlist CORNER=$$corner TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) \
+	    OUT=$(VIEW_ACCURACY)/netlist_$$corner.txt sta -no_init -exit scripts/view_accuracy.tcl \
+	    > $(VIEW_ACCURACY)/netlist_$$corner.log 2>&1 || { tail -20 $(VIEW_ACCURACY)/netlist_$$corner.log; exit 1; }; \
+	  VIEW=view CORNER=$$corner TILE_LIB=$(TILE_BUILD)/abstract/gnn_tile_$$corner.lib WRAPPER=$(VIEW_ACCURACY)/wrapper.v \
+	    OUT=$(VIEW_ACCURACY)/view_$$corner.txt sta -no_init -exit scripts/view_accuracy.tcl \
+	    > $(VIEW_ACCURACY)/view_$$corner.log 2>&1 || { tail -20 $(VIEW_ACCURACY)/view_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/view_accuracy_summary.py $$corner $(VIEW_ACCURACY)/netlist_$$corner.txt \
+	    $(VIEW_ACCURACY)/view_$$corner.txt || exit 1; \
+	done

@@ -32,14 +32,8 @@ set label ${view}_${mode}_${corner}
 # fast, all three flavours. The SRAMs have a typical view only, which the
 # SDC derates.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
-foreach flavour {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-}
+source [file join [file dirname [info script]] asap7_cells.tcl]
+read_asap7_cells [dict get {slow SS fast FF} $corner]
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 if {$view eq "top"} {

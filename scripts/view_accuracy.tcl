@@ -16,16 +16,10 @@ if {$view ni {netlist view} || $corner ni {slow fast}} {
 }
 set process    [dict get {slow SS fast FF} $corner]
 set transition [dict get {slow 68 fast 30} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] asap7_cells.tcl]
 
 if {$view eq "netlist"} {
-  foreach flavour {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-  }
+  read_asap7_cells $process
   read_verilog $::env(TILE_NETLIST)
   link_design gnn_tile
   read_spef $::env(TILE_SPEF)
