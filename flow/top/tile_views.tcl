@@ -5,7 +5,6 @@
 # of its own: with both corners loaded, the fast view would take the slow
 # clock-to-output and hide hold misses at the top.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
 set views_dir    $::env(TILE_VIEWS)
 set corner       $::env(VIEW_CORNER)
 set process      [dict get {slow SS typical TT fast FF} $corner]
@@ -15,13 +14,8 @@ source $platform_dir/liberty_suppressions.tcl
 # ----------------------------------------------------------------------------
 # One corner
 # ----------------------------------------------------------------------------
-foreach flavour {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-}
+source $::env(FLOW_DIR)/../scripts/asap7_cells.tcl
+read_asap7_cells $process
 
 read_db $::env(TILE_SOURCE)
 

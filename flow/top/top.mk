@@ -62,7 +62,7 @@ endef
 TOP_SYNTH_IN  := $(call content,top_synth,$(TOP_RTL) $(TOP_CONFIG))
 TOP_COMMON_IN := $(call content,top_common,$(TOP_COMMON))
 TOP_SDC_IN    := $(call content,top_sdc,$(TOP_SDC))
-TOP_VIEWS_IN  := $(call content,top_tile_views,$(TOP_SCRIPTS)/tile_views.tcl flow/constraints/gnn_tile.sdc)
+TOP_VIEWS_IN  := $(call content,top_tile_views,$(TOP_SCRIPTS)/tile_views.tcl flow/constraints/gnn_tile.sdc scripts/asap7_cells.tcl)
 top_script     = $(call content,top_$(basename $(1)),$(TOP_SCRIPTS)/$(1))
 TOP_HOLD_IN   := $(call top_script,hold_cells.tcl)
 TOP_REPAIR_IN := $(call top_script,hold_repair.tcl)
