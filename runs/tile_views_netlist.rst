@@ -104,8 +104,39 @@ pessimistic for hold; it is not measured here. The early-start views that
 ``flow/top/tile_views.tcl`` writes from an unfinished tile (``TILE_SOURCE``)
 carry no correction.
 
-4 Commands
+4 Corrected views, measured
+===========================
+
+``make view-accuracy`` repeats the measurement of section 1 on the
+corrected views of run P17's tile (T14, written at ``3186bb0``), with the
+same constraints: every input and the clock at the corner's limit of
+68 ps (SS) or 30 ps (FF). View minus netlist, over the 113 inputs
+(``build/checks/view_accuracy``, 24 December):
+
+=======  ==========================  ==========================
+Corner   Setup (ps)                  Hold (ps)
+=======  ==========================  ==========================
+SS       -21.4 mean, -23.3 to -21.2  -19.9 mean, -21.4 to -12.4
+FF       -6.3 mean, -8.1 to -6.1     -7.9 mean, -8.6 to -3.9
+=======  ==========================  ==========================
+
+The views now read worse than the netlist at every input, for setup and
+hold. That is the margin that the correction keeps by design: it adds the
+worst case over the edges the view allows (hold with an ideal data edge,
+setup with an ideal clock edge), and this measurement puts both edges at
+the limit, where the netlist's hold is about 20 ps better at SS than with
+a sharp data edge (section 2, ``ctl_bank``: -172.7 against -193.8 ps) and
+its setup gains from the later clock. At the top the data edges at the
+tile pins are sharp, so the hold figure there should lie near zero; the
+flat-timing check measures it on the routed top.
+
+5 Commands
 ==========
+
+``make view-accuracy`` writes the wrapper and runs the four sessions
+below, then prints the differences with ``scripts/view_accuracy_summary.py``
+(which stops on an unparsed line or a port missing from one side). By
+hand:
 
 ::
 
@@ -116,7 +147,7 @@ carry no correction.
     VIEW=view CORNER=slow TILE_LIB=build/gnn_tile/abstract/gnn_tile_slow.lib \
       WRAPPER=WRAP.v OUT=view_slow.txt sta -no_init -exit scripts/view_accuracy.tcl
 
-and the same with ``CORNER=fast``. The measurement read run T13's views,
+and the same with ``CORNER=fast``. Section 1's measurement read run T13's views,
 written at commit adcc6e8 without the correction. The corrected slow and
 fast views above were written by ``flow/tile/views.tcl`` at commit f322649
 in a scratch folder from T13's database; run P15 writes them again in its
