@@ -22,14 +22,22 @@ set dbu   [$block getDbUnitsPerMicron]
 # The placer draws each port buffer toward its loads, so the port itself
 # drove the wire between (P10: 380 ps of slew at input861/A, a port load of
 # 25 fF and 108 ps at dma_in_data[1]). Each input buffer is moved to its
-# pin and drives that wire itself, where the repair can size it. Output
-# buffers stay by their drivers: moved to their pins in P11, they took the
-# long wire at their inputs, behind drivers that the repair did not size
-# (sign-off: 488.9 ps at output1417/A, the worst of 100 slew pins).
+# pin and drives that wire itself, where the repair can size it.
+#
+# Output buffers go to their pins too. Left by their drivers, they drove
+# the wire to the pin themselves: in P17's global route, output1097, a
+# BUFx2 190 um from res_out_data[175], gave 427.2 ps there, and 44 output
+# ports ended over the 290 ps aim. repair_design does not buffer a net
+# that ends at an output port: on P17's repaired database it counted 21
+# such nets and inserted nothing. Moved to their pins in P11, the buffers
+# took the long wire at their inputs behind drivers that the repair did not
+# size (sign-off: 488.9 ps at output1417/A); since P12 the drivers step
+# below upsizes such drivers, and repair_design buffers the wire, which no
+# longer ends at a port.
 set core [$block getCoreArea]
 set moved_buffers 0
 foreach inst [$block getInsts] {
-  if {![regexp {^input[0-9]+$} [$inst getName]]} {
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
     continue
   }
   foreach term [$inst getITerms] {
@@ -47,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
-puts "groute: $moved_buffers input port buffers moved to their pins"
+puts "groute: $moved_buffers port buffers moved to their pins"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

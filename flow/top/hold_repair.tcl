@@ -36,6 +36,18 @@ proc set_tile_hold_margin {clock_uncertainty} {
 # a buffer (RSZ-0064), and the ingress registers behind it were never
 # taken. The cell is chosen by the slack to mend: HB1 for up to 20 ps,
 # HB2 beyond.
+#
+# A delay cell costs setup its own delay at SS, whatever the slack it
+# mends. On P17's global-route database the HB1 cells that this step had
+# inserted took 29.5 to 62.9 ps at SS (median 40.7) and the HB2 cells 40.7
+# to 86.1 ps (median 58.8), against 11.8 to 25.4 and 19.6 to 40.6 ps at FF;
+# the guard of twice the slack to mend let them take setup from +21.4 ps
+# to -22.5 ps (TNS -317.7 ps), and each of the 48 endpoints below 0 ps at
+# SS lay behind one of them. Each cell is now charged its largest SS delay
+# seen there, rounded up; where the HB2 that a slack asks for does not fit,
+# an HB1 may, and mends part of it.
+set hold_cell_setup_cost {HB1xp67_ASAP7_75t_R 65.0 HB2xp67_ASAP7_75t_R 90.0}
+
 proc mend_hold_endpoints {hold_margin setup_margin passes limit {routed_estimates 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -76,15 +88,18 @@ proc mend_hold_endpoints {hold_margin setup_margin passes limit {routed_estimate
         incr skipped
         continue
       }
-      # A cell is taken to add up to twice the slack it mends, at the
-      # slow corner, so setup must keep its margin after that
+      # Setup at the pin must keep its margin after the cell's own delay at
+      # the slow corner
       set need [expr {$hold_margin - $slack}]
-      if {$setup - 2 * $need < $setup_margin} {
-        puts [format "eco: hold at %s (%.1f ps) left, setup %.1f ps" [get_full_name $pin] [expr {$hold_margin - $need}] $setup]
+      set cell [expr {$need > 20.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+      if {$setup - [dict get $::hold_cell_setup_cost $cell] < $setup_margin} {
+        set cell HB1xp67_ASAP7_75t_R
+      }
+      if {$setup - [dict get $::hold_cell_setup_cost $cell] < $setup_margin} {
+        puts [format "eco: hold at %s (%.1f ps) left, setup %.1f ps" [get_full_name $pin] $slack $setup]
         incr skipped
         continue
       }
-      set cell [expr {$need > 20.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
       # A tile pin's net from its driver is held, so the cell goes in front
       # of the driver (P14: RSZ-3017 at u_tile_s6/ctl_shift[3])
       set load [sta::sta_to_db_pin $pin]
