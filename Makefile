@@ -146,7 +146,16 @@ TILE_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES  ?= 10
 CHECK_JOBS         ?= 4
 
+# Under make -n, make still runs each recipe line that names $(MAKE), and
+# the sign-off commands share those lines: a dry run of this target would
+# run them (P17 lost 30 minutes to one). It prints the stages instead.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 signoff:
+ifneq ($(DRY_RUN),)
+	@echo "signoff: not run under make -n; the stages that would run:"
+	$(MAKE) tile-gds top-tile-views top-gds top-views
+else
 	$(MAKE) tile-gds top-tile-views NUM_CORES=$(TILE_CORES)
 	mkdir -p build/signoff
 	status=0; \
@@ -163,6 +172,7 @@ signoff:
 	wait $$tile_run || status=1; \
 	tail -40 build/signoff/gnn_tile.log; \
 	exit $$status
+endif
 
 # ----------------------------------------------------------------------------
 # Continuous integration
