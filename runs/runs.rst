@@ -88,4 +88,9 @@ T13  tile   sign-off           +12.2     0         +9.5       0         0       
 P15  top    clock tree         -9.9      -27       +3.3       --        --      --          Top eighth pass (P15), 2
 P15  top    global route       -62.6     -1,183    -13.6      0         --      --          Top eighth pass (P15), 3
 P15  top    groute repair      -20.3     -221      +9.7       0         --      --          Top eighth pass (P15), 3
+T14  tile   sign-off           +13.1     0         +9.6       0         0       5,252.5     Top tenth pass (P17), 2
+P17  top    clock tree         +10.3     0         +2.7       --        --      --          Top tenth pass (P17), 3
+P17  top    global route       -63.2     -1,535    -12.9      0         --      --          Top tenth pass (P17), 4
+P17  top    groute repair      -22.5     -318      +14.0      0         --      --          Top tenth pass (P17), 4
+P17  top    detailed route     --        --        --         --        15,612  --          Top tenth pass (P17), 4
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -1,0 +1,176 @@
+.. ----------------------------------------------------------------------------
+.. top_tenth_pass.rst  Run P17: a clean rebuild with the tile clock-pin buffers
+.. ----------------------------------------------------------------------------
+
+##############################
+Top tenth pass to GDS (P17)
+##############################
+
+Run P17 rebuilds both levels from an empty build folder on a new machine
+with one ``make signoff TOP_ROUTE_CORES=12`` at ``3186bb0``, whose flow
+scripts are those of ``702d778``: the tile clock-pin buffers of the tree
+stage, the hold steps of P15's fourth global-route attempt and the tile
+views with corrected check arcs. The run was started in a second checkout,
+so that scripts changed in the first do not reach it. Its tile is run T14.
+Run P16, started from P15's tree stage with the same scripts (run record
+*Top eighth pass to GDS (P15)*, section 8), ended in its detailed route
+when its machine was replaced, and left no database.
+
+1 Sequence
+==========
+
+======  =================================================================
+Time    Step
+======  =================================================================
+00:56   ``make signoff TOP_ROUTE_CORES=12`` at ``3186bb0``, empty build
+        folder; ``make top-synth NUM_CORES=4`` beside it (41 s)
+01:06   tile placed and its tree built; detailed route from 01:06 to 02:11
+        in 7 rounds (12,545, 1,798, 1,432, 50, 5, 5, 0 markers)
+02:12   tile ECO: setup +13.0 ps (SS), hold +9.6 ps (FF), shift-mode
+        hold +9.6 ps, so ``eco: timing met, no change``
+02:16   tile views written (80 minutes from the empty folder); the tile's
+        sign-off starts beside the top's floorplan
+02:29   ``SIGNOFF PASS gnn_tile: 27 passed`` (T14, 762 s at six threads)
+======  =================================================================
+
+2 Tile T14
+==========
+
+``build/signoff/gnn_tile.log``::
+
+    PASS  slack        30 of 30 items passed, 118 s
+    PASS  clocks       10 of 10 items passed, 393 s
+    PASS  drc          3 of 3 items passed, 696 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS gnn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... die_area_um2=8680.3 core_area_um2=8468.1 cell_area_um2=5252.5 wire_length_um=1.5059e+05
+             ... setup_slack_ns=0.013093 hold_slack_ns=0.009587 timed_endpoints=28324
+
+T14 is not T13 exactly: with the same tile scripts (only
+``flow/common/handoff.tcl``, which writes the views, changed since T13's
+``adcc6e8``), the same thread count (8) and the same cell area, its first
+routing round left 12,545 markers against T13's 12,323, it took seven
+rounds against six, and setup and hold at sign-off read +13.1 and +9.6 ps
+against +12.2 and +9.5 ps. T13 had rebuilt T12 exactly on another
+machine; the placement and tree logs of T13 were not kept, so where the
+two runs part was not found. This is listed as a weakness: a rebuild
+repeats a tile's figures to about a picosecond, not exactly.
+
+The corrections added to the views' check arcs (mean over the inputs,
+rise and fall, ps): hold +43.2 / +43.7 and setup +23.3 / +23.8 at SS,
++27.2 / +27.4 and +16.4 / +16.8 at TT, +17.8 / +17.9 and +12.5 / +12.8 at
+FF, within 0.7 ps of T13's. ``make view-accuracy`` on T14 reads the
+corrected views 19.9 ps (hold) and 21.4 ps (setup) worse than the netlist
+at SS, and 7.9 and 6.3 ps at FF, with both edges at the limit (run record
+*Tile views against the netlist*, section 4).
+
+3 Top placement and tree
+========================
+
+======  =================================================================
+Time    Step
+======  =================================================================
+02:16   top floorplan, pins, macros, taps and grid (6 minutes)
+02:47   top placed (31 minutes from its floorplan): setup +3.3 ps on
+        ideal clocks
+03:03   tree stage done (16 minutes), with the tile clock-pin buffers
+======  =================================================================
+
+The tree stage's reports (``reports/8_cts_clock_slow.txt`` and
+``8_cts_clock_fast.txt``) and its last slack line give the same figures as
+the trial of the tile clock-pin buffers on P15's placement (run record *Top
+eighth pass to GDS (P15)*, section 5), to the tenth of a ps:
+
+=======================================  ===================  ===================
+Figure                                   Trial on P15         P17
+=======================================  ===================  ===================
+Mean insertion, SS / FF (ps)             712.0 / 438.5        712.0 / 438.5
+Register spread, SS / FF (ps)            203.6 / --           203.6 / 124.9
+Port registers from the mean, SS (ps)    -24.6 to +37.8 (1)   -24.6 to +37.8 (1)
+Port registers from the mean, FF (ps)    -10.8 to +22.2       -10.8 to +22.2
+Setup after repair, SS (ps)              +10.3                +10.3
+Hold after repair, FF (ps)               +2.7                 +2.7
+=======================================  ===================  ===================
+
+The one port register over 30 ps at SS is ``u_egress/res_data[249]``
+(+37.8 ps), within sign-off's 50 ps. The tile pins' arrivals lie 409.6 to
+436.6 ps at SS, so that with the views' 288.8 ps the tiles' registers sit
+-13.5 to +13.5 ps from the top's mean.
+
+4 First global route
+====================
+
+The global-route stage (03:03 to 03:31, ``build/gnn_top/logs/9_groute.log``,
+kept)::
+
+    groute: 341 input port buffers moved to their pins
+    setup WNS -63.2 ps, TNS -1535.4 ps (slow); hold WNS -12.9 ps (fast)
+    groute: 0 gcells over capacity
+    drivers: pass 0, 0 drivers of violating nets, 0 upsized, 0 pins not found
+    setup WNS 21.4 ps, TNS 0.0 ps (slow); hold WNS -13.5 ps (fast)
+    hold: 3740 endpoints below 25 ps, shortfall 28206.5 ps
+    hold: after repair_timing, 3702 endpoints below 25 ps, shortfall 26690.4 ps
+    eco: hold mend pass 0, 3702 endpoints within 25.0 ps, 3702 delay cells, 0 left
+    ...
+    hold: after delay cells, 0 endpoints below 25 ps, shortfall 0.0 ps
+    setup WNS -22.5 ps, TNS -317.7 ps (slow); hold WNS 14.0 ps (fast)
+    repair: 0 gcells over capacity after the incremental routes
+
+and ``report_check_types`` at its end listed 57 pins over the flow's 290 ps
+slew aim, every one a top output port: 44 ``res_out_data`` and 13
+``scan_out`` (worst ``scan_out[217]`` at 446.8 ps and
+``res_out_data[175]`` at 427.2 ps; sign-off's limit is 320 ps). Detailed
+routing started at 03:31; its first round left 15,612 markers (P15:
+15,374).
+
+Two causes were read from the stage's database (``10_repair.odb``) with
+global-route parasitics, while the detailed route ran:
+
+**Output ports.** ``res_out_data[175]`` is driven by its port buffer
+``output1097``, a BUFx2 at (46.7, 174.6) um, 190 um from its pin at (0.1,
+31.1) um, through 30.8 fF of wire: 220.2 ps at the buffer and 427.2 ps at
+the pin. The port buffers were left by their drivers since P11, where
+moved to their pins they took the long wire at their inputs behind
+drivers that nothing sized. ``repair_design`` does not buffer a net that
+ends at an output port: run on the repaired database, it counted 21 slew
+violations, inserted no buffer and left 18 (placement estimates). The
+violators were under the aim at the drivers step and over it at the
+stage's end, after the delay cells' incremental routes.
+
+**Setup.** 48 endpoints were below 0 ps at SS, and the worst path of
+every one of them runs through a delay cell of the hold mend. The mend
+allowed a cell where setup at the pin kept its 30 ps margin after twice
+the slack to mend, but a cell adds its own delay whatever the slack.
+Measured there on 80 cells of each kind:
+
+========  =====================  =====================
+Cell      SS, max (ps)           FF, min (ps)
+========  =====================  =====================
+HB1xp67   29.5 to 62.9 (40.7)    11.8 to 25.4 (16.4)
+HB2xp67   40.7 to 86.1 (58.8)    19.6 to 40.6 (24.5)
+========  =====================  =====================
+
+Range and median. 3,531 HB1 and 134 HB2 cells were in the database.
+
+Fixes (``d33757e``): the global-route stage moves the output port buffers
+to their pins too, so that the long wire lies on the internal net, where
+``repair_design`` buffers it and the drivers step upsizes its driver; the
+hold mend charges each delay cell its largest SS delay seen above, rounded
+up (65 ps for HB1, 90 ps for HB2), takes an HB1 where an HB2 would not
+fit, and leaves an endpoint where neither fits.
+
+The port-buffer move was tried first on P17's tree database in a folder of
+its own, with the rest of the stage unchanged (3 threads, beside the
+detailed route): 700 port buffer pins moved, no slew violator at the
+drivers step, and none in ``report_check_types`` at the stage's end, with
+setup -22.7 ps (TNS -409.5 ps) at SS and hold +13.5 ps at FF after 4,234
+delay cells, the setup loss unchanged, as expected with the old guard.
+P17's detailed route was stopped at 04:05 in its second round, and
+``make signoff`` was started again at ``d33757e`` at 04:34, from the
+global-route stage.
+
+A dry run of ``make signoff`` (``make -n``) meanwhile ran the sign-off
+commands for real, since they share recipe lines with the sub-makes,
+which ``make -n`` runs: it repeated the tile's sign-off and tried the
+top's on a folder without a top, and cost 30 minutes. The target now
+prints the stages under ``make -n`` (``9940750``).
