@@ -174,3 +174,26 @@ commands for real, since they share recipe lines with the sub-makes,
 which ``make -n`` runs: it repeated the tile's sign-off and tried the
 top's on a folder without a top, and cost 30 minutes. The target now
 prints the stages under ``make -n`` (``9940750``).
+
+5 The ECO route's cap on a bad input, through make
+==================================================
+
+``make eco-route-bad ECO_ROUTE_BAD_THREADS=3`` ran on T14's routed database
+from 02:24, beside the top's placement and tree stages and the first
+global route. Its log (``build/checks/eco_route_bad/route.log``)::
+
+    note  eco route: wires of 8929 nets with a pin in the lower left quarter removed
+    eco: route attempt 1 stopped on DRT-1231, wires of 236 nets removed
+    eco: route attempt 2, 2 rounds, markers after each: 7537, 2805
+    FAIL  eco route: eco: route ended with 2805 markers at its cap of 1 rounds, see build/checks/eco_route_bad/reports/cap_bad_drc.rpt
+
+and the target's own line::
+
+    bad input failed as it must: build/checks/eco_route_bad/route.log
+
+The make target now passes on its bad input, which it did not in P15,
+where its pattern lacked the ``eco:`` prefix. The marker count differs
+from P15's (1,270 on T13) with the tile, and this time the first attempt
+stopped on DRT-1231 (a pin without an access point), after which
+``route_eco`` removed the wires of the 236 nets it named and routed again,
+as it is written to.
