@@ -197,3 +197,51 @@ from P15's (1,270 on T13) with the tile, and this time the first attempt
 stopped on DRT-1231 (a pin without an access point), after which
 ``route_eco`` removed the wires of the 236 nets it named and routed again,
 as it is written to.
+
+6 Second global route
+=====================
+
+``make signoff`` at ``d33757e`` redid the global-route stage from 04:34 to
+04:53 (``build/gnn_top/logs/9_groute.log``)::
+
+    groute: 700 port buffers moved to their pins
+    setup WNS -72.5 ps, TNS -1671.7 ps (slow); hold WNS -55.1 ps (fast)
+    groute: 0 gcells over capacity
+    drivers: pass 0, 0 drivers of violating nets, 0 upsized, 0 pins not found
+    setup WNS 24.4 ps, TNS 0.0 ps (slow); hold WNS -55.1 ps (fast)
+    hold: 3796 endpoints below 25 ps, shortfall 29260.5 ps
+    hold: after repair_timing, 3753 endpoints below 25 ps, shortfall 27107.3 ps
+    eco: hold mend pass 0, 3753 endpoints within 25.0 ps, 3736 delay cells, 17 left
+    eco: hold mend pass 1, 380 endpoints within 25.0 ps, 328 delay cells, 52 left
+    eco: hold mend pass 2, 106 endpoints within 25.0 ps, 34 delay cells, 72 left
+    eco: hold mend pass 3, 85 endpoints within 25.0 ps, 13 delay cells, 72 left
+    eco: hold mend pass 4, 72 endpoints within 25.0 ps, 0 delay cells, 72 left
+    hold: after delay cells, 72 endpoints below 25 ps, shortfall 874.0 ps
+    setup WNS 24.4 ps, TNS 0.0 ps (slow); hold WNS 12.3 ps (fast)
+    repair: 0 gcells over capacity after the incremental routes
+
+``report_check_types`` at its end lists no slew, capacitance or fanout
+violator. Against the first global route:
+
+=====================================  ===================  ===================
+Figure                                 First (3186bb0)      Second (d33757e)
+=====================================  ===================  ===================
+Setup after the setup repair, SS (ps)  +21.4                +24.4
+Delay cells / hold buffers             4,188 / 38           4,111 / 37
+Endpoints left below 25 ps             0                    72
+Setup at the end, SS (ps)              -22.5 (TNS -317.7)   +24.4 (TNS 0)
+Hold at the end, FF (ps)               +14.0                +12.3
+Slew pins over 290 ps                  57                   0
+=====================================  ===================  ===================
+
+The 72 endpoints that the mend leaves are all ingress capture registers,
+71 ``u_skid/capture_data_q`` bits and ``u_skid/capture_last_q``, with hold
++2.8 to +24.8 ps at FF and setup 68.3 to 94.7 ps at SS, too little for an
+HB1 at its charged 65 ps with the 30 ps margin. They meet hold at global
+route, short of the margin that the routed wires were seen to take (23.3
+ps at the first percentile, P13); the ECO's hold repair (to 10 ps, with a
+5 ps setup margin) is where they are mended if extraction takes them below
+it. The delay-cell guard has no smaller cell than an HB1: a plain buffer
+for such endpoints is a possible next step, not taken.
+
+Detailed routing started at 04:53 at twelve threads.
