@@ -227,7 +227,7 @@ violator. Against the first global route:
 Figure                                 First (3186bb0)      Second (d33757e)
 =====================================  ===================  ===================
 Setup after the setup repair, SS (ps)  +21.4                +24.4
-Delay cells / hold buffers             4,188 / 38           4,111 / 37
+Delay cells / hold buffers             4,188 / 43           4,111 / 37
 Endpoints left below 25 ps             0                    72
 Setup at the end, SS (ps)              -22.5 (TNS -317.7)   +24.4 (TNS 0)
 Hold at the end, FF (ps)               +14.0                +12.3
