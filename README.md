@@ -44,11 +44,11 @@ history of the passes*.
 | Tile timing, extracted | setup at SS, hold at SS and FF, both modes | setup +12.2 ps, hold +9.5 ps | T9 |
 | Tile clock tree | port registers within 30 ps of the mean | 353.8 ps insertion, 48.9 ps skew, port registers -24.8 to +19.0 ps (SS) | T9 |
 | Tile routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's | T9 |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11); 28 checks with the outline goal, die area 8,680.35 um2 of 8,970 (T12's database); 27 passed, setup +12.2 ps, hold +9.5 ps, die area 8,680.3 um2, rebuilt from an empty build folder (T13) | T9, T11, T12, T13 |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11); 28 checks with the outline goal, die area 8,680.35 um2 of 8,970 (T12's database); 27 passed, setup +12.2 ps, hold +9.5 ps, die area 8,680.3 um2, rebuilt from an empty build folder (T13); 27 passed, setup +13.1 ps, hold +9.6 ps, same die and cell area, rebuilt again (T14) | T9, T11, T12, T13, T14 |
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
-| Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge: 711.1 ps mean insertion, 200.9 ps spread; port registers -23.7 to +38.7 ps (SS, 1 of 537 over 30 ps), -10.4 to +22.6 ps (FF); west entry of P13: 974.1 ps, 107 over 30 ps | P14 and P15 alike, P13 (tree stage) |
-| Top global route | no overflow, timing nearly met | P15 with the corrected tile views: 0 overflows, hold to its 25 ps margin (80 ps at the tile pins) with 4,693 delay cells, then setup -20.3 ps (SS) and hold +9.7 ps (FF), 44 output ports and 16 tile clock pins over their slew limits; P13: setup +5.0 ps, hold -52.7 ps | P15, P13 |
-| Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds; P15 15,374 after its first, stopped for the tile clock-pin change | P13, P12, P15 |
+| Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge with a buffer at each tile clock pin: 712.0 ps mean insertion, 203.6 ps spread; port registers -24.6 to +37.8 ps (SS, 1 of 537 over 30 ps), -10.8 to +22.2 ps (FF); without the pin buffers (P14, P15): 711.1 ps; west entry of P13: 974.1 ps, 107 over 30 ps | P17, P14, P15, P13 (tree stage) |
+| Top global route | no overflow, timing nearly met | P17: 0 overflows, setup +24.4 ps (SS), hold +12.3 ps (FF), no slew violator, 4,111 delay cells; 72 ingress capture registers short of the 25 ps hold margin (+2.8 to +24.8 ps); P15: setup -20.3 ps after its delay cells, 44 output ports over the slew aim | P17, P15 |
+| Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds; P15 15,374 and P17's first 15,612 after their first rounds, each stopped for a fix before routing; P17's second route was running when these figures were written | P13, P12, P15, P17 |
 | Channels between tiles | at most 10 um | 7.97 to 8.18 um, 6.98 to 8.18 um to the band | P10, P11, P12 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366, one fabric chain of 338; shift simulation passes | T9, P10, `make check-scan` |
@@ -69,6 +69,7 @@ are from the sign-off runs of this commit's RTL.
 | C1 | the tree stage of `0bbe1b3` on P13's placement |
 | P14 | `make top-views` of `c769972` from P13's build folder, top from its pins; the tile's sign-off again on T12's database at `5c2e743` |
 | T13, P15 | an empty build folder: the tile to its routed database at `adcc6e8`, then `make signoff` at `99b7f4d` (views and tile sign-off, top to its tree stage) and again from the top's global route at `693706d`, `2422b77` and `58efe5c` (the figures) |
+| T14, P17 | an empty build folder: `make signoff` at `3186bb0` (tile T14 signed off, the top to its first detailed route), then again from the top's global route at `d33757e` (the global-route figures) |
 | Mutants | a clean clone of `d778e8c`, the RTL before the tile's assertion guard |
 
 ## Closed and open items
@@ -98,8 +99,15 @@ Closed at this commit:
   arcs that `write_timing_model` writes read hold at the tile's inputs 19 to
   33 ps better than the routed netlist, which was the flat-timing gap of P12
   (run record *Tile views against the netlist*).
-- The ECO route's cap was seen to stop its stage on a bad input (`make
-  eco-route-bad`, run record *Top eighth pass to GDS (P15)*).
+- The ECO route's cap was seen to stop its stage on a bad input, and `make
+  eco-route-bad` passes on it (run record *Top tenth pass to GDS (P17)*).
+- The top's global route ends with no slew violator: the output port
+  buffers sit at their pins, and the hold mend charges each delay cell its
+  measured delay at SS, so that setup keeps its margin (P17: +24.4 ps at SS,
+  hold +12.3 ps at FF).
+- `make view-accuracy` measures the tile's views against its netlist: the
+  corrected views read 20 to 21 ps worse than the netlist at SS with both
+  edges at the limit, the margin that the correction keeps by design.
 - The tree stage's clock walks are one procedure (`flow/top/tile_clock.tcl`).
 - Hand-off views of both levels from P12's final databases. The top's views
   are those of a macro that is not signed off.
@@ -110,24 +118,28 @@ Open (each is listed in `signoff/pending`):
 - Flat timing across the hierarchy misses on P12.
 - `make signoff` has not yet ended with every run complete in one
   invocation. P13 stopped in its first ECO round, so none of its figures is a
-  sign-off figure. P15, a clean rebuild on a new machine, signed off the tile
-  (T13) and reached the top's detailed route after three fixes to the hold
-  repair before routing; its tile clock pins then read 82 to 95 ps against
-  the 30 to 68 ps that the tile's views now state, so the tree stage gives
-  each pin a buffer of its own (16.8 ps in a trial) and the top is being
-  rebuilt from its tree stage (run record *Top eighth pass to GDS (P15)*).
-- After the delay cells, P15's global route read setup -20.3 ps at SS, and
-  44 output ports stay over the flow's 290 ps slew aim (worst 427.3 ps).
+  sign-off figure. P17, a clean rebuild on a new machine, signed off the tile
+  (T14); its top met setup and hold at global route after two fixes there and
+  was in its detailed route when this commit was written (run record *Top
+  tenth pass to GDS (P17)*). From an empty folder, the tile takes 80 minutes
+  to its views and the top 75 minutes more to its detailed route, which with
+  the ECO rounds and the top's sign-off (1 h 46 min in P12) leaves a clean
+  `make signoff` at seven hours or more, and none of the last three has
+  reached its end.
+- 72 ingress capture registers (`u_skid`) end P17's global route 2.8 to
+  24.8 ps above hold at FF, short of its 25 ps margin; setup there (68 to
+  95 ps) leaves no room for a delay cell at its charged delay.
 
 The scan ports' multicycle paths, the code shared by the tile's and the
 top's ECO scripts (not yet factored), the top's size against its estimate and
 the egress rate under back-pressure are also open. They are described in the
 run record *Status history of the passes*, with the earlier passes P10 to P13
-and the clean-clone CI times. Weaknesses found in P15: the top's tree stage
+and the clean-clone CI times. Weaknesses found in P15 and P17: the top's tree stage
 does not repeat exactly at a fixed thread count (three registers mirrored
-differently in two runs), the tile views' output arcs still assume an ideal
-clock edge, and the early-start tile views (`TILE_SOURCE`) carry no
-check-arc correction.
+differently in two runs), and a tile rebuild repeats its figures to about a
+picosecond, not exactly (T14 against T13); the tile views' output arcs still
+assume an ideal clock edge, and the early-start tile views (`TILE_SOURCE`)
+carry no check-arc correction.
 
 ## Tools
 
