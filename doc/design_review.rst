@@ -77,6 +77,11 @@ their run records by title.
 |      | some do not.                                 |            | (``u_sequencer/east_activation[0]``).    |                                          |
 |      |                                              |            | Run P13 stopped in its first ECO round,  |                                          |
 |      |                                              |            | before sign-off. The row stays open.     |                                          |
+|      |                                              |            | The central trunk (review rows R1 to R9) | clock report of the P17 tree stage       |
+|      |                                              |            | gives 712.0 ps mean insertion at SS,     |                                          |
+|      |                                              |            | 203.6 ps of spread and port registers    |                                          |
+|      |                                              |            | -24.6 to +37.8 ps from the mean (run     |                                          |
+|      |                                              |            | P17, tree stage), not yet signed off.    |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | 8    | With pins on the tile's south edge,          | Minor      | The north row is placed at R0 and the    | ``make top-floorplan-check``, item       |
 |      | mirroring the north row turned its pins away |            | south row is mirrored (MX).              | ``macros/orientation``, which passes on  |
