@@ -139,8 +139,11 @@ entered on the west edge. The flow of this commit places ``core_clk`` on M7 at
 the middle of the north edge, above the band centre, and distributes it by a
 central trunk (Sfax-GNN specification, section 10). Its tree stage on run P13's
 placement gave a mean register insertion of 716.5 ps at SS and 441.3 ps at FF,
-against 974.1 and 583.4 ps with the west entry (placement estimates). The
-tables are regenerated from the first hand-off built with the new entry.
+against 974.1 and 583.4 ps with the west entry (placement estimates). Run
+P17's tree stage, with a buffer at each tile clock pin, gives 712.0 ps at SS
+and 438.5 ps at FF, with the tiles' registers 13.5 ps or less from that mean
+at SS (placement estimates). The tables are regenerated from the first
+hand-off built with the new entry.
 
 The earliest and latest arrivals are those of ``report_clock_latency`` with
 each macro's own latency included, so the latest ``core_clk`` arrival can lie
