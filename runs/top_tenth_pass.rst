@@ -245,3 +245,12 @@ it. The delay-cell guard has no smaller cell than an HB1: a plain buffer
 for such endpoints is a possible next step, not taken.
 
 Detailed routing started at 04:53 at twelve threads.
+
+7 Continuous integration
+========================
+
+A clean clone of ``d835a47`` passed ``.ci/run`` with an empty HOME, from
+04:57, in 25.2 minutes (``real 25m9.8s``) with ``NUM_CORES=3``, beside the
+top's detailed route at twelve threads. The time is not comparable with
+the 20-minute aim, which is judged at the default thread count with
+nothing beside it (last: ``5d103b2``, 18.4 minutes).
