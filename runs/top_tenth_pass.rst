@@ -102,8 +102,8 @@ The one port register over 30 ps at SS is ``u_egress/res_data[249]``
 The tree stage of P17 (``make top-tree-image``), with the clock buffers in
 cyan, drawn 6 um wide: beside the trunk's buffers of P14 (the entry at the
 band's north edge above its centre, the H-tree along the band centre and
-the column leaves), a buffer at each tile's clock pin, at the corners of the
-tiles that face the band.
+the column leaves), the buffers of the tile clock pins, on the tiles'
+edges that face the band.
 
 4 First global route
 ====================
