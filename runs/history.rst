@@ -216,9 +216,12 @@ records where P13 stopped.
   15 min with exit status 2. The top's sign-off run was killed for memory
   four minutes in, when a hand-started session drawing the layout picture
   ran beside it and the own checks.
-- Repeated code between the clock tree stage, the SRAM clock step and the
-  long-wire step (the walks of the clock tree), and between the tile's and
-  the top's ECO scripts, is not yet factored. The view and final scripts
+- The walks of the clock tree in the tree stage, the SRAM clock step and
+  the long-wire step are one procedure (``flow/top/tile_clock.tcl``, run
+  P15). The code shared by the tile's and the top's ECO scripts is not yet
+  factored: a change to the tile's ECO script changes its stage's stamp, so
+  the next ``make`` redoes the tile from its ECO on and with it every stage
+  of the top, and the change waits for a pass that rebuilds the tile. The view and final scripts
   share ``flow/common/handoff.tcl`` and ``flow/common/final.tcl``, shown to
   write byte-identical files at both levels on P12's databases. Since they
   change the tile's final-stage stamp, the next ``make`` rebuilds from the
