@@ -93,4 +93,6 @@ P17  top    clock tree         +10.3     0         +2.7       --        --      
 P17  top    global route       -63.2     -1,535    -12.9      0         --      --          Top tenth pass (P17), 4
 P17  top    groute repair      -22.5     -318      +14.0      0         --      --          Top tenth pass (P17), 4
 P17  top    detailed route     --        --        --         --        15,612  --          Top tenth pass (P17), 4
+P17  top    groute repair      +24.4     0         +12.3      0         --      --          Top tenth pass (P17), 6
+P17  top    detailed route     --        --        --         --        0       --          Top tenth pass (P17), 6
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -252,7 +252,14 @@ ps at the first percentile, P13); the ECO's hold repair (to 10 ps, with a
 it. The delay-cell guard has no smaller cell than an HB1: a plain buffer
 for such endpoints is a possible next step, not taken.
 
-Detailed routing started at 04:53 at twelve threads.
+Detailed routing started at 04:53 at twelve threads and ended its rounds
+at 06:20 with no marker (``build/gnn_top/logs/11_route.log``: 85 minutes,
+peak 22.0 GB), the markers after each round being::
+
+    15348 3036 2511 359 245 49 49 3 2 2 2 1 1 0
+
+The ECO rounds, the final stage, the top's views and its sign-off had not
+run when this record was last written.
 
 7 Continuous integration
 ========================

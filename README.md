@@ -48,7 +48,7 @@ history of the passes*.
 | Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
 | Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge with a buffer at each tile clock pin: 712.0 ps mean insertion, 203.6 ps spread; port registers -24.6 to +37.8 ps (SS, 1 of 537 over 30 ps), -10.8 to +22.2 ps (FF); without the pin buffers (P14, P15): 711.1 ps; west entry of P13: 974.1 ps, 107 over 30 ps | P17, P14, P15, P13 (tree stage) |
 | Top global route | no overflow, timing nearly met | P17: 0 overflows, setup +24.4 ps (SS), hold +12.3 ps (FF), no slew violator, 4,111 delay cells; 72 ingress capture registers short of the 25 ps hold margin (+2.8 to +24.8 ps); P15: setup -20.3 ps after its delay cells, 44 output ports over the slew aim | P17, P15 |
-| Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds; P15 15,374 and P17's first 15,612 after their first rounds, each stopped for a fix before routing; P17's second route was running when these figures were written | P13, P12, P15, P17 |
+| Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds; P17: 0 after 14 rounds (15,348 after the first, 85 minutes at twelve threads); P15 15,374 and P17's first 15,612 after their first rounds, each stopped for a fix before routing | P17, P13, P12, P15 |
 | Channels between tiles | at most 10 um | 7.97 to 8.18 um, 6.98 to 8.18 um to the band | P10, P11, P12 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366, one fabric chain of 338; shift simulation passes | T9, P10, `make check-scan` |
@@ -69,7 +69,7 @@ are from the sign-off runs of this commit's RTL.
 | C1 | the tree stage of `0bbe1b3` on P13's placement |
 | P14 | `make top-views` of `c769972` from P13's build folder, top from its pins; the tile's sign-off again on T12's database at `5c2e743` |
 | T13, P15 | an empty build folder: the tile to its routed database at `adcc6e8`, then `make signoff` at `99b7f4d` (views and tile sign-off, top to its tree stage) and again from the top's global route at `693706d`, `2422b77` and `58efe5c` (the figures) |
-| T14, P17 | an empty build folder: `make signoff` at `3186bb0` (tile T14 signed off, the top to its first detailed route), then again from the top's global route at `d33757e` (the global-route figures) |
+| T14, P17 | an empty build folder: `make signoff` at `3186bb0` (tile T14 signed off, the top to its first detailed route), then again from the top's global route at `d33757e` (the global-route and detailed-route figures) |
 | Mutants | a clean clone of `d778e8c`, the RTL before the tile's assertion guard |
 
 ## Closed and open items
@@ -120,8 +120,9 @@ Open (each is listed in `signoff/pending`):
   invocation. P13 stopped in its first ECO round, so none of its figures is a
   sign-off figure. P17, a clean rebuild on a new machine, signed off the tile
   (T14); its top met setup and hold at global route after two fixes there and
-  was in its detailed route when this commit was written (run record *Top
-  tenth pass to GDS (P17)*). From an empty folder, the tile takes 80 minutes
+  routed with no marker; its ECO rounds, final stage and sign-off had not
+  run when this commit was written (run record *Top tenth pass to GDS
+  (P17)*). From an empty folder, the tile takes 80 minutes
   to its views and the top 75 minutes more to its detailed route, which with
   the ECO rounds and the top's sign-off (1 h 46 min in P12) leaves a clean
   `make signoff` at seven hours or more, and none of the last three has
