@@ -95,4 +95,5 @@ P17  top    groute repair      -22.5     -318      +14.0      0         --      
 P17  top    detailed route     --        --        --         --        15,612  --          Top tenth pass (P17), 4
 P17  top    groute repair      +24.4     0         +12.3      0         --      --          Top tenth pass (P17), 6
 P17  top    detailed route     --        --        --         --        0       --          Top tenth pass (P17), 6
+P17  top    ECO round 1        +8.6      --        --         --        688     --          Top tenth pass (P17), 8
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -258,9 +258,6 @@ peak 22.0 GB), the markers after each round being::
 
     15348 3036 2511 359 245 49 49 3 2 2 2 1 1 0
 
-The ECO rounds, the final stage, the top's views and its sign-off had not
-run when this record was last written.
-
 7 Continuous integration
 ========================
 
@@ -269,3 +266,46 @@ A clean clone of ``d835a47`` passed ``.ci/run`` with an empty HOME, from
 top's detailed route at twelve threads. The time is not comparable with
 the 20-minute aim, which is judged at the default thread count with
 nothing beside it (last: ``5d103b2``, 18.4 minutes).
+
+8 First ECO round
+=================
+
+The sign-off run was started again at 06:39 at ``cf2449a`` (no stage input
+changed against ``d33757e``), from the routed database. The first ECO round
+read the extracted top at setup -48.6 ps (TNS -129.1 ps) at SS and hold
+-9.7 ps at FF, with 21 register clock pins over the 55 ps aim at TT and six
+port registers 56.6 to 66.6 ps from the mean arrival, and changed 70 cells
+(``build/gnn_top/logs/12_1_eco.log``)::
+
+    eco: clock pass 1, 11 register clock pins over 55.0 ps at TT, 3 drivers, 0 upsized, 3 split
+    eco: 2 clock gates delayed
+    hold: after delay cells, 0 endpoints below 10 ps, shortfall 0.0 ps
+    final |  0 |  4 |  0 |  0 |  0 |  +0.0% |  8.557 |  -3152.5 |  0.0 |  0 | u_col7/u_issue_gate/u_icg/ENA
+    eco: 12_1_eco changed 70 cells (60 added, 0 removed, 10 resized, 0 moved) and 796 nets (60 added, 736 routed again)
+
+Its route did not end. The first attempt stopped in its third round on a
+pin that the round had not changed, and the second stalled::
+
+    [ERROR DRT-1231] Pin u_edges/g_entry\[3\].data\[114\]$_DFF_P_/SE does not have access point
+    eco: route attempt 1 stopped on DRT-1231, wires of 179 nets removed
+    eco: route attempt 2, 11 rounds, markers after each: 3646, 1424, 1388, 803, 759, 719, 712, 712, 712, 712, 688
+    Error: eco.tcl, 550 eco: route ended with 688 markers at its cap of 10 rounds
+
+The stage stopped after 110 minutes, as the cap intends, and saved
+``12_1_eco_markers.odb``. The marker report was read by net and cell. Of
+688 markers, 308 are spacing markers between a clock net and VDD or VSS on
+M1 or M2, at the output pins of the tree's BUFx12 cells, on 84 of the 177
+clock nets that carry the tree's non-default rule (double spacing); 381 lie
+on BUFx12 cells. The rest are signal markers, most around the sequencer in
+the band's centre. The round's own clock changes (three drivers split,
+two gates delayed, one register moved) touch far fewer clock nets than the
+84, and the same nets routed with no marker in the detailed route.
+
+The reading taken from this: the router narrows a ruled wire to default
+spacing where it meets a pin (its automatic taper), while it routes it,
+and the database keeps no mark of that. A routed database that is read
+again then presents those pin ends as rule breaks, which no round can
+clear, and each round rips up the signal wires around them. The fix (``811ef96``) takes the rule off every clock net before the ECO
+route. Sign-off judges the layout rules, which the kept wires meet at
+their routed spacing. The first ECO round was run again from the routed
+database at 08:31, at fourteen threads.
