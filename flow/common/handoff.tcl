@@ -69,8 +69,8 @@ proc limit_input_transition {text slew} {
 # data's own delay inside the block, which comes to the port's arrival less
 # the slack; for setup (max), the data's delay less the required time, or
 # minus the sum of arrival and slack.
-proc port_edge_constraint {port edge path_delay} {
-  set path [lindex [find_timing_paths -${edge}_from $port -path_delay $path_delay \
+proc port_edge_constraint {port edge path_delay clock} {
+  set path [lindex [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $path_delay \
                       -group_path_count 1 -endpoint_path_count 1] 0]
   if {$path eq ""} {
     return ""
@@ -80,17 +80,22 @@ proc port_edge_constraint {port edge path_delay} {
   return [expr {$path_delay eq "min" ? $start - $slack : -($start + $slack)}]
 }
 
-# {port {hold_rise hold_fall setup_rise setup_fall}} of each signal input
-proc port_check_constraints {} {
+# {{port clock} {hold_rise hold_fall setup_rise setup_fall}} of each signal
+# input and each clock that captures from it. A port can have checks
+# against two clocks (the top's resets reach registers of both), and each
+# clock's checks get their own figures.
+proc port_check_constraints {clocks} {
   set constraints [dict create]
   foreach port [all_inputs -no_clocks] {
-    set row {}
-    foreach path_delay {min max} {
-      foreach edge {rise fall} {
-        lappend row [port_edge_constraint $port $edge $path_delay]
+    foreach clock $clocks {
+      set row {}
+      foreach path_delay {min max} {
+        foreach edge {rise fall} {
+          lappend row [port_edge_constraint $port $edge $path_delay $clock]
+        }
       }
+      dict set constraints [list [get_full_name $port] $clock] $row
     }
-    dict set constraints [get_full_name $port] $row
   }
   return $constraints
 }
@@ -105,19 +110,21 @@ proc set_check_derates {on} {
   }
 }
 
-# Amounts in ps to add to each input pin's constraints:
-# {port {hold_rise hold_fall setup_rise setup_fall}}; a check that no path
-# times gets none. The session's SDC is put back afterwards.
-proc check_arc_corrections {clock_port input_slew} {
+# Amounts in ps to add to each input pin's constraints against each clock:
+# {{port clock} {hold_rise hold_fall setup_rise setup_fall}}; a check that
+# no path times gets none. The clocks are named after their ports. The
+# session's SDC is put back afterwards.
+proc check_arc_corrections {clocks input_slew} {
   set limit [expr {$input_slew eq "" ? 0 : $input_slew}]
+  set clock_ports [get_ports $clocks]
   set_check_derates 0
-  set_input_transition 0 $clock_port
-  set model [port_check_constraints]
+  set_input_transition 0 $clock_ports
+  set model [port_check_constraints $clocks]
   set_check_derates 1
-  set_input_transition -max $limit $clock_port
-  set_input_transition -min 0 $clock_port
-  set worst [port_check_constraints]
-  set_input_transition 0 $clock_port
+  set_input_transition -max $limit $clock_ports
+  set_input_transition -min 0 $clock_ports
+  set worst [port_check_constraints $clocks]
+  set_input_transition 0 $clock_ports
   set corrections [dict create]
   dict for {port row} $model {
     set amounts {}
@@ -134,27 +141,32 @@ proc check_arc_corrections {clock_port input_slew} {
 }
 
 # The Liberty text with each pin's hold_rising and setup_rising values
-# moved by its corrections. Bus members are written as pins. Every input
-# pin with a correction must be found, and each of its checks moved.
+# moved by its corrections against the timing group's related clock. Bus
+# members are written as pins. Every input pin with a correction must be
+# found, and each of its checks moved.
 proc correct_check_arcs {text corrections} {
-  set result {}
-  set pin   ""
-  set check ""
-  set moved 0
+  set result  {}
+  set pin     ""
+  set related ""
+  set check   ""
+  set moved   0
   foreach line [split $text "\n"] {
     if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
       set pin   [string map {\\ {}} $name]
       set check ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+      set related [string trim $name]
     } elseif {[regexp {^\s*timing_type\s*:\s*(hold|setup)_rising\s*;} $line -> kind]} {
       set check $kind
     } elseif {[regexp {^\s*timing\(\)} $line]} {
-      set check ""
+      set check   ""
+      set related ""
     } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
       set data_edge $edge
-    } elseif {$check ne "" && [dict exists $corrections $pin] &&
+    } elseif {$check ne "" && [dict exists $corrections [list $pin $related]] &&
               [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
       set index [expr {($check eq "hold" ? 0 : 2) + ($data_edge eq "rise" ? 0 : 1)}]
-      set amount [lindex [dict get $corrections $pin] $index]
+      set amount [lindex [dict get $corrections [list $pin $related]] $index]
       if {$amount ne ""} {
         set line "$head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $amount}]}] {, }]$tail"
         incr moved
@@ -177,12 +189,12 @@ proc correct_check_arcs {text corrections} {
   return [join $result "\n"]
 }
 
-# Summary of the corrections, one line a pin
+# Summary of the corrections, one line a pin and clock
 proc write_corrections {path corrections generator} {
   set file [open $path w]
-  puts $file "# Generated by $generator: ps added to each input's hold (rise, fall) and setup (rise, fall) constraints"
-  dict for {port amounts} $corrections {
-    puts $file "$port [join [lmap amount $amounts {expr {$amount eq {} ? {-} : [format %.1f $amount]}}] { }]"
+  puts $file "# Generated by $generator: ps added to each input's hold (rise, fall) and setup (rise, fall) constraints against a clock"
+  dict for {key amounts} $corrections {
+    puts $file "[join $key { }] [join [lmap amount $amounts {expr {$amount eq {} ? {-} : [format %.1f $amount]}}] { }]"
   }
   close $file
 }
@@ -229,7 +241,11 @@ proc write_handoff_views {design corner stage views_dir generator {input_slew ""
   # sets the SDC's port delays and derates aside, so every arc counts from
   # the clock pin and carries the block's insertion delay.
   write_timing_model -library_name ${design}_${corner} -cell_name $design $views_dir/scratch.lib
-  set corrections [check_arc_corrections [get_ports core_clk] $input_slew]
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_property $clock name]
+  }
+  set corrections [check_arc_corrections $clocks $input_slew]
   write_corrections $views_dir/${design}_${corner}_check_corrections.txt $corrections $generator
   set file [open $views_dir/scratch.lib]
   set text [correct_check_arcs [read $file] $corrections]
