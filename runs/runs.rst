@@ -96,4 +96,6 @@ P17  top    detailed route     --        --        --         --        15,612  
 P17  top    groute repair      +24.4     0         +12.3      0         --      --          Top tenth pass (P17), 6
 P17  top    detailed route     --        --        --         --        0       --          Top tenth pass (P17), 6
 P17  top    ECO round 1        +8.6      --        --         --        688     --          Top tenth pass (P17), 8
+P17  top    ECO round 1 again  +3.2      0         +6.1       --        0       --          Top tenth pass (P17), 8
+P17  top    flat timing        -34.8     --        +6.1       --        --      --          Top tenth pass (P17), 10
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

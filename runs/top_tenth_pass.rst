@@ -309,3 +309,90 @@ clear, and each round rips up the signal wires around them. The fix (``811ef96``
 route. Sign-off judges the layout rules, which the kept wires meet at
 their routed spacing. The first ECO round was run again from the routed
 database at 08:31, at fourteen threads.
+
+The rerun's route ended with no marker in its ten rounds (33 minutes at
+fourteen threads, peak 25.7 GB)::
+
+    eco: non-default rule taken off 177 clock nets
+    eco: route attempt 1, 10 rounds, markers after each: 2044, 266, 201, 124, 73, 7, 3, 2, 2, 0
+
+The route ended in the last round that its cap allows, so the cap of ten
+rounds leaves no room; this is listed as a weakness.
+
+9 Second ECO round, final stage and views
+=========================================
+
+The second round read the extracted database at setup +3.2 ps at SS and
+hold +6.1 ps at FF in the flow's mode, with no clock-pin slew over the
+aim, and passed it through unchanged. Two port registers stay over the
+sign-off limit of 50 ps from the mean arrival, with no leaf within 30 um
+that is nearer the mean (``build/gnn_top/logs/12_2_eco.log``)::
+
+    eco: port register u_col1/activation_pick\[17\]$_SDFF_PN0_ +64.9 ps, no leaf within 30 um nearer the mean
+    eco: port register u_col3/op_scalar\[1\]$_DFF_P_ +58.5 ps, no leaf within 30 um nearer the mean
+    eco: timing met, no change
+
+The round's test of a met database does not count port registers over the
+limit, so a round that cannot move them passes them on. This is listed.
+
+The fill, final and GDS stages ran. The top's views stage then stopped::
+
+    Error: export_views.tcl, 28 handoff: 2470 check values moved, 2468 corrections computed
+
+The resets ``core_rst_n`` and ``fabric_rst_n`` have setup arcs against both
+clocks in the top's model, and the correction was keyed by input alone, so
+that each reset's second arc was moved too. The fix (``2917e67``) computes
+and applies the correction for each input and capturing clock. Run by hand
+on P17's final database, the slow view is written (2,470 values moved, as
+many as computed); on T14's final database, the tile's slow view, LEF and
+netlist are byte-identical to those of the build. The typical and fast
+views of the top were not written in this session.
+
+Because the views stage failed, ``make signoff`` reported that the top did
+not build and did not start its sign-off run. The top's sign-off was then
+started by hand on the same build folder at ``811ef96``, with the command
+and thread count of the Makefile (``signoff run signoff/gnn_top.toml -j 10
+--out build/signoff/gnn_top``), and the own checks beside it (``make -k -j
+4 checks xprop``).
+
+10 Own checks on P17
+====================
+
+The own checks ran on P17's final database (``build/signoff/checks.log``
+of this pass). All pass except flat timing in the functional mode at SS::
+
+    FAIL  flat/func/slow/setup     -34.8 ps (top's own -27.9 ps, difference -6.9 ps); through the tiles' pins 25.4 ps (top's own 3.2 ps, difference +22.2 ps); worst path u_skid/in_ready$_SDFF_PN0_/QN to dma_in_ready
+    pass  flat/func/slow/hold      18.9 ps (top's own 25.8 ps, difference -6.9 ps)
+    pass  flat/func/fast/hold      6.1 ps (top's own 6.1 ps, difference +0.0 ps)
+    pass  flat/shift/slow/hold     38.8 ps (top's own 38.8 ps, difference +0.0 ps)
+    pass  flat/shift/fast/hold     13.7 ps (top's own 13.7 ps, difference +0.0 ps)
+    pass  vt_share/gnn_top         11.9% SLVT (at most 35%)
+    pass  ir/sum/VDD               1.95% (tile 0.72% + top 1.23%, at most 3.0%)
+    pass  ir/sum/VSS               2.17% (tile 0.79% + top 1.38%, at most 3.0%)
+    SCAN SHIFT PASS
+    XPROP PASS: no control output unknown in 200 cycles after reset
+
+Into the tiles' pins, flat setup is now 22.2 ps better than the top's own
+timing through the views, and flat hold 16.9 to 25.2 ps worse (fast and
+slow). Both still pass.
+
+The failing path is the ingress ready output, in the sign-off mode whose
+output delay counts from the mean clock arrival (the flow's mode read it at
++3.2 ps)::
+
+    752.6  clock network delay (propagated), u_skid/in_ready CLK
+     77.5  u_skid/in_ready$_SDFF_PN0_/QN (SDFHx1, 7 loads)
+     57.3  u_skid/_1107_ (INVx2)
+     61.7  _07_/Y (AND3x2, 20.7 fF)
+     54.3  wire to output1012/A (196.5 ps slew)
+     53.3  output1012 (BUFx2 at the pin)
+    -27.9  slack
+
+The AND3x2 that qualifies ``ingress_ready`` with the synchronised reset
+sits at (21.2, 93.2) um, and ``dma_in_ready``'s pin and its buffer at
+(0.6, 192.5) um, so about 120 um of wire is driven by a gate. The
+register's clock arrives 40 ps after the mean. The gate belongs next to
+the pin, or the pin next to the ingress logic; a driver at the gate's
+output is the smallest repair. None of these was made in this session.
+
+The top's sign-off run had not ended when this record was last written.
