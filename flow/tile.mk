@@ -98,10 +98,14 @@ $(TILE_BUILD)/8_groute.odb: $(TILE_BUILD)/7_cts.odb $(call content,tile_groute,$
 $(TILE_BUILD)/9_route.odb: $(TILE_BUILD)/8_groute.odb $(call content,tile_route,$(TILE_SCRIPTS)/route.tcl)
 	$(call tile_stage,route.tcl,9_route)
 
+# TILE_ECO_ROUTE_ITERATIONS caps the ECO route's rounds: the tile's own
+# route reached no marker in 7
+TILE_ECO_ROUTE_ITERATIONS ?= 10
+
 $(TILE_BUILD)/10_eco.odb: $(TILE_BUILD)/9_route.odb \
-  $(call content,tile_eco,$(TILE_SCRIPTS)/extract.tcl $(TILE_SCRIPTS)/eco.tcl $(TILE_SDC))
+  $(call content,tile_eco,$(TILE_SCRIPTS)/extract.tcl $(TILE_SCRIPTS)/eco.tcl flow/common/eco.tcl $(TILE_SDC))
 	$(call tile_stage,extract.tcl,10_1_extract,EXTRACT_STAGE=9_route)
-	$(call tile_stage,eco.tcl,10_eco)
+	$(call tile_stage,eco.tcl,10_eco,ROUTE_ITERATIONS=$(TILE_ECO_ROUTE_ITERATIONS))
 
 # Final database, DEF, netlist and SPEF come from one run
 $(TILE_BUILD)/11_final.odb: $(TILE_BUILD)/10_eco.odb $(call content,tile_final,$(TILE_SCRIPTS)/final.tcl flow/common/final.tcl $(TILE_SDC))

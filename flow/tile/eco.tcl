@@ -2,6 +2,7 @@
 # eco.tcl  Setup and hold repair on the routed tile
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/asap7.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/9_route.odb
@@ -68,10 +69,7 @@ if {$met} {
 } else {
   # Repair on the extracted parasitics, then route the nets that changed
   set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [cell_snapshot $block]
 
   remove_fillers
   set_routing_layers -signal M2-M6 -clock M4-M6
@@ -81,28 +79,13 @@ if {$met} {
   repair_timing -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -verbose
   detailed_placement
 
-  # Nets of new, moved or resized cells lose their wires and are routed again
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "eco: $changed cells added, moved or resized"
+  # Nets of new, moved or resized cells lose their wires and are routed
+  # again, in a capped number of rounds
+  set rerouted [unroute_changed_cells $block $before]
+  puts "eco: wires of [dict size $rerouted] nets on changed cells removed"
   global_route -end_incremental
 
-  detailed_route \
-    -output_drc           $build_dir/reports/10_eco_drc.rpt \
-    -verbose              1
+  route_eco $build_dir 10_eco $build_dir/logs/10_eco.log [cell_bins $block] $::env(ROUTE_ITERATIONS)
   check_antennas -report_file $build_dir/reports/10_antennas.txt
   if {![design_is_routed]} {
     error "eco: some nets are not routed"

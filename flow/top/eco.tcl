@@ -10,7 +10,7 @@ set asap7_corners {slow typical fast}
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/top/views.tcl
 source $::env(FLOW_DIR)/top/drivers.tcl
-source $::env(FLOW_DIR)/top/eco_route.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 
 set build_dir $::env(BUILD_DIR)
 set eco_from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "11_route"}]
@@ -22,12 +22,6 @@ set_dont_use $dont_use_cells
 source $::env(FLOW_DIR)/top/hold_cells.tcl
 unset_dont_use $hold_cells
 source $::env(FLOW_DIR)/top/hold_repair.tcl
-
-proc instance_unchanged {before inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $before $name] &&
-                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
-}
 
 # One line for the run record: cells added, removed, resized or moved,
 # and nets added or routed again, in the log and in reports/STAGE_changes.txt
@@ -167,10 +161,7 @@ read_sdc $::env(SDC_FILE)
 report_stage_slack
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_snapshot $block]
 set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
@@ -504,20 +495,7 @@ if {$met} {
   }
   puts "eco: [llength $locked] unchanged cells held in legalisation"
 
-  # Nets of new, moved or resized cells lose their wires and are routed again
-  set rerouted [dict create]
-  foreach inst [$block getInsts] {
-    if {[instance_unchanged $before $inst]} {
-      continue
-    }
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set rerouted [$net getId] 1
-      }
-    }
-  }
+  set rerouted [unroute_changed_cells $block $before]
 
   # As after the repair at global route, the incremental route is allowed
   # to end with congestion (P10: GRT-0116 after 1,606 changed cells); the

@@ -201,8 +201,8 @@ TOP_ECO ?= 1
 # TOP_ECO_ROUTE_ITERATIONS caps each ECO route's rounds: 11_route reached
 # no marker in 7.
 TOP_ECO_ROUTE_ITERATIONS ?= 10
-TOP_ECO_IN := $(call top_script,eco.tcl) $(call top_script,eco_route.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN) \
-              $(call content,top_extract,flow/tile/extract.tcl)
+TOP_ECO_IN := $(call top_script,eco.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN) \
+              $(call content,top_extract,flow/tile/extract.tcl flow/common/eco.tcl)
 
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/11_route.odb $(TOP_ECO_IN)
 	$(call top_stage,eco.tcl,12_1_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=11_route ECO_TO=12_1_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # route_cap_bad.tcl  The ECO route's cap on a bad input
 # ----------------------------------------------------------------------------
-# The top's ECO route (flow/top/eco_route.tcl) must stop its stage with an
+# The ECO route of flow/common/eco.tcl must stop its stage with an
 # error when its capped rounds leave markers. The bad input is the tile's
 # routed database with the wires removed from every signal net that has a
 # pin in the lower left quarter of the core, routed again under a cap of
@@ -12,7 +12,7 @@
 # markers, which is the result that the make target wants; prints "pass"
 # and exits 0 when the route came out clean; any other error propagates.
 source $::env(FLOW_DIR)/common/asap7.tcl
-source $::env(FLOW_DIR)/top/eco_route.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 
 set out $::env(OUT)
 file mkdir $out/reports

@@ -1,7 +1,48 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl  Capped detailed route of an ECO round
+# eco.tcl  Shared steps of the routed ECO rounds
 # ----------------------------------------------------------------------------
-# Sourced by eco.tcl
+# Sourced by the tile's and the top's ECO scripts
+
+# ----------------------------------------------------------------------------
+# Changed cells
+# ----------------------------------------------------------------------------
+# Location and master of every cell, by name
+proc cell_snapshot {block} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
+}
+
+proc instance_unchanged {before inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] &&
+                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+# Nets of new, moved or resized cells lose their wires; returns the ids of
+# those nets
+proc unroute_changed_cells {block before} {
+  set rerouted [dict create]
+  foreach inst [$block getInsts] {
+    if {[instance_unchanged $before $inst]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getId] 1
+      }
+    }
+  }
+  return $rerouted
+}
+
+# ----------------------------------------------------------------------------
+# Capped detailed route
+# ----------------------------------------------------------------------------
 
 # Markers in a detailed router's report
 proc marker_count {path} {
@@ -85,7 +126,7 @@ proc unroute_around {cell_bins inst margin keep_clocks} {
 # try. A try that stops on DRT-1231 (a kept wire beside a new cell took
 # every access point of a pin; P11: u_col4/activation_pick[8]/SI) clears
 # the nets around the named pin, read from the log, and the route runs
-# again; a second such stop clears every signal wire and the whole top is
+# again; a second such stop clears every signal wire and the whole block is
 # routed again on its kept global routes. A route that ends with markers
 # stops the stage once their report is written, and the database is saved
 # beside the stage's for inspection: P13's first round ran 66 rounds
