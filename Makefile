@@ -140,8 +140,10 @@ top-early-netlist: $(TOP_BUILD)/synth/1_synth.v
 # any run or check failed, and a top that did not build is not signed off.
 # The top's sign-off has the machine to itself but for the own checks, so
 # it takes more threads than the top's build (P12's took 1 h 46 min at 6).
-TILE_CORES         ?= 8
-TOP_CORES          ?= 6
+# The tile's build has the machine to itself too: at 8 threads its detailed
+# route took 65 of its 80 minutes (T14).
+TILE_CORES         ?= 14
+TOP_CORES          ?= 8
 TILE_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES  ?= 10
 CHECK_JOBS         ?= 4

@@ -180,11 +180,12 @@ $(TOP_BUILD)/9_groute.odb $(TOP_BUILD)/10_repair.odb &: $(TOP_BUILD)/8_cts.odb $
 
 # TOP_ROUTE_ITERATIONS caps the detailed router's rounds. Detailed routing
 # runs on its own pinned thread count, since its result depends on it:
-# twelve from P15 on (eight before), which leaves three cores to the rest
-# of the machine; by then the tile's sign-off, which make signoff runs
-# beside the top's build, has ended.
+# fourteen from P18 on (twelve from P15, eight before), which leaves one
+# core to the rest of the machine; by then the tile's sign-off, which make
+# signoff runs beside the top's build, has ended. P17's route took 85
+# minutes at twelve threads and 22 GB.
 TOP_ROUTE_ITERATIONS ?= 20
-TOP_ROUTE_CORES      ?= 12
+TOP_ROUTE_CORES      ?= 14
 
 $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/10_repair.odb $(call top_script,route.tcl)
 	$(call top_stage,route.tcl,11_route,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
