@@ -105,10 +105,20 @@ if {$top_mode eq "func"} {
 # clock path, on another branch of the tree than the capture registers).
 # The flow's sessions load two or three corners, whose means differ, so
 # they keep the reference register nearest the mean at every corner, and
-# each delay gives back the smallest, over the corners, of how far that
-# register's late (or early) arrival lies from the mean. The flow then
-# stays on the safe side of sign-off by the spread of that figure between
-# the corners. Before the tree both forms are plain '-clock' delays.
+# each delay moves by how far that register's arrival lies from the mean.
+# OpenSTA takes the reference register's late arrival for the max delays
+# and its early arrival for the min delays, of inputs and outputs alike:
+#   input max    late + d + b   >= mean + d   b = max(mean - late)
+#   input min    early + b      <= mean       b = min(mean - early)
+#   output max   late - (d + b) <= mean - d   b = max(late - mean)
+#   output min   early - b      >= mean       b = min(early - mean)
+# each over the corners, so that the flow stays on the safe side of
+# sign-off by the spread of that figure between the corners. P17's budgets
+# took the early side for the output max and the late side for the output
+# min, about 93 ps optimistic at SS (the late-early spread of the
+# reference register's clock path): the flow read dma_in_ready's setup at
+# +65.4 ps where sign-off's mode reads -27.9 ps. Before the tree both forms
+# are plain '-clock' delays.
 source /opt/signoff/sdc.tcl
 proc port_budget {clock} {
   global top_mode
@@ -125,8 +135,10 @@ proc port_budget {clock} {
   }
   set vertex [lindex [[lindex $words [expr {$at + 1}]] vertices] 0]
   lassign [::clock_arrival::measure $clock] name pins means
-  set late  ""
-  set early ""
+  # How far the reference register's late arrival lies after the mean and
+  # its early arrival before it, at each corner
+  set late_away  {}
+  set early_away {}
   dict for {corner mean} $means {
     foreach side {max min} {
       foreach {key time} [::clock_arrival::edges $vertex rise $side] {
@@ -135,22 +147,22 @@ proc port_budget {clock} {
           continue
         }
         if {$side eq "max"} {
-          set away [expr {$time - $mean}]
-          set late [expr {$late eq "" ? $away : min($late, $away)}]
+          lappend late_away [expr {$time - $mean}]
         } else {
-          set away [expr {$mean - $time}]
-          set early [expr {$early eq "" ? $away : min($early, $away)}]
+          lappend early_away [expr {$mean - $time}]
         }
       }
     }
   }
-  if {$late eq "" || $early eq ""} {
+  if {[llength $late_away] == 0 || [llength $early_away] == 0} {
     error "gnn_top.sdc: no arrival at the reference register of $name"
   }
-  set late  [sta::time_sta_ui $late]
-  set early [sta::time_sta_ui $early]
-  return [dict create words $words input_max [expr {-$late}] input_min $early \
-            output_max [expr {-$early}] output_min $late]
+  set late_least   [sta::time_sta_ui [tcl::mathfunc::min {*}$late_away]]
+  set late_most    [sta::time_sta_ui [tcl::mathfunc::max {*}$late_away]]
+  set early_least  [sta::time_sta_ui [tcl::mathfunc::min {*}$early_away]]
+  set early_most   [sta::time_sta_ui [tcl::mathfunc::max {*}$early_away]]
+  return [dict create words $words input_max [expr {-$late_least}] input_min $early_least \
+            output_max $late_most output_min [expr {-$early_most}]]
 }
 
 # set_input_delay or set_output_delay of one budget: direction, side and

@@ -318,6 +318,72 @@ proc port_register_names {} {
   return $names
 }
 
+# The offset of largest size over the corners, with its sign
+proc signed_worst {offsets} {
+  set worst 0.0
+  dict for {corner offset} $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# A late register with no nearer leaf can skip its leaf driver: it moves
+# to the net that feeds that buffer, whose arrival lies the buffer's delay
+# earlier. P17's last round left two port registers late in this way:
+# u_col1/activation_pick[17] (+64.9 ps, a chain head behind the long-wire
+# buffer clock_wire_0_43, 52 ps) and u_col3/op_scalar[1] (+58.5 ps, a chain
+# tail behind the two buffers after its column's tile gate). The parent
+# net must have a pin within twice port_reach, and the prediction adds
+# 0.2 ps a um of wire to that pin. Returns the net and the predicted
+# largest offset over the corners, or an empty net.
+proc parent_net {term pin offsets reach dbu} {
+  set leaf   [$term getNet]
+  set driver ""
+  foreach other [$leaf getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return [list "" 0.0]
+  }
+  set input  [$driver findITerm A]
+  set parent [$input getNet]
+  if {$parent eq "NULL"} {
+    return [list "" 0.0]
+  }
+  # Delay from the buffer's input to this register, at each corner
+  set input_pin [get_pins -quiet [$driver getName]/A]
+  if {[llength $input_pin] != 1} {
+    return [list "" 0.0]
+  }
+  set at_register [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set at_input    [::clock_arrival::at_vertex [lindex [$input_pin vertices] 0] rise]
+  lassign [$term getAvgXY] found x y
+  set nearest ""
+  foreach other [$parent getITerms] {
+    lassign [$other getAvgXY] found ox oy
+    set distance [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > 2 * $reach} {
+    return [list "" 0.0]
+  }
+  set predicted 0.0
+  dict for {corner offset} $offsets {
+    if {![dict exists $at_register core_clk $corner] || ![dict exists $at_input core_clk $corner]} {
+      return [list "" 0.0]
+    }
+    set skipped [expr {1e12 * ([dict get $at_register core_clk $corner] - [dict get $at_input core_clk $corner])}]
+    set predicted [expr {max($predicted, abs($offset - $skipped + 0.2 * $nearest))}]
+  }
+  return [list $parent $predicted]
+}
+
 proc balance_port_registers_routed {aim target reach cap} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -383,12 +449,25 @@ proc balance_port_registers_routed {aim target reach cap} {
         set error $predicted
       }
     }
-    if {$best eq "" || $error > $target || $error > $worst - 10.0} {
-      puts [format "eco: port register %s %+.1f ps, no leaf within %.0f um nearer the mean" [$inst getName] $worst $reach]
-      continue
+    set new ""
+    if {$best ne "" && $error <= $target && $error <= $worst - 10.0} {
+      set new [[lindex [dict get $nets $best] 0] getNet]
+    } else {
+      set best ""
+      lassign [parent_net $term $pin $offsets $reach $dbu] new error
+      if {$new eq "" || $error > $target || $error > $worst - 10.0 ||
+          ([dict exists $taken p[$new getId]] && [dict get $taken p[$new getId]] >= $cap)} {
+        puts [format "eco: port register %s %+.1f ps, no leaf within %.0f um nearer the mean, and no parent net" \
+                [$inst getName] [signed_worst $offsets] $reach]
+        if {$worst > 50.0} {
+          incr ::port_registers_over
+        }
+        continue
+      }
+      dict incr taken p[$new getId]
+      puts [format "eco: port register %s, its leaf driver passed by" [$inst getName]]
     }
     set old [$term getNet]
-    set new [[lindex [dict get $nets $best] 0] getNet]
     foreach net [list $old $new] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -396,16 +475,21 @@ proc balance_port_registers_routed {aim target reach cap} {
     }
     $term disconnect
     $term connect $new
-    dict incr taken $best
-    puts [format "eco: port register %s %.1f ps from the mean, moved from %s to %s (%.1f ps predicted)" \
-            [$inst getName] $worst [$old getName] [$new getName] $error]
+    if {$best ne ""} {
+      dict incr taken $best
+    }
+    puts [format "eco: port register %s %+.1f ps from the mean, moved from %s to %s (%.1f ps predicted)" \
+            [$inst getName] [signed_worst $offsets] [$old getName] [$new getName] $error]
     incr moved
   }
   return $moved
 }
 
+set ::port_registers_over 0
 set port_moved [balance_port_registers_routed $port_aim $port_target $port_reach $port_cap]
 puts "eco: $port_moved port registers moved"
+# Sign-off's limit is 50 ps; a register that no move reaches stays open
+puts "eco: $::port_registers_over port registers stay over 50 ps from the mean with no move"
 incr clock_upsized $port_moved
 
 # A clock gate whose port registers all lie early beyond port_aim, with no

@@ -200,8 +200,9 @@ TOP_ECO ?= 1
 # missed setup by 69 ps through them). A round whose timing is met passes
 # its database through unchanged.
 # TOP_ECO_ROUTE_ITERATIONS caps each ECO route's rounds: 11_route reached
-# no marker in 7.
-TOP_ECO_ROUTE_ITERATIONS ?= 10
+# no marker in 7, and P17's first ECO route in 10, the last that a cap of
+# 10 allowed.
+TOP_ECO_ROUTE_ITERATIONS ?= 16
 TOP_ECO_IN := $(call top_script,eco.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN) \
               $(call content,top_extract,flow/tile/extract.tcl flow/common/eco.tcl)
 
