@@ -56,12 +56,13 @@ endef
 .PHONY: checks checks-bad \
         check-vt-share check-vt-share-bad check-tile-area check-tile-area-bad \
         check-channels check-channels-bad check-ir check-ir-bad \
-        check-flat-timing check-flat-timing-bad check-scan check-scan-bad
+        check-flat-timing check-flat-timing-bad check-scan check-scan-bad \
+        check-port-budgets check-port-budgets-bad
 
-checks: check-vt-share check-tile-area check-channels check-ir check-flat-timing check-scan
+checks: check-vt-share check-tile-area check-channels check-ir check-flat-timing check-scan check-port-budgets
 
 checks-bad: check-vt-share-bad check-tile-area-bad check-channels-bad check-ir-bad \
-            check-flat-timing-bad check-scan-bad
+            check-flat-timing-bad check-scan-bad check-port-budgets-bad
 
 # ----------------------------------------------------------------------------
 # SLVT share at each level
@@ -184,6 +185,42 @@ check-scan: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB)
 check-scan-bad: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB)
 	$(call check_bad,$(CHECKS)/scan/bad_tile.log,$(CHECK_SCAN_TILE) --break 0 --build $(CHECKS)/scan/bad_tile,^SCAN SHIFT FAIL)
 	$(call check_bad,$(CHECKS)/scan/bad_top.log,$(CHECK_SCAN_TOP) --break 290 --build $(CHECKS)/scan/bad_top,^SCAN SHIFT FAIL)
+
+# ----------------------------------------------------------------------------
+# Port budgets in the flow's mode against sign-off's
+# ----------------------------------------------------------------------------
+# The flow times the ports with both corners loaded and a reference
+# register; sign-off with one corner and the mean as a number. The flow
+# must read no port better than sign-off (P17's SDC read the outputs 93 ps
+# better at SS). Three sessions of about three minutes on the routed top.
+# $(call port_budget_session,MODE,CORNERS,SDC,FOLDER)
+port_budget_session = MODE=$(1) CORNERS="$(2)" SDC=$(3) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  TOP_SPEF=$(CHECK_TOP_SPEF) TILE_LIB_SLOW=$(CHECK_TILE_LIB_SLOW) TILE_LIB_FAST=$(CHECK_TILE_LIB_FAST) \
+  OUT=$(4) sta -no_init -exit scripts/port_budgets.tcl > $(4)/$(1)_$(subst $(space),_,$(2)).log 2>&1 \
+  || { tail -20 $(4)/$(1)_$(subst $(space),_,$(2)).log; exit 1; }
+space := $(subst ,, )
+
+check-port-budgets: $(CHECK_TOP_ODB) $(CHECK_TILE_LIB_SLOW) $(CHECK_TILE_LIB_FAST)
+	@mkdir -p $(CHECKS)/port_budgets
+	$(call port_budget_session,func,slow,$(CHECK_SDC),$(CHECKS)/port_budgets)
+	$(call port_budget_session,func,fast,$(CHECK_SDC),$(CHECKS)/port_budgets)
+	$(call port_budget_session,flow,slow fast,$(CHECK_SDC),$(CHECKS)/port_budgets)
+	$(call check_run,$(CHECKS)/port_budgets/compare.log,$(PYTHON) scripts/port_budgets_compare.py \
+	  --flow $(CHECKS)/port_budgets/flow_slow_fast.txt \
+	  --signoff $(CHECKS)/port_budgets/func_slow.txt $(CHECKS)/port_budgets/func_fast.txt)
+
+# The bad SDC is this SDC with P17's output budgets, the early side for
+# the max delays and the late side for the min; the edit must match.
+check-port-budgets-bad: check-port-budgets
+	@mkdir -p $(CHECKS)/port_budgets_bad
+	sed -e 's/output_max $$late_most output_min \[expr {-$$early_most}\]/output_max [expr {-$$early_least}] output_min $$late_least/' \
+	  $(CHECK_SDC) > $(CHECKS)/port_budgets_bad/bad_top.sdc
+	@! cmp -s $(CHECK_SDC) $(CHECKS)/port_budgets_bad/bad_top.sdc \
+	  || { echo "FAIL  the bad SDC equals the SDC: the edit did not match"; exit 1; }
+	$(call port_budget_session,flow,slow fast,$(CHECKS)/port_budgets_bad/bad_top.sdc,$(CHECKS)/port_budgets_bad)
+	$(call check_bad,$(CHECKS)/port_budgets_bad/compare.log,$(PYTHON) scripts/port_budgets_compare.py \
+	  --flow $(CHECKS)/port_budgets_bad/flow_slow_fast.txt \
+	  --signoff $(CHECKS)/port_budgets/func_slow.txt $(CHECKS)/port_budgets/func_fast.txt,^FAIL  port_budgets/slow/setup)
 
 # ----------------------------------------------------------------------------
 # The top's ECO route cap, on a bad input

@@ -1,0 +1,102 @@
+.. ----------------------------------------------------------------------------
+.. top_eleventh_pass.rst  Run P18: the flow's output budgets, late port registers
+.. ----------------------------------------------------------------------------
+
+##############################
+Top eleventh pass to GDS (P18)
+##############################
+
+Run P18 rebuilds the top from its global placement with two changes
+found on P17's final database: the flow's output port budgets, which read
+every output about 93 ps better than sign-off at SS, and an ECO move for
+late port registers that have no nearer leaf. The tile is redone from its
+ECO stage, whose shared script was factored since T14. The run was
+started in a second checkout at ``5fc37c0``, with a build folder of its
+own holding a copy of P17's tile and top, so that P17's sign-off run could
+go on reading P17's folder beside it.
+
+1 The flow's output budgets
+===========================
+
+P17's own checks failed flat timing in the functional mode at SS on the
+ingress ready output (``dma_in_ready``, -34.8 ps flat, -27.9 ps in the
+top's own timing), while P17's second ECO round had read the flow's mode
+met at +3.2 ps. The same path was timed on P17's final netlist and SPEF
+in both modes of the SDC, at SS alone (``sta``, the top's slow view of the
+tile)::
+
+    flow mode   1757.4  u_sequencer/centre_activation[1]/CLK (reference register, late)
+               -603.4   output external delay
+                 65.4   slack (MET)
+    func mode      0.0  clock network delay (propagated)
+                 60.7   output external delay
+                -27.9   slack (VIOLATED)
+
+The flow's mode counts each port delay from a reference register, the one
+nearest the mean arrival, and moves the delay by how far that register's
+arrival lies from the mean (``flow/constraints/gnn_top.sdc``, *Port
+budgets*). OpenSTA takes the reference register's late arrival for the max
+delays and its early arrival for the min delays, of inputs and outputs
+alike: the input that same session reads the reference's early arrival
+(664.1 ps) for its hold check. The output budgets had been written for the
+opposite sides (the early distance for the output max, the late distance
+for the output min), so that each output read the whole late-early spread
+of the reference register's clock path better than sign-off: 93.3 ps at
+SS, which is the difference between +65.4 and -27.9 ps. Every output of
+the top was timed so in P12 to P17, in every flow stage and ECO round.
+
+The fix (``5fc37c0``) takes, over the loaded corners, the largest late
+distance for the output max and the largest early distance for the output
+min, so that the flow stays on the safe side of sign-off at every corner.
+On P17's final database the fixed SDC reads ``dma_in_ready`` at -27.9 ps in
+both modes at SS.
+
+A new own check, ``make check-port-budgets``, times every port in the
+flow's mode with both corners loaded and in sign-off's functional mode one
+corner a session, and fails where the flow reads a port better than
+sign-off by more than 0.5 ps. On P17's final database with the fixed SDC
+(three ``sta`` sessions, 3, 9 and 4 minutes)::
+
+    pass  port_budgets/fast/hold       the flow reads the ports +0.0 to -19.1 ps against sign-off (ahb_hready nearest), 1211 ports
+    pass  port_budgets/fast/setup      the flow reads the ports +0.0 to -18.0 ps against sign-off (ahb_hready nearest), 1211 ports
+    pass  port_budgets/slow/hold       the flow reads the ports +0.0 to -19.1 ps against sign-off (ahb_hreadyout nearest), 1211 ports
+    pass  port_budgets/slow/setup      the flow reads the ports +0.0 to -18.0 ps against sign-off (ahb_hreadyout nearest), 1211 ports
+
+The flow is thus up to 19 ps pessimistic at a port, the spread of the
+reference register's distance from the mean between SS and FF.
+``make check-port-budgets-bad`` gives the check the SDC with P17's output
+budgets put back by a ``sed`` edit (which must match) and requires it to
+fail.
+
+2 Late port registers in the ECO
+================================
+
+P17's second ECO round left two port registers over the sign-off limit of
+50 ps from the mean, with no leaf within 30 um nearer the mean, and passed
+them on. Both are scan chain ends, which the scan ports' budgets make port
+registers, and both are late (P17's log printed the size of the offset
+only; the sign is printed from this pass on):
+
+- ``u_col1/activation_pick[17]``, the head of the chain on port 303, on
+  the ungated tree behind ``clock_wire_0_43``, a BUFx12 that the tree
+  stage's long-wire step put in (52.2 ps late at SS);
+- ``u_col3/op_scalar[1]``, the tail of the chain on port 292, behind
+  ``u_col3/u_tile_gate`` and two buffers after it.
+
+The ECO now moves such a register to the net that feeds its leaf driver,
+where its arrival is earlier by that buffer's delay, when the net has a
+pin within 60 um and the predicted offset (plus 0.2 ps a um of wire to
+that pin) is within 30 ps and at least 10 ps nearer the mean. A parent net
+takes at most three such registers. Each round now prints how many port
+registers stay over 50 ps with no move. Run on P17's first-round database
+(the input of its second round), without the route::
+
+    eco: port register u_col1/activation_pick\[17\]$_SDFF_PN0_ +64.9 ps from the mean, moved from clock_wire_0_43_net to clknet_3_0__leaf_clock_htree_tap_1_net_regs (20.8 ps predicted)
+    eco: port register u_col3/op_scalar\[1\]$_DFF_P_ +58.5 ps from the mean, moved from clknet_1_1__leaf_u_col3\/tile_clk to clknet_0_u_col3\/tile_clk (21.2 ps predicted)
+    eco: 0 port registers stay over 50 ps from the mean with no move
+
+The prediction is not yet measured on a routed and extracted database;
+the second ECO round of this pass reads it.
+
+The ECO route's cap rises from 10 to 16 rounds: P17's first ECO route
+ended with no marker in its tenth round, the last that the cap allowed.
