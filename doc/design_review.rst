@@ -77,11 +77,19 @@ their run records by title.
 |      | some do not.                                 |            | (``u_sequencer/east_activation[0]``).    |                                          |
 |      |                                              |            | Run P13 stopped in its first ECO round,  |                                          |
 |      |                                              |            | before sign-off. The row stays open.     |                                          |
-|      |                                              |            | The central trunk (review rows R1 to R9) | clock report of the P17 tree stage       |
+|      |                                              |            | The central trunk (review rows R1 to R9) | clock report of the P17 tree stage,      |
 |      |                                              |            | gives 712.0 ps mean insertion at SS,     |                                          |
 |      |                                              |            | 203.6 ps of spread and port registers    |                                          |
 |      |                                              |            | -24.6 to +37.8 ps from the mean (run     |                                          |
-|      |                                              |            | P17, tree stage), not yet signed off.    |                                          |
+|      |                                              |            | P17, tree stage). P17's sign-off run     | sign-off clocks class of run P17 (fails  |
+|      |                                              |            | reads 711.5 ps mean insertion at SS and  | on port skew at SS), run record Top      |
+|      |                                              |            | 2 of 565 port registers over 50 ps,      | eleventh pass to GDS (P18)               |
+|      |                                              |            | +64.9 and +58.5 ps, both late scan chain |                                          |
+|      |                                              |            | ends with no nearer leaf; TT and FF port |                                          |
+|      |                                              |            | skew and clock-pin slew pass. The ECO    |                                          |
+|      |                                              |            | now moves such a register before its     |                                          |
+|      |                                              |            | leaf driver (run P18). The row stays     |                                          |
+|      |                                              |            | open.                                    |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | 8    | With pins on the tile's south edge,          | Minor      | The north row is placed at R0 and the    | ``make top-floorplan-check``, item       |
 |      | mirroring the north row turned its pins away |            | south row is mirrored (MX).              | ``macros/orientation``, which passes on  |
@@ -189,14 +197,14 @@ Rows R2 and R3 stay open until a routed pass meets them.
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | R2   | The trial leaves one of 537 port registers   | Serious,   | The tree stage moves port registers to a | clock report of the tree stage (run C1:  |
 |      | at +33.1 ps from the mean at SS, against the | open       | leaf nearer the mean (aim 20 ps), and    | 1 over 30 ps; P13: 107), sign-off clocks |
-|      | specification's 30 ps. Sign-off checks 50    |            | the ECO again (aim 45 ps). The clock     | class                                    |
+|      | specification's 30 ps. Sign-off checks 50    |            | the ECO again (aim 45 ps). The clock     | class (P17: 2 of 565 over 50 ps at SS)   |
 |      | ps.                                          |            | report of each tree stage counts port    |                                          |
 |      |                                              |            | registers over 30 ps.                    |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | R3   | The trial's registers spread over 222.8 ps   | Serious,   | The spread is between registers behind   | stage slack after the tree and global    |
-|      | at SS. A path from a late register to an     | open       | clock gates and free ones at opposite    | route, sign-off slack class              |
-|      | early one loses that much setup, and the     |            | ends of the band. Gates are moved up     |                                          |
-|      | plan sets no limit on spread.                |            | their branch towards the free registers' |                                          |
+|      | at SS. A path from a late register to an     | open       | clock gates and free ones at opposite    | route, sign-off slack class (P17: hold   |
+|      | early one loses that much setup, and the     |            | ends of the band. Gates are moved up     | met at every corner, setup met but one   |
+|      | plan sets no limit on spread.                |            | their branch towards the free registers' | output, -27.2 ps at SS)                  |
 |      |                                              |            | mean. Paths between registers are timed  |                                          |
 |      |                                              |            | with their real arrivals, so the spread  |                                          |
 |      |                                              |            | shows as setup and hold.                 |                                          |

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. history.rst  Status notes of the passes, P10 to P13
+.. history.rst  Status notes of the passes, P10 to P17
 .. ----------------------------------------------------------------------------
 
 ####################################
@@ -236,3 +236,79 @@ records where P13 stopped.
   cycle it sends 0.307 beats a cycle (testbench run ``backpressure``,
   specification section 12.4). This is a limit of the frozen RTL, not a test
   gap.
+
+8 Status at P17
+===============
+
+The README's list of closed and open items as it stood at commit
+``9c601de``, before the README was shortened to its table of targets and a
+few lines of status. Nothing was run for this section. The text is kept
+as it was written, in the README's Markdown::
+
+    Closed at this commit:
+    - Specification, interface, integration notes and review table (`doc/`), the
+      bit-exact Python model with 21 pytest tests, and the RTL at full size
+      (ACC_ROWS = 16).
+    - The testbench of 11 runs passes with the throughput goals met. Mutants and
+      coverage are above their bars, and the surviving mutant is proved
+      unobservable.
+    - RTL freeze at `86b2b87`, with one later change to the tile's assertion
+      guards only (run record *RTL changes after the freeze*).
+    - The tile is signed off with `SIGNOFF PASS gnn_tile` on T9, and again on its
+      rebuilds T10, T11 and T12, and on T12's database with the locked outline
+      goal (28 classes).
+    - The top's clock enters at the middle of the north edge and reaches every
+      column and the west strip through a central trunk of equal depth (run
+      records *Central clock trunk (run C1)* and *Top seventh pass (P14)*),
+      reviewed as a plan change (design review, rows R1 to R9).
+    - Every tile signal input has a driver beside its pin, and the tile's views
+      limit the edge at each input to what its own sign-off assumed.
+    - A clean clone of `5d103b2` passed `.ci/run` with an empty HOME in 18.4
+      minutes, beside the top's build.
+    - The tile's Liberty views carry the derates and the worst clock and data
+      edges in their check arcs, and limit the edge at the clock pin too: the
+      arcs that `write_timing_model` writes read hold at the tile's inputs 19 to
+      33 ps better than the routed netlist, which was the flat-timing gap of P12
+      (run record *Tile views against the netlist*).
+    - The ECO route's cap was seen to stop its stage on a bad input, and `make
+      eco-route-bad` passes on it (run record *Top tenth pass to GDS (P17)*).
+    - The top's global route ends with no slew violator: the output port
+      buffers sit at their pins, and the hold mend charges each delay cell its
+      measured delay at SS, so that setup keeps its margin (P17: +24.4 ps at SS,
+      hold +12.3 ps at FF).
+    - `make view-accuracy` measures the tile's views against its netlist: the
+      corrected views read 20 to 21 ps worse than the netlist at SS with both
+      edges at the limit, the margin that the correction keeps by design.
+    - The tree stage's clock walks are one procedure (`flow/top/tile_clock.tcl`).
+    - Hand-off views of both levels from P12's final databases. The top's views
+      are those of a macro that is not signed off.
+
+    Open (each is listed in `signoff/pending`):
+    - The top is not signed off. P12's full sign-off run ends `SIGNOFF OPEN
+      gnn_top` with slack, clocks, electrical and record open.
+    - Flat timing across the hierarchy misses on P12.
+    - `make signoff` has not yet ended with every run complete in one
+      invocation. P13 stopped in its first ECO round, so none of its figures is a
+      sign-off figure. P17, a clean rebuild on a new machine, signed off the tile
+      (T14); its top met setup and hold at global route after two fixes there and
+      routed with no marker; its ECO rounds, final stage and sign-off had not
+      run when this commit was written (run record *Top tenth pass to GDS
+      (P17)*). From an empty folder, the tile takes 80 minutes
+      to its views and the top 75 minutes more to its detailed route, which with
+      the ECO rounds and the top's sign-off (1 h 46 min in P12) leaves a clean
+      `make signoff` at seven hours or more, and none of the last three has
+      reached its end.
+    - 72 ingress capture registers (`u_skid`) end P17's global route 2.8 to
+      24.8 ps above hold at FF, short of its 25 ps margin; setup there (68 to
+      95 ps) leaves no room for a delay cell at its charged delay.
+
+    The scan ports' multicycle paths, the code shared by the tile's and the
+    top's ECO scripts (not yet factored), the top's size against its estimate and
+    the egress rate under back-pressure are also open. They are described in the
+    run record *Status history of the passes*, with the earlier passes P10 to P13
+    and the clean-clone CI times. Weaknesses found in P15 and P17: the top's tree stage
+    does not repeat exactly at a fixed thread count (three registers mirrored
+    differently in two runs), and a tile rebuild repeats its figures to about a
+    picosecond, not exactly (T14 against T13); the tile views' output arcs still
+    assume an ideal clock edge, and the early-start tile views (`TILE_SOURCE`)
+    carry no check-arc correction.

@@ -98,4 +98,5 @@ P17  top    detailed route     --        --        --         --        0       
 P17  top    ECO round 1        +8.6      --        --         --        688     --          Top tenth pass (P17), 8
 P17  top    ECO round 1 again  +3.2      0         +6.1       --        0       --          Top tenth pass (P17), 8
 P17  top    flat timing        -34.8     --        +6.1       --        --      --          Top tenth pass (P17), 10
+P17  top    sign-off           -27.2     --        +6.1       0         0       8,630.7     Top eleventh pass (P18), 0
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

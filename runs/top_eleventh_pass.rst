@@ -15,6 +15,41 @@ started in a second checkout at ``5fc37c0``, with a build folder of its
 own holding a copy of P17's tile and top, so that P17's sign-off run could
 go on reading P17's folder beside it.
 
+0 P17's sign-off run
+====================
+
+P17's top sign-off run, started by hand in the previous session and not
+ended there, was made again at the start of this one on P17's build
+folder, in the checkout of ``811ef96``, with the Makefile's thread count
+and nothing else beside it for its first 15 minutes (``signoff run
+signoff/gnn_top.toml -j 10 --out build/signoff/gnn_top``, 14:59 to 16:26,
+1 h 27 min, peak 23.9 GB). It ends::
+
+    FAIL  electrical   13 of 14 items passed, 2758 s
+            fail pending/*: nothing fails under the pending row gnn_top:electrical: remove the row
+    OPEN  slack        41 of 42 items passed, 2759 s
+            fail output_setup/func/SS: -0.027156 ns (at least 0), u_skid/in_ready$_SDFF_PN0_/QN to dma_in_ready; 1 of 595 endpoints miss
+    OPEN  clocks       15 of 16 items passed, 4503 s
+            fail port_skew/func/SS/core_clk: 0.064885 ns (at most 0.05), u_col1/activation_pick[17]$_SDFF_PN0_/CLK at 0.7763, mean 0.7115; 2 of 565 port registers over
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... synth_cells=25334 die_area_um2=2.7323e+05 core_area_um2=2.7171e+05 cell_area_um2=8630.7 wire_length_um=1.532e+06
+             power_mw=285.81 period_ns=1 setup_slack_ns=-0.027156 hold_slack_ns=0.006099 timed_endpoints=43066
+    SIGNOFF FAIL gnn_top (not signed off): 25 passed; failed: electrical; open: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other class passed, among them DRC, LVS, routing, grid, IR, power,
+parasitics, corners, crossings, equivalence, the RTL and gate-level
+benches, macros, SDC, constraints, exceptions and goals (die area
+273,230 um2 against 277,500). Hold is met in both modes at every corner
+(+6.1 ps), and no pin breaks a slew or capacitance limit: P12's 57 slew
+pins and its clock-pin slew of 149.8 ps are gone. The electrical class
+fails only because its pending row named a miss that no longer exists;
+the row is removed at this pass. The lock class reads not applicable
+because the checkout in which the run was made has no lock beside it.
+
+The slack miss is the ingress ready output, and the clocks miss the two
+port registers that P17's second ECO round passed on. Sections 1 and 2
+give their causes and fixes.
+
 1 The flow's output budgets
 ===========================
 

@@ -2,145 +2,78 @@
 
 Sfax-GNN is the INT8 graph-neural-network inference engine of an edge-AI SoC,
 built for ASAP7 at 1.0 GHz. Aggregation walks a COO edge list and adds each
-source node's feature row, scaled by the edge weight, into a destination row.
-Transform multiplies the aggregated rows by a 128 x 128 weight matrix. The
-engine is hardened at two levels. The tile `gnn_tile` (eight INT8 lanes, a
-16 x 8 x 24-bit accumulator file, the drain shifter and a double drain buffer)
-is placed sixteen times, and the top `gnn_top` holds the tiles, 34 SRAMs, the
-edge sequencer, the operand broadcast, two 256-bit streams and an AHB-Lite
-slave. The specification, the interface, the integration notes and the design
-review are in `doc/`.
+source node's feature row, scaled by the edge weight, into a destination row;
+transform multiplies the aggregated rows by a 128 x 128 weight matrix. The
+engine is hardened at two levels: the tile `gnn_tile` (eight INT8 lanes, a
+16 x 8 x 24-bit accumulator file, the drain shifter and a double drain buffer),
+placed sixteen times, and the top `gnn_top` with the tiles, 34 SRAMs, the edge
+sequencer, the operand broadcast, two 256-bit streams and an AHB-Lite slave.
+The specification, the interface, the integration notes and the design review
+are in `doc/`.
 
-<img src="runs/top_routed.png" alt="Routed top of run P12" width="720">
+<img src="runs/top_routed_p17.png" alt="Routed top of run P17" width="720">
 
-The routed top of run P12 after its ECO stage (1,178.08 x 231.93 um), with the
-two rows of tiles, the central band of SRAMs and column logic, and the west
-strip in purple.
+The routed top of run P17 (1,178.08 x 231.93 um): two rows of tiles, the
+central band of SRAMs and column logic, the west strip in purple and the
+clock trunk's taps in cyan.
 
-**The tile is signed off. The top is not signed off.** Its latest full
-sign-off run (P12) ends `SIGNOFF OPEN gnn_top`.
+**The tile is signed off. The top is not signed off.** The top's latest full
+sign-off run (P17) ends `SIGNOFF FAIL gnn_top` with 25 classes passed:
+one output setup path at -27.2 ps and two port registers at +64.9 and +58.5 ps
+from the mean clock arrival are open, the electrical class fails only on its
+own stale pending row, and the record waits for a pass. Run P18 rebuilds the
+top with the fixes of both misses (run record *Top eleventh pass to GDS
+(P18)*).
 
 ## Targets and results
 
-The table gives each target of the specification against its latest measured
-figure and the run that measured it. The run table and the run records are in
-`runs/`, and the notes behind the shorter cells are in the run record *Status
-history of the passes*.
+Each target of the specification against its latest measured figure. The run
+table and the run records are in `runs/`; earlier figures are in the run
+record *Status history of the passes*.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Aggregation rate (`agg_edges_per_cycle`) | at least 1.0 edge a cycle | 1.000 | `workload`, T9 |
-| Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | `workload`, T9 |
+| Aggregation rate (`agg_edges_per_cycle`) | at least 1.0 edge a cycle | 1.000 | `workload` |
+| Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | `workload` |
 | Back-to-back aggregation (`agg_stream_edges_per_cycle`) | none (0.889 planned) | 0.890 | `workload` |
 | Egress under back-pressure (`egress_beats_per_cycle_backpressure`) | none (checked 0.300 to 0.500) | 0.307 | `backpressure` |
-| Testbench runs | all pass | 11 of 11 | `make bench` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20, survivor proved equivalent | `make mutants`, `make mutant-proof` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% at the top | `make bench` |
-| Control outputs after reset | none unknown | none unknown in 200 cycles | `make xprop` |
-| Tile cells | estimate 26,000, ceiling 52,000 | 27,503 synthesised, 32,274 placed | T9 |
-| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised (81% over), 43,990 placed | P10 |
-| Tile outline and utilisation | 2:1 at 60% | 131.76 x 65.88 um, 62.0% routed | T9 |
-| Tile pins | one long edge | 198 on the south edge | floorplan check |
-| Tile timing, extracted | setup at SS, hold at SS and FF, both modes | setup +12.2 ps, hold +9.5 ps | T9 |
-| Tile clock tree | port registers within 30 ps of the mean | 353.8 ps insertion, 48.9 ps skew, port registers -24.8 to +19.0 ps (SS) | T9 |
-| Tile routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's | T9 |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks (T9); 27 checks, setup +11.4 ps, hold +9.2 ps (T11); 28 checks with the outline goal, die area 8,680.35 um2 of 8,970 (T12's database); 27 passed, setup +12.2 ps, hold +9.5 ps, die area 8,680.3 um2, rebuilt from an empty build folder (T13); 27 passed, setup +13.1 ps, hold +9.6 ps, same die and cell area, rebuilt again (T14) | T9, T11, T12, T13, T14 |
-| Top crossings, placed | at most 1.0 ns | +277.9 ps | P8 |
-| Top clock tree | one latency, port registers within 30 ps | central trunk from the north edge with a buffer at each tile clock pin: 712.0 ps mean insertion, 203.6 ps spread; port registers -24.6 to +37.8 ps (SS, 1 of 537 over 30 ps), -10.8 to +22.2 ps (FF); without the pin buffers (P14, P15): 711.1 ps; west entry of P13: 974.1 ps, 107 over 30 ps | P17, P14, P15, P13 (tree stage) |
-| Top global route | no overflow, timing nearly met | P17: 0 overflows, setup +24.4 ps (SS), hold +12.3 ps (FF), no slew violator, 4,111 delay cells; 72 ingress capture registers short of the 25 ps hold margin (+2.8 to +24.8 ps); P15: setup -20.3 ps after its delay cells, 44 output ports over the slew aim | P17, P15 |
-| Top detailed route | no markers | 0 after 7 rounds (15,187 after the first); P12's ECO route 0 after 7 rounds; P17: 0 after 14 rounds (15,348 after the first, 85 minutes at twelve threads); P15 15,374 and P17's first 15,612 after their first rounds, each stopped for a fix before routing | P17, P13, P12, P15 |
-| Channels between tiles | at most 10 um | 7.97 to 8.18 um, 6.98 to 8.18 um to the band | P10, P11, P12 |
-| SLVT share | at most 35% at each level | tile 17.7%, top 12.2% | T11, P12 |
-| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 19 of 365 or 366, one fabric chain of 338; shift simulation passes | T9, P10, `make check-scan` |
-| Static IR drop | tile 1.0%, top 2.0%, 3% per rail | VDD / VSS, tile 0.72% / 0.79%; top 1.23% / 1.38% (SS), 0.90% / 1.04% (TT); per rail 1.95% / 2.17% | T9, P10, P12 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (T9, T10, T11); top OPEN (1 h 46 min), 26 classes pass; setup -69.0 ps (SS), hold -83.4 ps (SS) and -58.5 ps (FF), 9 of 565 port registers over 50 ps (worst +97.5 ps), clock-pin slew 149.8 ps (TT, 11 pins), 57 slew pins (SS) | T9, T10, T11, P12 |
-
-The runs were built from the commits below. Testbench and coverage figures
-are from the sign-off runs of this commit's RTL.
+| Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 29 of 30 / 20 of 20, survivor proved equivalent; 100% / 100% | `make bench`, `make mutants` |
+| Tile cells | estimate 26,000, ceiling 52,000 | 27,503 synthesised | T9 |
+| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised, 81% over the estimate | P17 |
+| Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T14 |
+| Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P17 |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +13.1 ps, hold +9.6 ps | T14 |
+| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup -27.2 ps at SS (1 of 595 endpoints, `dma_in_ready`), hold +6.1 ps | P17 |
+| Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 711.5 ps mean insertion at SS; 2 of 565 port registers over (+64.9 ps); slew met | P17 |
+| Top electrical, DRC, LVS, grid, IR | clean | all pass | P17 |
+| Top sign-off | SIGNOFF PASS | FAIL: 25 passed; slack, clocks and record open; electrical fails on its stale pending row | P17 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | setup -34.8 ps at SS (func), the `dma_in_ready` path; the other seven cases pass | P17 |
+| Channels between tiles | at most 10 um | 6.98 to 8.18 um | P17 |
+| SLVT share | at most 35% at each level | tile 17.6%, top 11.9% | P17 |
+| Static IR drop | 3% a rail across both levels | VDD 1.95%, VSS 2.17% | P17 |
+| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385, top 19 of 365 or 366 and one of 338; shift simulation passes | P17 |
 
 | Run | Commit |
 |---|---|
 | T9 | RTL of `8c3ba84`, flow of `f978a49` |
-| P10 | RTL of `8c3ba84`, flow of `a3a08d9` without its ECO repair (`TOP_ECO=0`) |
-| T10 | `17766cc`, the tile of P11's rebuild |
-| P11 | flow of `51321d0`, `TOP_ECO=0` |
-| P12, T11 | one `make signoff` of `18d955c`, ECO stage from the script of `b3795c5` |
-| P13, T12 | one `make signoff` of `1407879`, ECO rounds from the scripts of `69282e8` and `ca7f544`, figures from the tree and route stages |
-| C1 | the tree stage of `0bbe1b3` on P13's placement |
-| P14 | `make top-views` of `c769972` from P13's build folder, top from its pins; the tile's sign-off again on T12's database at `5c2e743` |
-| T13, P15 | an empty build folder: the tile to its routed database at `adcc6e8`, then `make signoff` at `99b7f4d` (views and tile sign-off, top to its tree stage) and again from the top's global route at `693706d`, `2422b77` and `58efe5c` (the figures) |
-| T14, P17 | an empty build folder: `make signoff` at `3186bb0` (tile T14 signed off, the top to its first detailed route), then again from the top's global route at `d33757e` (the global-route and detailed-route figures) |
-| Mutants | a clean clone of `d778e8c`, the RTL before the tile's assertion guard |
+| T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
 
-## Closed and open items
+## Status
 
-Closed at this commit:
-- Specification, interface, integration notes and review table (`doc/`), the
-  bit-exact Python model with 21 pytest tests, and the RTL at full size
-  (ACC_ROWS = 16).
-- The testbench of 11 runs passes with the throughput goals met. Mutants and
-  coverage are above their bars, and the surviving mutant is proved
-  unobservable.
-- RTL freeze at `86b2b87`, with one later change to the tile's assertion
-  guards only (run record *RTL changes after the freeze*).
-- The tile is signed off with `SIGNOFF PASS gnn_tile` on T9, and again on its
-  rebuilds T10, T11 and T12, and on T12's database with the locked outline
-  goal (28 classes).
-- The top's clock enters at the middle of the north edge and reaches every
-  column and the west strip through a central trunk of equal depth (run
-  records *Central clock trunk (run C1)* and *Top seventh pass (P14)*),
-  reviewed as a plan change (design review, rows R1 to R9).
-- Every tile signal input has a driver beside its pin, and the tile's views
-  limit the edge at each input to what its own sign-off assumed.
-- A clean clone of `5d103b2` passed `.ci/run` with an empty HOME in 18.4
-  minutes, beside the top's build.
-- The tile's Liberty views carry the derates and the worst clock and data
-  edges in their check arcs, and limit the edge at the clock pin too: the
-  arcs that `write_timing_model` writes read hold at the tile's inputs 19 to
-  33 ps better than the routed netlist, which was the flat-timing gap of P12
-  (run record *Tile views against the netlist*).
-- The ECO route's cap was seen to stop its stage on a bad input, and `make
-  eco-route-bad` passes on it (run record *Top tenth pass to GDS (P17)*).
-- The top's global route ends with no slew violator: the output port
-  buffers sit at their pins, and the hold mend charges each delay cell its
-  measured delay at SS, so that setup keeps its margin (P17: +24.4 ps at SS,
-  hold +12.3 ps at FF).
-- `make view-accuracy` measures the tile's views against its netlist: the
-  corrected views read 20 to 21 ps worse than the netlist at SS with both
-  edges at the limit, the margin that the correction keeps by design.
-- The tree stage's clock walks are one procedure (`flow/top/tile_clock.tcl`).
-- Hand-off views of both levels from P12's final databases. The top's views
-  are those of a macro that is not signed off.
+Closed: the specification, model, RTL (frozen at `86b2b87`), testbench,
+mutants and coverage; the tile's sign-off, repeated on every rebuild; the
+top's central clock trunk and its tree; the top's electrical, DRC, LVS, grid,
+IR, power, crossings and equivalence classes (P17); the own checks but flat
+timing (P17).
 
-Open (each is listed in `signoff/pending`):
-- The top is not signed off. P12's full sign-off run ends `SIGNOFF OPEN
-  gnn_top` with slack, clocks, electrical and record open.
-- Flat timing across the hierarchy misses on P12.
-- `make signoff` has not yet ended with every run complete in one
-  invocation. P13 stopped in its first ECO round, so none of its figures is a
-  sign-off figure. P17, a clean rebuild on a new machine, signed off the tile
-  (T14); its top met setup and hold at global route after two fixes there and
-  routed with no marker; its ECO rounds, final stage and sign-off had not
-  run when this commit was written (run record *Top tenth pass to GDS
-  (P17)*). From an empty folder, the tile takes 80 minutes
-  to its views and the top 75 minutes more to its detailed route, which with
-  the ECO rounds and the top's sign-off (1 h 46 min in P12) leaves a clean
-  `make signoff` at seven hours or more, and none of the last three has
-  reached its end.
-- 72 ingress capture registers (`u_skid`) end P17's global route 2.8 to
-  24.8 ps above hold at FF, short of its 25 ps margin; setup there (68 to
-  95 ps) leaves no room for a delay cell at its charged delay.
-
-The scan ports' multicycle paths, the code shared by the tile's and the
-top's ECO scripts (not yet factored), the top's size against its estimate and
-the egress rate under back-pressure are also open. They are described in the
-run record *Status history of the passes*, with the earlier passes P10 to P13
-and the clean-clone CI times. Weaknesses found in P15 and P17: the top's tree stage
-does not repeat exactly at a fixed thread count (three registers mirrored
-differently in two runs), and a tile rebuild repeats its figures to about a
-picosecond, not exactly (T14 against T13); the tile views' output arcs still
-assume an ideal clock edge, and the early-start tile views (`TILE_SOURCE`)
-carry no check-arc correction.
+Open, each in `signoff/pending` with its figure and cause: the top's slack,
+clocks and record classes; flat timing at SS; one `make signoff` from an empty
+folder that ends with every run complete, which takes longer than a working
+session; the top's views stage, which stopped P17's `make signoff` and was
+fixed at `2917e67`, has not yet run in a full pass. Weaknesses: the top's tree stage does not repeat exactly at a fixed
+thread count, a tile rebuild repeats its figures to about a picosecond, the
+ECO's port-register move is predicted from arrivals and not yet measured
+routed, and the scan ports' multicycle paths have no proof or assertion yet.
 
 ## Tools
 
