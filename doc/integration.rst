@@ -313,9 +313,15 @@ clock gate would set the clock. The tile's flow gives the same paths ten
 data, and their setup paths get one test period (``set_multicycle_path
 -setup 10``, hold kept at the same edge with ``-hold 9``). For ``scan_in``
 this rests on sign-off's equivalence check, which compares the layouts with
-``scan_en`` at 0 and so shows that no scan flop takes its scan input then.
-For ``scan_out`` it rests on the tester reading the chains only while
-shifting. That protocol is the tester's, and no check here sees it. A chain
+``scan_en`` at 0, and on ``make check-scan-exceptions``, which shows on each
+level's final netlist that with ``scan_en`` and ``test_mode`` at 0 every SE
+pin is 0 and each ``scan_in`` reaches only SI pins through buffers, so that
+no scan flop takes its scan input then. For ``scan_out`` the same check
+shows that each port is driven through buffers by one chain's last flop,
+whose arc to the port the ``shift`` constraints time at the test period;
+the allowance outside shift mode rests on the tester reading the chains
+only while shifting, at least one test period after a capture edge. That
+protocol is the tester's, and no check here sees it. A chain
 may start or end 1,100 um from its port, so the ``func`` constraints leave
 100 ps outside the macro for each scan port.
 

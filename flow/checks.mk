@@ -57,12 +57,13 @@ endef
         check-vt-share check-vt-share-bad check-tile-area check-tile-area-bad \
         check-channels check-channels-bad check-ir check-ir-bad \
         check-flat-timing check-flat-timing-bad check-scan check-scan-bad \
-        check-port-budgets check-port-budgets-bad
+        check-port-budgets check-port-budgets-bad check-scan-exceptions check-scan-exceptions-bad
 
-checks: check-vt-share check-tile-area check-channels check-ir check-flat-timing check-scan check-port-budgets
+checks: check-vt-share check-tile-area check-channels check-ir check-flat-timing check-scan check-port-budgets \
+        check-scan-exceptions
 
 checks-bad: check-vt-share-bad check-tile-area-bad check-channels-bad check-ir-bad \
-            check-flat-timing-bad check-scan-bad check-port-budgets-bad
+            check-flat-timing-bad check-scan-bad check-port-budgets-bad check-scan-exceptions-bad
 
 # ----------------------------------------------------------------------------
 # SLVT share at each level
@@ -185,6 +186,27 @@ check-scan: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB)
 check-scan-bad: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB)
 	$(call check_bad,$(CHECKS)/scan/bad_tile.log,$(CHECK_SCAN_TILE) --break 0 --build $(CHECKS)/scan/bad_tile,^SCAN SHIFT FAIL)
 	$(call check_bad,$(CHECKS)/scan/bad_top.log,$(CHECK_SCAN_TOP) --break 290 --build $(CHECKS)/scan/bad_top,^SCAN SHIFT FAIL)
+
+# ----------------------------------------------------------------------------
+# Structure behind the scan ports' multicycle paths
+# ----------------------------------------------------------------------------
+# In the functional mode every SE pin is 0, scan_in reaches only SI pins
+# and scan_out only the last flop of a chain, at each level (the script's
+# header gives the argument). Under a minute for both levels.
+check-scan-exceptions: $(CHECK_TILE_ODB) $(CHECK_TOP_ODB) $(CHECK_TILE_LIB_SLOW)
+	$(call check_run,$(CHECKS)/scan_exceptions/gnn_tile.log,LEVEL=gnn_tile NETLIST=$(CHECK_TILE_NETLIST) \
+	  sta -no_init -exit scripts/scan_exceptions.tcl)
+	$(call check_run,$(CHECKS)/scan_exceptions/gnn_top.log,LEVEL=gnn_top NETLIST=$(CHECK_TOP_NETLIST) \
+	  TILE_LIB=$(CHECK_TILE_LIB_SLOW) sta -no_init -exit scripts/scan_exceptions.tcl)
+
+# The bad tile has the first scan flop's SE tied high; the edit must match
+check-scan-exceptions-bad: $(CHECK_TILE_ODB)
+	@mkdir -p $(CHECKS)/scan_exceptions_bad
+	sed '0,/\.SE([^)]*)/s//.SE(1'"'"'b1)/' $(CHECK_TILE_NETLIST) > $(CHECKS)/scan_exceptions_bad/bad_tile.v
+	@test "$$(grep -c "SE(1'b1)" $(CHECKS)/scan_exceptions_bad/bad_tile.v)" = 1 \
+	  || { echo "FAIL  the bad tile netlist has no SE tied high: the edit did not match"; exit 1; }
+	$(call check_bad,$(CHECKS)/scan_exceptions_bad/bad_tile.log,LEVEL=gnn_tile \
+	  NETLIST=$(CHECKS)/scan_exceptions_bad/bad_tile.v sta -no_init -exit scripts/scan_exceptions.tcl,^FAIL  gnn_tile/se)
 
 # ----------------------------------------------------------------------------
 # Port budgets in the flow's mode against sign-off's
