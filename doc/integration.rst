@@ -333,21 +333,26 @@ The state of each level at this hand-off is below.
 ==============  ====================  ==================================================
 Level           Run                   Verdict
 ==============  ====================  ==================================================
-``gnn_tile``    T9, again T10, T11    SIGNOFF PASS. T11 (the tile of run P12): 27
-                                      checks, setup +11.4 ps, hold +9.2 ps.
-``gnn_top``     P12                   SIGNOFF OPEN. 26 classes pass, among them
-                                      routing, DRC, LVS, IR drop, gate simulation,
-                                      equivalence, crossings and the SDC. Slack,
-                                      clocks, electrical and the run record are open.
+``gnn_tile``    T9 to T14             SIGNOFF PASS. T14 (the tile of run P17): 27
+                                      classes, setup +13.1 ps, hold +9.6 ps.
+``gnn_top``     P17                   SIGNOFF FAIL. 25 classes pass, among them
+                                      routing, DRC, LVS, electrical, IR drop, power,
+                                      gate simulation, equivalence, crossings and the
+                                      SDC. Slack, clocks and the run record are open;
+                                      electrical fails only on a pending row that
+                                      named a miss that no longer exists.
 ==============  ====================  ==================================================
 
 The top's open classes are listed with their figures in the sign-off pending
-list and in the README. In P12's sign-off run setup misses by 69.0 ps at SS on
-17 endpoints and hold by 83.4 ps at SS, every hold miss at the ingress
-(``dma_in_valid`` into the skid buffer's capture register, with the port
-delays of P12's own SDC). 9 of 565 port registers lie over 50 ps from the
-mean, 11 register clock pins are over the 60 ps slew limit at TT, and 57 pins
-are over the 320 ps slew limit at SS.
+list and in the README. In P17's sign-off run hold is met in both modes at
+every corner, and setup misses by 27.2 ps at SS on one endpoint, the ingress
+ready output ``dma_in_ready``, whose output budget the flow's constraints had
+counted 93 ps too kindly (fixed for run P18). Two of 565 port registers lie
+over 50 ps from the mean at SS (+64.9 and +58.5 ps), both late scan chain
+ends. No pin is over a slew or capacitance limit.
+
+The hand-off tables below are still those of P12's views, written from P12's
+databases; P17's top views were not all written.
 
 The constraints of this hand-off are those of the commit that wrote it, which
 turn each port budget into a number from the mean. P12 was built and signed
