@@ -73,7 +73,9 @@ session; the top's views stage, which stopped P17's `make signoff` and was
 fixed at `2917e67`, has not yet run in a full pass. Weaknesses: the top's tree stage does not repeat exactly at a fixed
 thread count, a tile rebuild repeats its figures to about a picosecond, the
 ECO's port-register move is predicted from arrivals and not yet measured
-routed, and the scan ports' multicycle paths have no proof or assertion yet.
+routed, and the scan ports' multicycle paths rest, for `scan_out`, on the
+tester reading the chains only while shifting (`make check-scan-exceptions`
+shows the structure at both levels; no check sees the protocol).
 
 ## Tools
 
@@ -96,7 +98,9 @@ first three alone.
 Each flow stage saves a database under `build/` and redoes only what changed.
 `make tile-gds` and `make top-gds` take each level to GDS, `make tile-views`
 and `make top-views` write each level's abstract, Liberty models and netlists,
-and `make checks` runs the project's own checks on the final databases. `make
+and `make checks` runs the project's own checks on the final databases (SLVT
+share, outline, channels, IR split, flat timing, scan shift, port budgets
+against sign-off's, and the structure behind the scan ports' exceptions). `make
 handoff` collects the hand-off views of both levels (GDS, LEF, Liberty,
 netlists, SPEF and SDC) under `build/handoff/` with a manifest of their
 SHA-256 sums (Sfax-GNN integration notes, section 1). `make signoff` rebuilds
