@@ -135,3 +135,34 @@ the second ECO round of this pass reads it.
 
 The ECO route's cap rises from 10 to 16 rounds: P17's first ECO route
 ended with no marker in its tenth round, the last that the cap allowed.
+
+3 Sequence
+==========
+
+``make signoff`` at ``5fc37c0`` in the second checkout, started at 15:11
+(the checkout was moved to later commits that change only checks,
+records and the pending list before its sign-off stages began).
+
+======  =================================================================
+Time    Step
+======  =================================================================
+15:13   tile ECO stage with the shared ECO script: ``eco: timing met, no
+        change``; the tile's final stage and views follow, and its views,
+        LEF and netlist are byte-identical with T14's
+15:19   the tile's sign-off starts beside the top: ``SIGNOFF PASS
+        gnn_tile: 27 passed``, setup +13.1 ps, hold +9.6 ps, T14's figures
+15:19   top floorplan, pins, macros, taps and grid again, since the tile's
+        views were written again (the top's stages count built files by
+        date)
+16:02   top placed: setup +3.3 ps on ideal clocks, as P17 (the SDC's port
+        budgets are plain ``-clock`` delays before the tree, so the new
+        output budgets do not reach placement)
+16:19   tree stage: setup +10.3 ps (SS), hold +2.7 ps (FF), mean insertion
+        712.0 ps at SS, port registers -24.6 to +37.8 ps from the mean,
+        P17's figures; the flow's output budgets now read +48.1 ps (max)
+        and -49.1 ps (min) for ``core_clk`` where P17's read -27.9 and
+        +29.8 ps
+16:50   global route and its repair: setup +27.0 ps (SS), hold +11.7 ps
+        (FF), no overflow; 84 endpoints stay under the 25 ps hold margin
+        (P17: +24.4 ps, +12.3 ps, 72 endpoints)
+======  =================================================================
