@@ -162,7 +162,7 @@ Time    Step
         P17's figures; the flow's output budgets now read +48.1 ps (max)
         and -49.1 ps (min) for ``core_clk`` where P17's read -27.9 and
         +29.8 ps
-16:50   global route and its repair: setup +27.0 ps (SS), hold +11.7 ps
+16:35   global route and its repair: setup +27.0 ps (SS), hold +11.7 ps
         (FF), no overflow; 84 endpoints stay under the 25 ps hold margin
         (P17: +24.4 ps, +12.3 ps, 72 endpoints)
 ======  =================================================================
