@@ -135,6 +135,70 @@ proc route_eco {build_dir stage log_path cell_bins iterations} {
   set block  [ord::get_db_block]
   set margin [expr {[$block getDbUnitsPerMicron] / 2}]
   set report $build_dir/reports/${stage}_drc.rpt
+  set attempt [route_eco_attempts $block $report $log_path $cell_bins $iterations $margin]
+  set offset  [lindex $attempt 1]
+  set attempt [lindex $attempt 0]
+
+  set counts  [round_markers $log_path $offset]
+  set markers [marker_count $report]
+  puts "eco: route attempt $attempt, [llength $counts] rounds, markers after each: [join $counts {, }]"
+  if {$markers == 0} {
+    return
+  }
+
+  # One more route after the signal nets named in the markers lose their
+  # wires. P18's first ECO round stalled at 626 markers (shorts and
+  # end-of-line keep-outs on M2 to M4, most at the west strip's port
+  # buffers and hold cells and on the column broadcast nets), every one
+  # on a net that the round had routed again; the router kept moving the
+  # same few wires. Clock nets keep theirs.
+  set cleared [clear_marker_nets $block $report]
+  puts "eco: route left $markers markers, wires of $cleared signal nets named in them removed"
+  set attempt [route_eco_attempts $block $report $log_path $cell_bins $iterations $margin]
+  set offset  [lindex $attempt 1]
+  set counts  [round_markers $log_path $offset]
+  set markers [marker_count $report]
+  puts "eco: route after the clearing, [llength $counts] rounds, markers after each: [join $counts {, }]"
+  if {$markers == 0} {
+    return
+  }
+
+  # Stalled: the last three rounds found no fewer markers than the one before
+  set stalled [expr {[llength $counts] >= 4 &&
+                     [lindex $counts end] >= [lindex $counts end-3]}]
+  save_stage $build_dir/${stage}_markers.odb
+  if {$stalled} {
+    error "eco: route stalled at $markers markers after [llength $counts] rounds, see $report"
+  }
+  error "eco: route ended with $markers markers at its cap of $iterations rounds, see $report"
+}
+
+# Signal nets named in a marker report lose their wires; returns how many
+proc clear_marker_nets {block report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set cleared 0
+  foreach {line names} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# detailed_route in at most iterations rounds, again after a stop on
+# DRT-1231 (below); returns the attempt count and the log offset of the
+# last attempt
+proc route_eco_attempts {block report log_path cell_bins iterations margin} {
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $report
     set offset [file size $log_path]
@@ -172,20 +236,5 @@ proc route_eco {build_dir stage log_path cell_bins iterations} {
       puts "eco: route attempt $attempt stopped on DRT-1231, wires of $cleared nets removed"
     }
   }
-
-  set counts  [round_markers $log_path $offset]
-  set markers [marker_count $report]
-  puts "eco: route attempt $attempt, [llength $counts] rounds, markers after each: [join $counts {, }]"
-  if {$markers == 0} {
-    return
-  }
-
-  # Stalled: the last three rounds found no fewer markers than the one before
-  set stalled [expr {[llength $counts] >= 4 &&
-                     [lindex $counts end] >= [lindex $counts end-3]}]
-  save_stage $build_dir/${stage}_markers.odb
-  if {$stalled} {
-    error "eco: route stalled at $markers markers after [llength $counts] rounds, see $report"
-  }
-  error "eco: route ended with $markers markers at its cap of $iterations rounds, see $report"
+  return [list $attempt $offset]
 }
