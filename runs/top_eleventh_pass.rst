@@ -165,4 +165,59 @@ Time    Step
 16:35   global route and its repair: setup +27.0 ps (SS), hold +11.7 ps
         (FF), no overflow; 84 endpoints stay under the 25 ps hold margin
         (P17: +24.4 ps, +12.3 ps, 72 endpoints)
+18:09   detailed route ends with no marker after 14 rounds (15,562 after
+        the first; 91 minutes at fourteen threads, beside ``make
+        eco-route-bad`` at four threads for its first 58 minutes)
+18:13   first ECO round: the extracted top reads setup -0.4 ps (SS) and
+        hold -2.9 ps (FF) in the flow's mode
+18:58   the round's route stalls and ``make signoff`` stops
 ======  =================================================================
+
+4 First ECO round
+=================
+
+The round read the extracted route and changed 58 cells
+(``build/gnn_top/logs/12_1_eco.log``)::
+
+    eco: port register u_col1/activation_pick\[17\]$_SDFF_PN0_ +67.3 ps from the mean, moved from clock_wire_0_43_net to clknet_3_0__leaf_clock_htree_tap_1_net_regs (23.8 ps predicted)
+    eco: port register u_col3/op_scalar\[1\]$_DFF_P_ +56.4 ps from the mean, moved from clknet_1_1__leaf_u_col3\/tile_clk to clknet_0_u_col3\/tile_clk (19.4 ps predicted)
+    eco: port register u_sequencer/delay_entry\[0\]\[22\]$_DFF_P_ +52.5 ps from the mean, moved from clknet_leaf_31_clock_htree_tap_3_net_regs to clknet_leaf_35_clock_htree_tap_3_net_regs (1.2 ps predicted)
+    eco: 4 port registers stay over 50 ps from the mean with no move
+    eco: clock gate u_col4/u_drain_gate/u_icg, port registers -60.5 to -41.8 ps from the mean, delayed by a BUFx4_ASAP7_75t_R
+    eco: clock gate u_col6/u_drain_gate/u_icg, port registers -54.5 to -40.6 ps from the mean, delayed by a BUFx4_ASAP7_75t_R
+    eco: 12_1_eco changed 58 cells (50 added, 0 removed, 8 resized, 0 moved) and 580 nets (50 added, 530 routed again)
+
+The four registers that the count names are the early drain registers of
+columns 4 and 6, which the next step delays by a buffer after their
+clock gates: the count is printed before that step, so it overstates what
+stays open. This is listed as a weakness of the log.
+
+The route then stopped on DRT-1231 at an SE pin of ``u_edges`` that the
+round had not touched, as P17's first round did; its second attempt ran
+17 rounds and stalled::
+
+    eco: route attempt 2, 17 rounds, markers after each: 3350, 938, 853, 755, 743, 710, 662, 639, 639, 634, 630, 626, 626, 626, 626, 626, 626
+    Error: eco.tcl, 629 eco: route stalled at 626 markers after 17 rounds, see build/gnn_top/reports/12_1_eco_drc.rpt
+
+The clock nets' rules had been taken off, so this is not P17's stall.
+The report was read by type, layer, place and net: 114 end-of-line
+keep-outs and 106 shorts on M2, 90 shorts and 74 keep-outs on M3, 54
+shorts on M4; 143 of the 626 lie in the first 50 um of the die (the west
+strip's port buffers), the rest along the band. Every net most often named
+is one that the round routed again: the port buffer nets behind the new
+hold cells (``net601``, ``net595`` and ``net604``, from ``input602``,
+``input596`` and ``input605`` to their ``hold_mend`` cells), the output
+buffers that the round inserted or resized (``net24374``, ``net24375``,
+``net1006``, the last ``dma_in_ready``'s AND3x4 to its BUFx3), and the
+column broadcast nets with new drivers (``u_col0/net8733``,
+``u_col6/net5311``). The router kept moving the same wires against the
+kept ones beside them.
+
+The fix (``0c59943``): a route that ends with markers gets one more try,
+in the same stage, after the signal nets named in its markers lose their
+wires; clock nets keep theirs. Since the change to the shared ECO script
+would redo the tile's ECO stage and, through the date of its views, the
+whole top, P18 went on by hand from the saved database of the stalled
+route (``12_1_eco_markers.odb``, kept as ``12_1_eco_stalled.odb``), with
+the same clearing and the same route (``12_1_eco_recover.log``), and then
+ran the remaining stages with the Makefile's own commands.
