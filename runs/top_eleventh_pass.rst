@@ -221,3 +221,15 @@ whole top, P18 went on by hand from the saved database of the stalled
 route (``12_1_eco_markers.odb``, kept as ``12_1_eco_stalled.odb``), with
 the same clearing and the same route (``12_1_eco_recover.log``), and then
 ran the remaining stages with the Makefile's own commands.
+
+The continued route cleared the wires of 288 signal nets named in the
+626 markers and ended with none, in nine rounds (19:10 to 19:43 at
+fourteen threads)::
+
+    eco: route left 626 markers, wires of 288 signal nets named in them removed
+    markers after each round: 1639, 225, 121, 66, 62, 20, 1, 1, 0
+
+The database was saved as ``12_1_eco.odb``, and the second ECO round, the
+fill, final, GDS and views stages were started at 19:52 with the
+Makefile's commands for them (``make -n top-gds top-views`` in the same
+checkout), from a shell script outside the repository.
