@@ -22,8 +22,9 @@ sign-off run (P17) ends `SIGNOFF FAIL gnn_top` with 25 classes passed:
 one output setup path at -27.2 ps and two port registers at +64.9 and +58.5 ps
 from the mean clock arrival are open, the electrical class fails only on its
 own stale pending row, and the record waits for a pass. Run P18 rebuilds the
-top with the fixes of both misses (run record *Top eleventh pass to GDS
-(P18)*).
+top with the fixes of both misses; its first ECO round's route stalled
+and was continued with a new clearing step (run record *Top eleventh pass
+to GDS (P18)*), and its sign-off has not run at this commit.
 
 ## Targets and results
 
