@@ -233,3 +233,35 @@ The database was saved as ``12_1_eco.odb``, and the second ECO round, the
 fill, final, GDS and views stages were started at 19:52 with the
 Makefile's commands for them (``make -n top-gds top-views`` in the same
 checkout), from a shell script outside the repository.
+
+5 Second ECO round, final stage and views
+=========================================
+
+The second round read the extracted database met in the flow's mode, with
+no port register over the limit, and passed it through unchanged
+(``build/gnn_top/logs/12_2_eco.log``)::
+
+    setup WNS 2.6 ps, TNS 0.0 ps (slow); hold WNS 8.0 ps (fast)
+    eco: clock pass 0, 0 register clock pins over 55.0 ps at TT, 0 drivers, 0 upsized, 0 split
+    eco: 0 port registers stay over 50 ps from the mean with no move
+    eco: 0 slew and capacitance violations
+    eco: timing met, no change
+
+The final stage reads setup +2.6 ps at SS (+104.7 ps at TT), hold
++10.1 ps at TT and +8.0 ps at FF, setup into the tiles +3.1 ps at SS, with
+8,631.4 um2 of cells (``reports/14_final_summary.txt``). The views stage
+wrote all three corners of the top's views, each moving 2,470 check
+values, as many as it computed: the fix of ``2917e67`` served in a run.
+The stages from the second round to the views took 40 minutes.
+
+``runs/top_routed_p18.png`` is drawn from P18's final database (``make
+top-final-image``'s two commands).
+
+6 Sign-off
+==========
+
+The pending rows of the slack, clocks and record classes were taken out
+of the second checkout's pending list (not committed) and the top's
+sign-off started at 20:32 with ``--record``, so that a passing run writes
+its figures into ``runs/signoff.csv``, with nothing beside it for five
+minutes and then the own checks, one session at a time.
