@@ -99,4 +99,12 @@ P17  top    ECO round 1        +8.6      --        --         --        688     
 P17  top    ECO round 1 again  +3.2      0         +6.1       --        0       --          Top tenth pass (P17), 8
 P17  top    flat timing        -34.8     --        +6.1       --        --      --          Top tenth pass (P17), 10
 P17  top    sign-off           -27.2     --        +6.1       0         0       8,630.7     Top eleventh pass (P18), 0
+P18  top    clock tree         +10.3     0         +2.7       --        --      --          Top eleventh pass (P18), 3
+P18  top    groute repair      +27.0     0         +11.7      0         --      --          Top eleventh pass (P18), 3
+P18  top    detailed route     --        --        --         --        0       --          Top eleventh pass (P18), 3
+P18  top    ECO round 1        -0.4      --        -2.9       --        626     --          Top eleventh pass (P18), 4
+P18  top    ECO round 1 again  --        --        --         --        0       --          Top eleventh pass (P18), 4
+P18  top    ECO round 2        +2.6      0         +8.0       --        --      8,631.4     Top eleventh pass (P18), 5
+P18  top    flat timing        +2.6      --        +8.0       --        --      --          Top eleventh pass (P18), 6
+P18  top    sign-off (cut)     --        --        --         --        --      --          Top eleventh pass (P18), 6
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

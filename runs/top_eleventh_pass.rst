@@ -265,3 +265,47 @@ of the second checkout's pending list (not committed) and the top's
 sign-off started at 20:32 with ``--record``, so that a passing run writes
 its figures into ``runs/signoff.csv``, with nothing beside it for five
 minutes and then the own checks, one session at a time.
+
+By 21:38 the run had passed, in the order of its log, the size,
+structure, equivalence, design, bench, coverage, gate-level simulation,
+placement, crossings, RTL, grid, mutants, LVS, power, parasitics,
+electrical (13 of 13 items), slack (42 of 42), corners, IR, macros, DRC,
+constraints, clocks (16 of 16), exceptions and SDC classes. The routing,
+levels, goals and record classes had not reported when the machine that
+ran it was replaced, which ended the run and removed its build folder with
+its log and report. Only the class lines above were read while it ran;
+the slack and port skew figures of the sign-off run itself were not, so
+this record gives the flow's own figures below. The run gave no verdict,
+so P18's top is not signed off, and ``runs/signoff.csv`` has no row from
+it.
+
+The own checks ran beside it on the same folder (``make -k checks``,
+one at a time). The SLVT share (tile 17.6%, top 11.9%), outline and
+utilisation (62.0%), channels (7.97 to 8.18 um), IR split (VDD 1.95%,
+VSS 2.17%), flat timing in all eight cases (functional mode at SS: setup
++2.6 ps, hold +19.8 ps; at FF: setup +157.5 ps, hold +8.0 ps; shift mode
+passing) and the scan shift simulation of both levels passed. The port
+budget and scan exception checks had not ended when the run stopped.
+
+7 Result
+========
+
+The table compares P17's final database with P18's. P17's figures are
+its sign-off run's; P18's are its final stage's and own checks', since
+its sign-off run was cut off.
+
+==========================================  ===============  ===============
+Figure                                      P17              P18
+==========================================  ===============  ===============
+Setup at SS, worst (ps)                     -27.2            +2.6 (flow)
+Hold at FF, worst (ps)                      +6.1             +8.0 (flow)
+Port registers over 50 ps from the mean     2 of 565         none (flow)
+Flat timing, functional mode at SS (ps)     -34.8            +2.6
+Cell area (um2)                             8,630.7          8,631.4
+Sign-off classes passed                     25, FAIL         25 reached, all passed; cut off
+==========================================  ===============  ===============
+
+P19 rebuilds both levels from an empty folder with the Makefile alone,
+at the commit that takes the slack, clocks and flat timing rows out of
+the pending list on this evidence (run record *Top twelfth pass to GDS
+(P19)*).

@@ -17,14 +17,17 @@ The routed top of run P17 (1,178.08 x 231.93 um): two rows of tiles, the
 central band of SRAMs and column logic, the west strip in purple and the
 clock trunk's taps in cyan.
 
-**The tile is signed off. The top is not signed off.** The top's latest full
-sign-off run (P17) ends `SIGNOFF FAIL gnn_top` with 25 classes passed:
-one output setup path at -27.2 ps and two port registers at +64.9 and +58.5 ps
-from the mean clock arrival are open, the electrical class fails only on its
-own stale pending row, and the record waits for a pass. Run P18 rebuilds the
-top with the fixes of both misses; its first ECO round's route stalled
-and was continued with a new clearing step (run record *Top eleventh pass
-to GDS (P18)*), and its sign-off has not run at this commit.
+**The tile is signed off. The top is not signed off.** The top's latest
+complete sign-off run (P17) ends `SIGNOFF FAIL gnn_top` with 25 classes
+passed: one output setup path at -27.2 ps and two port registers at +64.9
+and +58.5 ps from the mean clock arrival. Run P18 rebuilt the top with the
+fixes of both misses (final stage setup +2.6 ps at SS, hold +8.0 ps at FF,
+flat timing met in all eight cases), and its sign-off run passed every
+class it reached, slack and clocks among them, but was cut off with its
+machine before the routing, levels, goals and record classes (run record
+*Top eleventh pass to GDS (P18)*). Run P19 rebuilds both levels with
+`make signoff` from an empty folder (run record *Top twelfth pass to GDS
+(P19)*).
 
 ## Targets and results
 
@@ -44,11 +47,11 @@ record *Status history of the passes*.
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T14 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P17 |
 | Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +13.1 ps, hold +9.6 ps | T14 |
-| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup -27.2 ps at SS (1 of 595 endpoints, `dma_in_ready`), hold +6.1 ps | P17 |
-| Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 711.5 ps mean insertion at SS; 2 of 565 port registers over (+64.9 ps); slew met | P17 |
+| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup -27.2 ps at SS (1 of 595 endpoints, `dma_in_ready`), hold +6.1 ps; P18's final stage +2.6 and +8.0 ps, its sign-off slack class passed | P17, P18 |
+| Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 711.5 ps mean insertion at SS; 2 of 565 port registers over (+64.9 ps); slew met; P18's sign-off clocks class passed | P17, P18 |
 | Top electrical, DRC, LVS, grid, IR | clean | all pass | P17 |
-| Top sign-off | SIGNOFF PASS | FAIL: 25 passed; slack, clocks and record open; electrical fails on its stale pending row | P17 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | setup -34.8 ps at SS (func), the `dma_in_ready` path; the other seven cases pass | P17 |
+| Top sign-off | SIGNOFF PASS | FAIL: 25 passed; slack, clocks and record open (P17); P18 cut off after 25 classes passed, no verdict | P17, P18 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | all eight cases pass; functional mode at SS setup +2.6 ps, hold +19.8 ps; at FF hold +8.0 ps | P18 |
 | Channels between tiles | at most 10 um | 6.98 to 8.18 um | P17 |
 | SLVT share | at most 35% at each level | tile 17.6%, top 11.9% | P17 |
 | Static IR drop | 3% a rail across both levels | VDD 1.95%, VSS 2.17% | P17 |
@@ -58,25 +61,28 @@ record *Status history of the passes*.
 |---|---|
 | T9 | RTL of `8c3ba84`, flow of `f978a49` |
 | T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
+| P18 | `make signoff` at `5fc37c0` from a copy of P17's folder (the tile from its ECO stage, the top from its placement); its stalled first ECO route continued by hand with the clearing of `0c59943`, the later stages with the Makefile's commands |
 
 ## Status
 
 Closed: the specification, model, RTL (frozen at `86b2b87`), testbench,
 mutants and coverage; the tile's sign-off, repeated on every rebuild; the
 top's central clock trunk and its tree; the top's electrical, DRC, LVS, grid,
-IR, power, crossings and equivalence classes (P17); the own checks but flat
-timing (P17).
+IR, power, crossings and equivalence classes (P17, again in P18); the own
+checks (P18, but the port budget and scan exception checks, last passed on
+P17).
 
-Open, each in `signoff/pending` with its figure and cause: the top's slack,
-clocks and record classes; flat timing at SS; one `make signoff` from an empty
-folder that ends with every run complete, which takes longer than a working
-session; the top's views stage, which stopped P17's `make signoff` and was
-fixed at `2917e67`, has not yet run in a full pass. Weaknesses: the top's tree stage does not repeat exactly at a fixed
-thread count, a tile rebuild repeats its figures to about a picosecond, the
-ECO's port-register move is predicted from arrivals and not yet measured
-routed, and the scan ports' multicycle paths rest, for `scan_out`, on the
-tester reading the chains only while shifting (`make check-scan-exceptions`
-shows the structure at both levels; no check sees the protocol).
+Open, each in `signoff/pending` with its figure and cause: the top's record
+class, which needs a complete top sign-off run; one `make signoff` from an
+empty folder that ends with every run complete, which takes about seven
+hours and so longer than a working session allows to land. Weaknesses: the
+top's tree stage does not repeat exactly at a fixed thread count, a tile
+rebuild repeats its figures to about a picosecond, the first ECO route of
+P17 and P18 stopped on DRT-1231 at a pin of `u_edges` that the round had
+not touched, and the scan ports' multicycle paths rest, for `scan_out`, on
+the tester reading the chains only while shifting (`make
+check-scan-exceptions` shows the structure at both levels; no check sees
+the protocol).
 
 ## Tools
 
