@@ -66,30 +66,34 @@ their run records by title.
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | 7    | The plan put the balanced ``core_clk`` tree  | Serious,   | Port budgets count from the mean         | sign-off clocks class of run P12         |
 |      | at about 450 ps of insertion delay, from far | reopened   | register arrival, so the insertion delay | (fails), the clock report of the P13     |
-|      | tiles about 1,000 um away. That figure left  |            | does not enter them, and the figure is   | tree stage, ``make check-flat-timing``   |
-|      | out the tile's own 289 to 354 ps and the     |            | given to integration. The flow moves a   | (run P12), run record Top sixth pass to  |
-|      | 1,170 um trunk from the west-edge clock pin. |            | port register that lies far from the     | GDS                                      |
-|      | The built tree measures 974.1 ps mean        |            | mean to a nearer leaf and delays a clock |                                          |
-|      | register insertion at SS with 266.9 ps of    |            | gate whose port registers all lie early. |                                          |
-|      | register spread (run P13, tree stage; 971.7  |            | The sign-off clocks class of run P12     |                                          |
-|      | ps in P12). Every port register must lie     |            | still fails on port registers up to      |                                          |
-|      | within 30 ps of the mean, and on this tree   |            | +97.5 ps from the mean at SS             |                                          |
+|      | tiles about 1,000 um away. That figure left  |            | does not enter them, and the figure is   | tree stage, run record Top sixth pass to |
+|      | out the tile's own 289 to 354 ps and the     |            | given to integration. The flow moves a   | GDS (P13), ``make check-flat-timing``    |
+|      | 1,170 um trunk from the west-edge clock pin. |            | port register that lies far from the     | (run P12 fails, run P18 passes all eight |
+|      | The built tree measures 974.1 ps mean        |            | mean to a nearer leaf and delays a clock | cases), clock report of the P17 tree     |
+|      | register insertion at SS with 266.9 ps of    |            | gate whose port registers all lie early. | stage, sign-off clocks class of run P17  |
+|      | register spread (run P13, tree stage; 971.7  |            | The sign-off clocks class of run P12     | (fails on port skew at SS) and of run    |
+|      | ps in P12). Every port register must lie     |            | still fails on port registers up to      | P18 (passed, run cut off), run record    |
+|      | within 30 ps of the mean, and on this tree   |            | +97.5 ps from the mean at SS             | Top eleventh pass to GDS (P18)           |
 |      | some do not.                                 |            | (``u_sequencer/east_activation[0]``).    |                                          |
 |      |                                              |            | Run P13 stopped in its first ECO round,  |                                          |
-|      |                                              |            | before sign-off. The row stays open.     |                                          |
-|      |                                              |            | The central trunk (review rows R1 to R9) | clock report of the P17 tree stage,      |
-|      |                                              |            | gives 712.0 ps mean insertion at SS,     |                                          |
-|      |                                              |            | 203.6 ps of spread and port registers    |                                          |
-|      |                                              |            | -24.6 to +37.8 ps from the mean (run     |                                          |
-|      |                                              |            | P17, tree stage). P17's sign-off run     | sign-off clocks class of run P17 (fails  |
-|      |                                              |            | reads 711.5 ps mean insertion at SS and  | on port skew at SS), run record Top      |
-|      |                                              |            | 2 of 565 port registers over 50 ps,      | eleventh pass to GDS (P18)               |
-|      |                                              |            | +64.9 and +58.5 ps, both late scan chain |                                          |
-|      |                                              |            | ends with no nearer leaf; TT and FF port |                                          |
-|      |                                              |            | skew and clock-pin slew pass. The ECO    |                                          |
-|      |                                              |            | now moves such a register before its     |                                          |
-|      |                                              |            | leaf driver (run P18). The row stays     |                                          |
-|      |                                              |            | open.                                    |                                          |
+|      |                                              |            | before sign-off. The central trunk       |                                          |
+|      |                                              |            | (review rows R1 to R9) gives 712.0 ps    |                                          |
+|      |                                              |            | mean insertion at SS, 203.6 ps of spread |                                          |
+|      |                                              |            | and port registers -24.6 to +37.8 ps     |                                          |
+|      |                                              |            | from the mean (run P17, tree stage).     |                                          |
+|      |                                              |            | P17's sign-off run reads 711.5 ps mean   |                                          |
+|      |                                              |            | insertion at SS and 2 of 565 port        |                                          |
+|      |                                              |            | registers over 50 ps, +64.9 and +58.5    |                                          |
+|      |                                              |            | ps, both late scan chain ends with no    |                                          |
+|      |                                              |            | nearer leaf. TT and FF port skew and     |                                          |
+|      |                                              |            | clock-pin slew pass. The ECO now moves   |                                          |
+|      |                                              |            | such a register before its leaf driver.  |                                          |
+|      |                                              |            | In run P18 the second ECO round left     |                                          |
+|      |                                              |            | none over 50 ps, and the clocks class of |                                          |
+|      |                                              |            | its sign-off run passed before the run   |                                          |
+|      |                                              |            | was cut off without a verdict. The row   |                                          |
+|      |                                              |            | stays open until a complete top sign-off |                                          |
+|      |                                              |            | passes.                                  |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | 8    | With pins on the tile's south edge,          | Minor      | The north row is placed at R0 and the    | ``make top-floorplan-check``, item       |
 |      | mirroring the north row turned its pins away |            | south row is mirrored (MX).              | ``macros/orientation``, which passes on  |
@@ -182,7 +186,9 @@ The central clock trunk (Sfax-GNN specification, section 10) changes the
 clock plan, so it was reviewed in the same way, by a reviewer who had only the
 requirements, the plan and the changed clock section, and who worked its
 budgets through. The faults below were reported with their failing cases.
-Rows R2 and R3 stay open until a routed pass meets them.
+Rows R2 and R3 stay open until a complete top sign-off passes. Run P18's
+routed top met sign-off's limits for both, and its sign-off run passed the
+slack and clocks classes, but that run was cut off before its verdict.
 
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | No.  | Failing case                                 | Severity   | Fix or reason for none                   | Covered by                               |
@@ -197,15 +203,15 @@ Rows R2 and R3 stay open until a routed pass meets them.
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | R2   | The trial leaves one of 537 port registers   | Serious,   | The tree stage moves port registers to a | clock report of the tree stage (run C1:  |
 |      | at +33.1 ps from the mean at SS, against the | open       | leaf nearer the mean (aim 20 ps), and    | 1 over 30 ps; P13: 107), sign-off clocks |
-|      | specification's 30 ps. Sign-off checks 50    |            | the ECO again (aim 45 ps). The clock     | class (P17: 2 of 565 over 50 ps at SS)   |
-|      | ps.                                          |            | report of each tree stage counts port    |                                          |
+|      | specification's 30 ps. Sign-off checks 50    |            | the ECO again (aim 45 ps). The clock     | class (P17: 2 of 565 over 50 ps at SS;   |
+|      | ps.                                          |            | report of each tree stage counts port    | P18: passed, run cut off)                |
 |      |                                              |            | registers over 30 ps.                    |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | R3   | The trial's registers spread over 222.8 ps   | Serious,   | The spread is between registers behind   | stage slack after the tree and global    |
 |      | at SS. A path from a late register to an     | open       | clock gates and free ones at opposite    | route, sign-off slack class (P17: hold   |
 |      | early one loses that much setup, and the     |            | ends of the band. Gates are moved up     | met at every corner, setup met but one   |
-|      | plan sets no limit on spread.                |            | their branch towards the free registers' | output, -27.2 ps at SS)                  |
-|      |                                              |            | mean. Paths between registers are timed  |                                          |
+|      | plan sets no limit on spread.                |            | their branch towards the free registers' | output, -27.2 ps at SS; P18: passed, run |
+|      |                                              |            | mean. Paths between registers are timed  | cut off)                                 |
 |      |                                              |            | with their real arrivals, so the spread  |                                          |
 |      |                                              |            | shows as setup and hold.                 |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+

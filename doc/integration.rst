@@ -10,9 +10,11 @@ Sfax-GNN integration notes
 ``gnn_tile`` copies and the 34 SRAMs. The SoC sees only the ports of
 ``gnn_top`` (Sfax-GNN interface, section 1), its supply pins and its views.
 These notes give what the SoC must provide and what it can rely on. Every
-figure names the run that made it. Figures marked as an estimate rest on the
-typical-only SRAM model. The tile is signed off and the top is not (section
-7), so the top's figures are those of its best routed database, run P12.
+figure names the run that made it. Figures that rest on the typical-only SRAM
+model are marked as estimates, and figures read on a placed database before
+routing as placement estimates. The tile is signed off and the top is not
+(section 7). The generated tables are those of the hand-off views of run P12,
+the latest views that were kept, and later figures of the top name their run.
 
 1 Views
 =======
@@ -118,6 +120,12 @@ Chain *c* of tile *t* uses ``scan_in[18t+c]`` and ``scan_out[18t+c]``, where
 tile *t* = 2k is Nk and *t* = 2k+1 is Sk. The top's own chain *c* uses
 ``scan_in[288+c]`` and ``scan_out[288+c]``.
 
+From run P14 on, ``core_clk`` is not on the west edge. It is placed on M7 at
+the north edge, at about x = 615 um in the channel between tiles N3 and N4,
+and ``core_rst_n`` stays on the west edge between the ingress and the egress.
+The positions of the west-edge pins of these runs have not yet been tabulated
+from a hand-off.
+
 3 Clocks
 ========
 
@@ -135,15 +143,30 @@ pin. Each clock's pin and its insertion delays at every corner are below.
    :end-before: .. clocks-end
 
 The tables were generated from run P12's hand-off views, whose ``core_clk``
-entered on the west edge. The flow of this commit places ``core_clk`` on M7 at
-the middle of the north edge, above the band centre, and distributes it by a
-central trunk (Sfax-GNN specification, section 10). Its tree stage on run P13's
-placement gave a mean register insertion of 716.5 ps at SS and 441.3 ps at FF,
-against 974.1 and 583.4 ps with the west entry (placement estimates). Run
-P17's tree stage, with a buffer at each tile clock pin, gives 712.0 ps at SS
-and 438.5 ps at FF, with the tiles' registers 13.5 ps or less from that mean
-at SS (placement estimates). The tables are regenerated from the first
-hand-off built with the new entry.
+entered on the west edge. From run P14 on, ``core_clk`` enters on M7 at the
+north edge, above the band centre, and is distributed by a central trunk
+(Sfax-GNN specification, section 10). The trial of the trunk on run P13's
+placement (run C1) gave a mean register insertion of 716.5 ps at SS and
+441.3 ps at FF, against 974.1 and 583.4 ps with the west entry (placement
+estimates). The figures of the built trunk are below.
+
+=====================================  ===============  ===============  ========================
+Figure                                 SS               FF               Source
+=====================================  ===============  ===============  ========================
+Mean register insertion (ps)           712.0            438.5            tree stage of P17 and
+                                                                         of P18 (placement
+                                                                         estimates)
+Register spread (ps)                   203.6            124.9            tree stage of P17
+                                                                         (placement estimates)
+Tile registers from the mean (ps)      -13.5 to +13.5   --               tree stage of P17
+                                                                         (placement estimates)
+Mean register insertion, routed (ps)   711.5            --               sign-off run of P17
+=====================================  ===============  ===============  ========================
+
+No TT figure, no earliest or latest arrival and no ``fabric_clk`` figure has
+been recorded for the built trunk, so the P12 tables above remain the latest
+for those. The tables will be regenerated from the first hand-off that is
+built with the new entry.
 
 The earliest and latest arrivals are those of ``report_clock_latency`` with
 each macro's own latency included, so the latest ``core_clk`` arrival can lie
@@ -172,12 +195,17 @@ The budgets therefore hold when the SoC's registers at the ports are clocked
 at the macro's mean arrival of the corner, so that the macro's clock pin is
 reached that much earlier than those registers. An SoC timed with the Liberty
 models and its own propagated clocks sees exactly this, since the models'
-arcs hold the insertion delay.
+arcs hold the insertion delay. The central trunk lowers the mean. P17's
+sign-off run read 711.5 ps at SS, against the 900.1 ps of the P12 table, and
+the routed means at TT and FF have not been recorded.
 
 Every register on a port path must lie within 30 ps of the mean, and
-sign-off's bar is 50 ps. Run P12 does not meet either yet (section 7). 9 of
-565 port registers lie more than 50 ps from the mean at SS, the worst at
-+97.5 ps.
+sign-off's bar is 50 ps. In the tree stage of P17 and of P18 one port
+register lay over 30 ps at SS (+37.8 ps, placement estimate). P17's sign-off
+run found 2 of 565 port registers over 50 ps at SS (+64.9 and +58.5 ps),
+both late scan chain ends. P18's second ECO round left none over 50 ps, and
+the clocks class of its sign-off run passed before the run was cut off
+(section 7). No routed count against 30 ps has been recorded.
 
 4 Resets
 ========
@@ -273,6 +301,8 @@ Rail      Tile        Top grid    Sum       Limit
 ========  ==========  ==========  ========  ========
 
 Sign-off's own IR check passed on the same database, at 0.94% (6.6 mV) at TT.
+The own check gave the same split on run P17 and the same sums on run P18,
+and sign-off's IR class passed on both.
 The SoC's grid above the bumps is not included, so its drop must come from
 what remains of its own budget.
 
@@ -281,7 +311,7 @@ what remains of its own budget.
 
 The macro has 308 scan chains, each in one clock domain, with every flop on a
 chain except the eight reset-synchroniser flops. The chains of run P12 are
-below.
+below, and those of run P17 have the same lengths.
 
 ==========================  ======  ==============  ========================================
 Chains                      Count   Flops a chain   Ports
@@ -309,57 +339,81 @@ clock, at least one test period from a capture edge. The ``func`` and
 paths to both domains in one test period (``set_max_delay`` 10 ns), since a
 single ``core_clk`` cycle for the ``scan_en`` tree to every scan flop and
 clock gate would set the clock. The tile's flow gives the same paths ten
-``core_clk`` cycles (``set_multicycle_path -setup 10``, ``-hold 9``). Outside shift mode the scan ports carry no
-data, and their setup paths get one test period (``set_multicycle_path
--setup 10``, hold kept at the same edge with ``-hold 9``). For ``scan_in``
-this rests on sign-off's equivalence check, which compares the layouts with
-``scan_en`` at 0, and on ``make check-scan-exceptions``, which shows on each
-level's final netlist that with ``scan_en`` and ``test_mode`` at 0 every SE
-pin is 0 and each ``scan_in`` reaches only SI pins through buffers, so that
-no scan flop takes its scan input then. For ``scan_out`` the same check
+``core_clk`` cycles (``set_multicycle_path -setup 10``, ``-hold 9``).
+Outside shift mode the scan ports carry no data, and their setup paths get
+one test period (``set_multicycle_path -setup 10``, hold kept at the same
+edge with ``-hold 9``). For ``scan_in`` this rests on sign-off's
+equivalence check, which compares the layouts with ``scan_en`` at 0, and on
+``make check-scan-exceptions``, which shows on each level's final netlist
+that with ``scan_en`` and ``test_mode`` at 0 every SE pin is 0 and each
+``scan_in`` reaches only SI pins through buffers, so that no scan flop takes
+its scan input then. For ``scan_out`` the same check
 shows that each port is driven through buffers by one chain's last flop,
-whose arc to the port the ``shift`` constraints time at the test period;
-the allowance outside shift mode rests on the tester reading the chains
-only while shifting, at least one test period after a capture edge. That
-protocol is the tester's, and no check here sees it. A chain
-may start or end 1,100 um from its port, so the ``func`` constraints leave
-100 ps outside the macro for each scan port.
+whose arc to the port the ``shift`` constraints time at the test period.
+The allowance outside shift mode rests on the tester, which must read the
+chains only while shifting and at least one test period after a capture
+edge. That protocol is the tester's, and no check here sees it. ``make
+check-scan-exceptions`` last passed on run P17. On run P18 it had not ended
+when the run stopped. A chain may start or end 1,100 um from its port, so
+the ``func`` constraints leave 100 ps outside the macro for each scan port.
 
 7 Sign-off status
 =================
 
 The state of each level at this hand-off is below.
 
-==============  ====================  ==================================================
-Level           Run                   Verdict
-==============  ====================  ==================================================
-``gnn_tile``    T9 to T14             SIGNOFF PASS. T14 (the tile of run P17): 27
-                                      classes, setup +13.1 ps, hold +9.6 ps.
-``gnn_top``     P17                   SIGNOFF FAIL. 25 classes pass, among them
-                                      routing, DRC, LVS, electrical, IR drop, power,
-                                      gate simulation, equivalence, crossings and the
-                                      SDC. Slack, clocks and the run record are open;
-                                      electrical fails only on a pending row that
-                                      named a miss that no longer exists.
-==============  ====================  ==================================================
+==============  ==========  ============================================================
+Level           Run         Verdict
+==============  ==========  ============================================================
+``gnn_tile``    T9 to T14   SIGNOFF PASS. T14, the tile of runs P17 and P18: 27 classes,
+                            setup +13.1 ps, hold +9.6 ps.
+``gnn_top``     P17         SIGNOFF FAIL, the latest complete top sign-off. 25 classes
+                            pass, among them DRC, LVS, IR drop, power, gate-level
+                            simulation, equivalence, crossings and the SDC. Slack and
+                            clocks are open on misses at SS, electrical fails only on a
+                            stale pending row, and the record class is open.
+``gnn_top``     P18         No verdict. Every class that the run reached passed, but the
+                            run was cut off with its machine before the routing, levels,
+                            goals and record classes had reported.
+==============  ==========  ============================================================
 
-The top's open classes are listed with their figures in the sign-off pending
-list and in the README. In P17's sign-off run hold is met in both modes at
-every corner, and setup misses by 27.2 ps at SS on one endpoint, the ingress
-ready output ``dma_in_ready``, whose output budget the flow's constraints had
-counted 93 ps too kindly (fixed for run P18). Two of 565 port registers lie
-over 50 ps from the mean at SS (+64.9 and +58.5 ps), both late scan chain
-ends. No pin is over a slew or capacitance limit.
+The top is therefore not signed off. In P17's sign-off run hold is met in
+both modes at every corner (+6.1 ps), and no pin is over a slew or
+capacitance limit. Setup misses by 27.2 ps at SS on one endpoint, the
+ingress ready output ``dma_in_ready``, whose output budget the flow's
+constraints had counted 93 ps too kindly. Two of 565 port registers lie over
+50 ps from the mean at SS (+64.9 and +58.5 ps), both late scan chain ends.
 
-The hand-off tables below are still those of P12's views, written from P12's
-databases; P17's top views were not all written.
+Run P18 rebuilt the top with the fixes of both misses. Its final stage reads
+setup +2.6 ps at SS and hold +8.0 ps at FF, with 8,631.4 um\ :sup:`2` of
+cells, and its second ECO round left no port register over 50 ps from the
+mean. These are the flow's own figures. Its sign-off run passed the size,
+structure, equivalence, design, bench, coverage, gate-level simulation,
+placement, crossings, RTL, grid, mutants, LVS, power, parasitics,
+electrical, slack, corners, IR, macros, DRC, constrained, clocks, exceptions
+and SDC classes. The run was then cut off with its machine. The routing,
+levels, goals and record classes did not report, and the run gave no
+verdict. The slack and port skew figures of that run were not read. P18's own checks passed flat
+timing in all eight cases (in the functional mode setup +2.6 ps and hold
++19.8 ps at SS, hold +8.0 ps at FF) and the scan shift simulation of both
+levels. Its port budget and scan exception checks had not ended. The build
+folder of P18, with its top views, was lost with the machine. The items that
+remain open are listed with their figures in the sign-off pending list.
+
+The top's slacks in this section are estimates, because every timing of the
+top reads the SRAMs through their typical-only view with the 10% derate for
+the missing corners.
+
+The hand-off tables of sections 2, 3 and 5 and the slack table below are
+still those of P12's views, written from P12's databases.
 
 The constraints of this hand-off are those of the commit that wrote it, which
-turn each port budget into a number from the mean. P12 was built and signed
-off with the earlier form, which referred the budgets to the clock pin of one
-register near the mean. The sessions that wrote the hand-off read the worst
-slacks below with the resolved constraints, on P12's databases. They are OpenROAD's own timing, not
-sign-off's, and show the constraints as delivered.
+turn each port budget into a number from the mean. P12 was built and went
+through sign-off with the earlier form, which referred the budgets to the
+clock pin of one register near the mean. The sessions that wrote the
+hand-off read the worst slacks below with the resolved constraints, on P12's
+databases. They are OpenROAD's own timing, not sign-off's, and show the
+constraints as delivered.
 
 ==========  =====  ======  ==============  =============
 Level       Mode   Corner  Setup (ps)      Hold (ps)

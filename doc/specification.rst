@@ -51,9 +51,10 @@ Clocks                         ``core_clk`` 1.0 GHz, ``fabric_clk`` 500 MHz,
 Data                           INT8 operands, 24-bit accumulators, INT8 results
 Aggregation rate               one edge per cycle (128 multiply-accumulates)
 Transform rate                 128 multiply-accumulates per cycle
-Cells at synthesis             27,503 per tile and 25,334 in the top's own
-                               logic (estimates 26,000 and 14,000, ceilings
-                               52,000 and 28,000), section 12.2
+Cells at synthesis             27,503 per tile (run T9) and 25,334 in the
+                               top's own logic (run P17), against estimates
+                               of 26,000 and 14,000 and ceilings of 52,000
+                               and 28,000 (section 12.2)
 Cell mix                       SLVT at most 35% of the cells at each level
 SRAMs                          32 ``fakeram_256x128``, 2 ``fakeram7_256x32``
 =============================  =================================================
@@ -533,32 +534,50 @@ queues.
 9.1 Tile
 --------
 
-The tile's outline is below. Its size is an estimate and is fixed at trial
-synthesis.
+The tile's outline as built is below. It was derived at trial placement
+from the measured logic area (run T5): 4,595 um\ :sup:`2` of logic with 8%
+growth at 60% utilisation needs 8,270 um\ :sup:`2` of core, which in a 2:1
+outline of 240 rows is a die of 131.76 x 65.88 um. The plan's estimate was
+about 128 x 64 um.
 
 =======================  =======================================================
 Item                     Value
 =======================  =======================================================
-Outline                  2:1, about 128 x 64 um (estimate)
-Utilisation              60% after placement
-Pins                     194, on the long south edge, 0.66 um apart on average
+Outline                  131.76 x 65.88 um (2:1), 8,680.3 um\ :sup:`2`, 289.7
+                         um\ :sup:`2` (3.2%) under the limit of 8,970
+                         um\ :sup:`2` (run T14)
+Utilisation              5,252.5 um\ :sup:`2` of cells in 8,468.1
+                         um\ :sup:`2` of core, 62.0% after routing, within
+                         the checked 60% +/- 3% (run T14)
+Pins                     198 on M5 along the long south edge, about 0.65 um
+                         apart on average over the 127.76 um between the
+                         corner clearances
 Routing layers           M1 to M6
 =======================  =======================================================
 
 9.2 Top
 -------
 
-The top's placement is below. Sizes are first sizes from the estimate.
+The top's placement as built is below (run P17). Run P18 was built with the
+same floorplan scripts. The die is derived from the tile. Across it holds the
+60 um west strip and eight tile pitches of 139.76 um (a tile of 131.76 um and
+an 8 um channel), which gives 1,178.08 um. Up it holds two tile rows of
+65.88 um and the band, an upright SRAM of 84 um with an 8 um strip above and
+below it. The 231.76 um are rounded up to 859 rows of 0.27 um, which gives
+231.93 um. The plan's estimate was about 1140 x 230 um.
 
 =======================  =======================================================
 Item                     Placement
 =======================  =======================================================
-Die                      About 1140 x 230 um (estimate).
+Die                      1,178.08 x 231.93 um, 273,230 um\ :sup:`2`, 4,270
+                         um\ :sup:`2` (1.5%) under the limit of 277,500
+                         um\ :sup:`2` (run P17).
 North row                ``u_tile_n0`` to ``u_tile_n7`` at R0, pin edge down.
 South row                ``u_tile_s0`` to ``u_tile_s7`` mirrored (MX), pin edge
                          up, so that both rows face the band.
-Tile pitch               136 um with 8 um channels (at most 10 um allowed).
-Band                     About 1080 x 100 um between the rows.
+Tile pitch               139.76 um. The channels between tiles measure 7.97 to
+                         8.18 um (run P18), against at most 10 um.
+Band                     1,178.08 x 100.17 um between the rows.
 Column *k*               Between tiles Nk and Sk. FA, FB, WA and WB of column
                          *k* (``u_col<k>/u_fa``, ``u_fb``, ``u_wa``, ``u_wb``)
                          stand upright (16.7 x 84 um each, 67 um of the
@@ -569,21 +588,25 @@ Column *k*               Between tiles Nk and Sk. FA, FB, WA and WB of column
 Band centre              Edge SRAMs ``u_edges/u_ea`` and ``u_edges/u_eb``
                          (8.4 x 42 um) and the sequencer, so that no broadcast
                          runs more than about 600 um.
-West strip               About 60 um wide and full height, holding the
-                         streams, the AHB-Lite slave, the queues and the
-                         synchronisers.
+West strip               60 um wide and full height, holding the streams, the
+                         AHB-Lite slave, the queues and the synchronisers.
 Spines                   256-bit write spine from the west strip to the
                          columns and 256-bit drain spine back, on M6 over the
                          SRAMs, with a register stage about every 300 um.
 Ports                    Streams, AHB-Lite, ``irq``, ``fabric_clk`` and the
-                         resets on the west edge, ``core_clk`` on the north
-                         edge, scan ports on the east edge.
+                         resets on the west edge, ``core_clk`` on M7 at about
+                         x = 615 um of the north edge (in the channel between
+                         tiles N3 and N4), scan ports on the east edge.
 Layers                   Signals on M1 to M7, power on M8 and M9.
 =======================  =======================================================
 
-The SRAMs block M1 to M4, so about 600 spine and broadcast nets cross the band
-on about 1,300 M6 tracks. The band's routing is judged by the congestion report
-of the top's first global route.
+The SRAMs block M1 to M4, so the spine and broadcast nets cross the band on
+M6. The plan counted about 600 such nets on about 1,300 M6 tracks. A cut
+across the band at a column meets 1,562 M6 tracks (run P7). At the first
+global route (run P4) about 1,000 to 1,300 nets crossed each column, 527 to
+840 of them on M6, because the 576 scan nets also run to the east edge, and
+16 overflows were left. Every recorded global route from run P9 to run P18
+ended with no overflow.
 
 The pin counts are below. On M4 (48 nm pitch) the west edge offers about 4,800
 tracks for its 608 pins.
@@ -620,18 +643,19 @@ values 8.4e-3 for M8 and 8.9e-3 for M9).
 10 Clock plan
 =============
 
-``core_clk`` enters on M7 at the middle of the north edge, in the channel
-between tiles N3 and N4, and reaches the band through an entry buffer at the
-band's north edge. From there two branches of equal depth run along the band
-centre. An H-tree spans the eight columns and gives every column's leaf the
-same number of buffers and the same length of wire. A repeated line of the same
-depth runs to the west strip. Long segments are repeated at most every 110 um,
-so that the trunk's slew stays under 50 ps at TT. Each column leaf drives a
-buffer for the column's two tile clock pins and a tap buffer at the centre of
-the column's own registers and clock gates. The west line's leaf drives the
-west strip's tap. Every sink takes the tap of the column pitch it lies in, so
-the sequencer and the edge logic at the band centre hang on the tap of
-column 3. The tree builder grows a register tree below each tap, and
+``core_clk`` enters on M7 at about x = 615 um of the north edge, in the
+channel between tiles N3 and N4 above the band centre, and reaches the band
+through an entry buffer at the band's north edge. From there two branches of
+equal depth run along the band centre. An H-tree spans the eight columns and
+gives every column's leaf the same number of buffers and the same length of
+wire. A repeated line of the same depth runs to the west strip. Long segments
+are repeated at most every 110 um, so that the trunk's slew stays under 50 ps
+at TT. Each column leaf drives a buffer for the column's two tile clock pins
+and a tap buffer at the centre of the column's own registers and clock gates.
+Behind the tile buffer each tile clock pin has a BUFx12f of its own just
+outside the tile (from run P17). The west line's leaf drives the west strip's
+tap. Every sink takes the tap of the column pitch it lies in, so the sequencer
+and the edge logic at the band centre hang on the tap of column 3. The tree builder grows a register tree below each tap, and
 below every clock gate. Each SRAM gets a clock buffer on the register tree net
 whose arrival lies nearest the registers' mean.
 
@@ -639,32 +663,48 @@ Every top flop, port registers included, is balanced to one latency. Each tile
 has its own tree, and the top reaches the tile pins early by the tile's
 insertion delay, so that flops at both levels line up. The balance works at
 SS with the mean of the earliest and latest clock tree paths of the tile's
-slow view (289 ps). The balance pads each tap and each column's tile buffer with delay
-buffers until every tap's registers and every column's tile registers lie
-within one buffer of the latest. Clock gates whose registers come late move up
-their branch, never above their tap.
+slow view (289 ps). The balance pads each tap and each column's tile buffer
+with delay buffers until every tap's registers and every column's tile
+registers lie within one buffer of the latest. Clock gates whose registers
+come late move up their branch, never above their tap.
 
 The structure gives each tap the same mix of cell and wire delay, so that the
-taps stay aligned at every corner. Its sizes are below, from the tree stage of
-a trial on the placed database of run P13 (placement estimates, one corner a
-session). The west-entry tree of P13 is given for comparison.
+taps stay aligned at every corner. Its sizes are below, from the tree stages
+of the west entry on run P13's placement, of the trunk's trial on the same
+placement (run C1) and of the built trunk (run P17). They are placement
+estimates, read one corner a session. Run P18's tree stage gave P17's
+figures.
 
-==================================  ===============  ===============
-Figure                              West entry P13   Central trunk
-==================================  ===============  ===============
-Buffers from entry to a tap         varies           8
-Mean register insertion, SS (ps)    974.1            716.5
-Register spread, SS (ps)            266.9            222.8
-Mean register insertion, FF (ps)    583.4            441.3
-Port registers from the mean, SS    -36.0 to +28.1   -29.3 to +33.1
-Port registers over 30 ps, SS       107 of 536       1 of 537
-Port registers from the mean, FF    -24.2 to +16.3   -13.8 to +19.1
-==================================  ===============  ===============
+==================================  ================  ================  ================
+Figure                              West entry (P13)  Trial (C1)        Built (P17)
+==================================  ================  ================  ================
+Buffers from entry to a tap         varies            8                 8
+Mean register insertion, SS (ps)    974.1             716.5             712.0
+Register spread, SS (ps)            266.9             222.8             203.6
+Mean register insertion, FF (ps)    583.4             441.3             438.5
+Register spread, FF (ps)            184.2             144.0             124.9
+Port registers from the mean, SS    -36.0 to +28.1    -29.3 to +33.1    -24.6 to +37.8
+Port registers over 30 ps, SS       107 of 536        1 of 537          1
+Port registers from the mean, FF    -24.2 to +16.3    -13.8 to +19.1    -10.8 to +22.2
+==================================  ================  ================  ================
+
+The central trunk takes 262.1 ps off the west entry's mean insertion at SS
+(974.1 less 712.0 ps) and 63.3 ps off its register spread. In run P17 the
+tile clock pins' arrivals lie 409.6 to 436.6 ps at SS, so that with the tile
+views' 288.8 ps the tiles' registers lie within 13.5 ps of the top's mean.
 
 The insertion delay is given to integration. The port budgets count from the
 mean register arrival, so the insertion delay does not enter them, but every
 port register must lie within 30 ps of that mean (the Sfax-GNN design review,
-items 7 and R1).
+items 7 and R1). The built tree does not yet meet that bound. At the tree
+stage of P17 one port register lies at +37.8 ps (``u_egress/res_data[249]``),
+12.2 ps inside sign-off's limit of 50 ps. After routing, P17's sign-off run
+read 711.5 ps of mean insertion at SS and found 2 of 565 port registers over
+50 ps (+64.9 and +58.5 ps), both late scan chain ends. The ECO now moves
+such a register to the net ahead of its leaf driver, and in run P18 the
+second ECO round left none over 50 ps. The clocks class of P18's sign-off
+run passed, but the run was cut off before its verdict. No routed count
+against 30 ps has been recorded.
 
 ``fabric_clk`` clocks only the west strip. Clock gates are inferred at every
 enable group (accumulator entries, lane registers, drain-buffer rows, spine
@@ -764,10 +804,10 @@ Queue depths                   Fill 4, job 4 and completion 8 (the two
 12.2 Cells
 ----------
 
-The top's own logic synthesised to 25,334 cells against the estimate of
-14,000, and the tile to 27,503 against 26,000. Both stay under their ceilings
-of 28,000 and 52,000. The RTL is at full size, and no logic was added or
-removed to reach either figure. The top's cells are listed below by instance,
+The top's own logic synthesised to 25,334 cells (run P17), 81% over the
+estimate of 14,000, and the tile to 27,503 (run T9) against 26,000. Both stay
+under their ceilings of 28,000 and 52,000. The RTL is at full size, and no
+logic was added or removed to reach either figure. The top's cells are listed below by instance,
 with the SRAMs and tiles left out. The figures come from the top's synthesis
 report of the frozen RTL (``synth_stat.txt``, the same in runs P12 and P13),
 summed by ``scripts/synth_sizes.py``. Gates are clock gates.
@@ -818,8 +858,9 @@ control and the tile's own level.
 12.3 Flops and scan chains
 --------------------------
 
-The tile synthesised to 6,927 flops against about 6,000 planned. The split
-below comes from the tile's synthesis report through the same script.
+The tile synthesised to 6,927 flops against about 6,000 planned (run T1).
+The split below comes from the tile's synthesis report through the same
+script.
 
 ==================  ============  =======  ==============================================
 Group               Plan          Flops    Content
@@ -846,7 +887,7 @@ drain buffer adds its read register to the 2,048 entries.
 The 6,927 flops of a tile lie in 18 chains of 384 or 385 flops. The top's
 7,287 flops less the eight reset-synchroniser flops lie in 19 ``core_clk``
 chains of 365 or 366 flops and one ``fabric_clk`` chain of 338 (scan report
-of run P12).
+of run P12, the same lengths in run P17).
 
 12.4 Rates and limits
 ---------------------

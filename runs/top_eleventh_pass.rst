@@ -285,7 +285,10 @@ utilisation (62.0%), channels (7.97 to 8.18 um), IR split (VDD 1.95%,
 VSS 2.17%), flat timing in all eight cases (functional mode at SS: setup
 +2.6 ps, hold +19.8 ps; at FF: setup +157.5 ps, hold +8.0 ps; shift mode
 passing) and the scan shift simulation of both levels passed. The port
-budget and scan exception checks had not ended when the run stopped.
+budget and scan exception checks had not ended when the run stopped. Both had
+passed on P17's final databases when they were added (``9c601de``: the
+flow's budgets 0 to 19.1 ps more pessimistic than sign-off's; ``bfec8dd``:
+both levels), and each failed on its bad input.
 
 7 Result
 ========
