@@ -107,4 +107,5 @@ P18  top    ECO round 1 again  --        --        --         --        0       
 P18  top    ECO round 2        +2.6      0         +8.0       --        --      8,631.4     Top eleventh pass (P18), 5
 P18  top    flat timing        +2.6      --        +8.0       --        --      --          Top eleventh pass (P18), 6
 P18  top    sign-off (cut)     --        --        --         --        --      --          Top eleventh pass (P18), 6
+T15  tile   sign-off           +13.3     0         +9.0       0         0       5,252.2     Top twelfth pass (P19), 2
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -26,4 +26,35 @@ The table gives the steps as the log reported them.
 Time    Step
 ======  =================================================================
 21:48   ``make signoff`` starts: tile synthesis
+21:50   tile floorplan, pins, taps and grid
+21:55   tile placed and its tree built
+21:59   tile global route and its repair
+22:59   tile detailed route ends with no marker (60 minutes at fourteen
+        threads; 15, 4 and 0 markers after its last three rounds)
+23:01   tile ECO stage on the extracted route: setup +13.2 ps (SS), hold
+        +9.0 ps (FF), ``eco: timing met, no change``
+23:06   tile views written; the tile's sign-off starts beside the top's
+        floorplan
+23:17   ``SIGNOFF PASS gnn_tile: 27 passed`` (run T15)
+23:29   top placed
 ======  =================================================================
+
+2 The tile (T15)
+================
+
+The tile's sign-off run ends::
+
+    figures: bench_agg_edges_per_cycle=1 bench_agg_stream_edges_per_cycle=0.89 bench_xform_macs_per_cycle=128 bench_cycles=8039 synth_cells=27503 die_area_um2=8680.3 core_area_um2=8468.1 cell_area_um2=5252.2 wire_length_um=1.5047e+05 power_mw=7.2202 period_ns=1 setup_slack_ns=0.013278 hold_slack_ns=0.009012 timed_endpoints=28324 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS gnn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures lie within 0.6 ps of T14's (setup +13.1 ps, hold +9.6 ps,
+5,252.5 um2 of cells), as a rebuild of the tile has done since T10.
+
+3 Continuous integration on the new machine
+===========================================
+
+A clean clone of ``b57219f`` passed ``.ci/run`` with an empty HOME in
+17 minutes 39 seconds (22:03 to 22:21), at the lowest priority beside the
+tile's detailed route at fourteen threads. The machine that P18 ran on had
+been replaced, and pytest had been installed into its Python once before
+the run, so the install step of ``.ci/run`` for pytest was not exercised.
