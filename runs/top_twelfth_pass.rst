@@ -36,7 +36,15 @@ Time    Step
 23:06   tile views written; the tile's sign-off starts beside the top's
         floorplan
 23:17   ``SIGNOFF PASS gnn_tile: 27 passed`` (run T15)
-23:29   top placed
+23:38   top placed: setup +3.3 ps on ideal clocks, as P17 and P18
+23:53   tree stage: setup +10.3 ps (SS), hold +2.7 ps (FF), mean insertion
+        712.0 ps at SS with 203.6 ps of spread, port registers -24.6 to
+        +37.8 ps from the mean (one over 30 ps, ``u_egress/res_data[249]``),
+        each of them P17's and P18's figure
+00:11   global route with no overflow and its repair: setup +20.9 ps
+        (SS), hold +11.7 ps (FF); 85 endpoints stay under the 25 ps hold
+        margin (P18: +27.0 ps, +11.7 ps, 84 endpoints)
+00:11   detailed route starts at eight threads
 ======  =================================================================
 
 2 The tile (T15)
