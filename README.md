@@ -46,7 +46,7 @@ record *Status history of the passes*.
 | Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised, 81% over the estimate | P17 |
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T14 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P17 |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +13.1 ps, hold +9.6 ps | T14 |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +13.3 ps, hold +9.0 ps | T15 |
 | Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup -27.2 ps at SS (1 of 595 endpoints, `dma_in_ready`), hold +6.1 ps; P18's final stage +2.6 and +8.0 ps, its sign-off slack class passed | P17, P18 |
 | Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 711.5 ps mean insertion at SS; 2 of 565 port registers over (+64.9 ps); slew met; P18's sign-off clocks class passed | P17, P18 |
 | Top electrical, DRC, LVS, grid, IR | clean | all pass | P17 |
@@ -61,6 +61,7 @@ record *Status history of the passes*.
 |---|---|
 | T9 | RTL of `8c3ba84`, flow of `f978a49` |
 | T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
+| T15, P19 | `make signoff` at `a6204a0` from an empty build folder, with nothing done by hand |
 | P18 | `make signoff` at `5fc37c0` from a copy of P17's folder (the tile from its ECO stage, the top from its placement); its stalled first ECO route continued by hand with the clearing of `0c59943`, the later stages with the Makefile's commands |
 
 ## Status
