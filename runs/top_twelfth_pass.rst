@@ -45,7 +45,47 @@ Time    Step
         (SS), hold +11.7 ps (FF); 85 endpoints stay under the 25 ps hold
         margin (P18: +27.0 ps, +11.7 ps, 84 endpoints)
 00:11   detailed route starts at eight threads
+01:47   detailed route ends with no marker after 17 rounds (15,307 after
+        the first; 96 minutes, beside ``make eco-route-bad`` at four
+        threads)
+01:49   first ECO round: the extracted top reads setup -1.8 ps (SS) and
+        hold -3.1 ps (FF) in the flow's mode (P18: -0.4 and -2.9 ps)
 ======  =================================================================
+
+4 First ECO round
+=================
+
+The round made P18's changes again, with one more hold cell pass
+(``build/gnn_top/logs/12_1_eco.log``)::
+
+    eco: port register u_col1/activation_pick\[17\]$_SDFF_PN0_ +68.1 ps from the mean, moved from clock_wire_0_43_net to clknet_3_0__leaf_clock_htree_tap_1_net_regs (24.4 ps predicted)
+    eco: port register u_col3/op_scalar\[1\]$_DFF_P_ +56.6 ps from the mean, moved from clknet_1_1__leaf_u_col3\/tile_clk to clknet_0_u_col3\/tile_clk (19.6 ps predicted)
+    eco: 4 port registers stay over 50 ps from the mean with no move
+    eco: clock gate u_col4/u_drain_gate/u_icg, port registers -60.4 to -42.0 ps from the mean, delayed by a BUFx4_ASAP7_75t_R
+    eco: clock gate u_col6/u_drain_gate/u_icg, port registers -55.0 to -40.9 ps from the mean, delayed by a BUFx4_ASAP7_75t_R
+    eco: 12_1_eco changed 62 cells (54 added, 0 removed, 8 resized, 0 moved) and 625 nets (54 added, 571 routed again)
+
+As in P18, the four registers that the count names are the early drain
+registers of columns 4 and 6, which the next step delays.
+
+5 The ECO route's cap on its bad input
+======================================
+
+``make eco-route-bad`` was run again in the first checkout, since the
+clearing step of ``0c59943`` changed the route that it tests. Its input is
+P19's routed tile (``9_1_droute.odb``, copied into that checkout's build
+folder and made with ``-o`` so that make would not rebuild it), with the
+wires of 8,929 nets removed, routed under a cap of one round. The first
+try left 1,433 markers, the clearing took the wires of 318 nets named in
+them, and the second try stopped the stage as it must::
+
+    eco: route attempt 1, 2 rounds, markers after each: 5422, 1433
+    eco: route left 1433 markers, wires of 318 signal nets named in them removed
+    FAIL  eco route: eco: route ended with 2593 markers at its cap of 1 rounds, see build/checks/eco_route_bad/reports/cap_bad_drc.rpt
+    bad input failed as it must: build/checks/eco_route_bad/route.log
+
+It took 2 hours 24 minutes at four threads, twice its time before the
+clearing step, because a capped route now runs twice.
 
 2 The tile (T15)
 ================
