@@ -69,7 +69,7 @@ As in P18, the four registers that the count names are the early drain
 registers of columns 4 and 6, which the next step delays.
 
 The round's route ended with no marker in its first try, in ten rounds
-and 35 minutes (01:59 to 02:34), with neither the DRT-1231 stop nor the
+and about 41 minutes (01:53 to 02:34), with neither the DRT-1231 stop nor the
 stall that P18's first round met, so the clearing step was not needed::
 
     eco: route attempt 1, 10 rounds, markers after each: 2317, 359, 260, 124, 54, 52, 52, 5, 5, 0
