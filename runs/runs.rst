@@ -108,4 +108,9 @@ P18  top    ECO round 2        +2.6      0         +8.0       --        --      
 P18  top    flat timing        +2.6      --        +8.0       --        --      --          Top eleventh pass (P18), 6
 P18  top    sign-off (cut)     --        --        --         --        --      --          Top eleventh pass (P18), 6
 T15  tile   sign-off           +13.3     0         +9.0       0         0       5,252.2     Top twelfth pass (P19), 2
+P19  top    clock tree         +10.3     0         +2.7       --        --      --          Top twelfth pass (P19), 1
+P19  top    groute repair      +20.9     0         +11.7      0         --      --          Top twelfth pass (P19), 1
+P19  top    detailed route     --        --        --         --        0       --          Top twelfth pass (P19), 1
+P19  top    ECO round 1        -1.8      --        -3.1       --        0       --          Top twelfth pass (P19), 4
+P19  top    ECO round 2        +5.1      0         +9.7       --        --      8,631.4     Top twelfth pass (P19), 5
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -50,6 +50,10 @@ Time    Step
         threads)
 01:49   first ECO round: the extracted top reads setup -1.8 ps (SS) and
         hold -3.1 ps (FF) in the flow's mode (P18: -0.4 and -2.9 ps)
+02:34   the round's route ends with no marker in ten rounds
+02:41   second ECO round: setup +5.1 ps (SS), hold +9.7 ps (FF), no change
+03:09   fill, final and views done; the top's sign-off run (ten threads)
+        and the own checks start
 ======  =================================================================
 
 4 First ECO round
@@ -74,7 +78,48 @@ stall that P18's first round met, so the clearing step was not needed::
 
     eco: route attempt 1, 10 rounds, markers after each: 2317, 359, 260, 124, 54, 52, 52, 5, 5, 0
 
-5 The ECO route's cap on its bad input
+5 Second ECO round, final stage and views
+=========================================
+
+The second round read the extracted database met in the flow's mode and
+passed it through unchanged (``build/gnn_top/logs/12_2_eco.log``)::
+
+    setup WNS 5.1 ps, TNS 0.0 ps (slow); hold WNS 9.7 ps (fast)
+    eco: clock pass 0, 0 register clock pins over 55.0 ps at TT, 0 drivers, 0 upsized, 0 split
+    eco: 0 port registers stay over 50 ps from the mean with no move
+    eco: 0 slew and capacitance violations
+    eco: timing met, no change
+
+The final stage reads (``build/gnn_top/reports/14_final_summary.txt``)::
+
+    setup WNS, slow corner                5.1 ps
+    setup WNS, typical corner           109.1 ps
+    hold WNS, typical corner             12.5 ps
+    hold WNS, fast corner                 9.7 ps
+    setup WNS into tiles, slow            5.1 ps
+    hold WNS into tiles, fast            56.6 ps
+    cell area                          8631.4 um2
+
+The views stage wrote all three corners of the top's views, each moving
+2,470 check values, and the top's sign-off run and the own checks started
+beside each other at 03:09. ``runs/top_routed_p19.png`` is drawn from
+P19's final database with the two commands of ``make top-final-image``,
+run by hand at two threads while the sign-off ran.
+
+The table compares the flow's figures of P18 and P19.
+
+==========================================  ==================  ===================
+Figure                                      P18                 P19
+==========================================  ==================  ===================
+Global route repair, setup SS / hold FF     +27.0 / +11.7 ps    +20.9 / +11.7 ps
+Detailed route, rounds and minutes          14, 91              17, 96
+First ECO round, cells changed              58                  62
+First ECO route                             stalled, by hand    no marker, 10 rounds
+Second ECO round, setup SS / hold FF        +2.6 / +8.0 ps      +5.1 / +9.7 ps
+Cell area (um2)                             8,631.4             8,631.4
+==========================================  ==================  ===================
+
+6 The ECO route's cap on its bad input
 ======================================
 
 ``make eco-route-bad`` was run again in the first checkout, since the

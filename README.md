@@ -11,9 +11,9 @@ sequencer, the operand broadcast, two 256-bit streams and an AHB-Lite slave.
 The specification, the interface, the integration notes and the design review
 are in `doc/`.
 
-<img src="runs/top_routed_p17.png" alt="Routed top of run P17" width="720">
+<img src="runs/top_routed_p19.png" alt="Routed top of run P19" width="720">
 
-The routed top of run P17 (1,178.08 x 231.93 um): two rows of tiles, the
+The routed top of run P19 (1,178.08 x 231.93 um): two rows of tiles, the
 central band of SRAMs and column logic, the west strip in purple and the
 clock trunk's taps in cyan.
 
@@ -26,8 +26,11 @@ flat timing met in all eight cases), and its sign-off run passed every
 class it reached, slack and clocks among them, but was cut off with its
 machine before the routing, levels, goals and record classes (run record
 *Top eleventh pass to GDS (P18)*). Run P19 rebuilds both levels with
-`make signoff` from an empty folder (run record *Top twelfth pass to GDS
-(P19)*).
+`make signoff` from an empty folder, with nothing done by hand (run record
+*Top twelfth pass to GDS (P19)*). Its tile passed sign-off (T15), and its
+top was routed with no marker and met timing in its second ECO round
+(setup +5.1 ps at SS, hold +9.7 ps at FF, the flow's figures). The top's
+sign-off run of P19 had not ended at this commit.
 
 ## Targets and results
 
