@@ -78,9 +78,10 @@ P17).
 
 Open, each in `signoff/pending` with its figure and cause: the top's record
 class, which needs a complete top sign-off run; one `make signoff` from an
-empty folder that ends with every run complete, which takes about seven
-hours and so longer than a working session allows to land. Weaknesses: the
-top's tree stage does not repeat exactly at a fixed thread count, a tile
+empty folder that ends with every run complete (P19 reached the top's
+sign-off run in 5 h 21 min, which takes about 1.5 hours more). Weaknesses:
+the top's tree stage has repeated P17's figures exactly in P18 and P19 but
+was once seen to differ at a fixed thread count, a tile
 rebuild repeats its figures to about a picosecond, the first ECO route of
 P17 and P18 stopped on DRT-1231 at a pin of `u_edges` that the round had
 not touched, and the scan ports' multicycle paths rest, for `scan_out`, on
