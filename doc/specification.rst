@@ -575,8 +575,9 @@ Die                      1,178.08 x 231.93 um, 273,230 um\ :sup:`2`, 4,270
 North row                ``u_tile_n0`` to ``u_tile_n7`` at R0, pin edge down.
 South row                ``u_tile_s0`` to ``u_tile_s7`` mirrored (MX), pin edge
                          up, so that both rows face the band.
-Tile pitch               139.76 um. The channels between tiles measure 7.97 to
-                         8.18 um (run P18), against at most 10 um.
+Tile pitch               139.76 um. The channels measure 7.97 to 8.02 um
+                         between tiles and 6.98 to 8.18 um from a tile to
+                         the band (run P19), against at most 10 um.
 Band                     1,178.08 x 100.17 um between the rows.
 Column *k*               Between tiles Nk and Sk. FA, FB, WA and WB of column
                          *k* (``u_col<k>/u_fa``, ``u_fb``, ``u_wa``, ``u_wb``)

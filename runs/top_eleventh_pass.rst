@@ -281,7 +281,7 @@ it.
 
 The own checks ran beside it on the same folder (``make -k checks``,
 one at a time). The SLVT share (tile 17.6%, top 11.9%), outline and
-utilisation (62.0%), channels (7.97 to 8.18 um), IR split (VDD 1.95%,
+utilisation (62.0%), channels (7.97 to 8.18 um, the figure noted then; P19's check reads 7.97 to 8.02 um between tiles and 6.98 to 8.18 um to the band), IR split (VDD 1.95%,
 VSS 2.17%), flat timing in all eight cases (functional mode at SS: setup
 +2.6 ps, hold +19.8 ps; at FF: setup +157.5 ps, hold +8.0 ps; shift mode
 passing) and the scan shift simulation of both levels passed. The port

@@ -55,7 +55,7 @@ record *Status history of the passes*.
 | Top electrical, DRC, LVS, grid, IR | clean | all pass | P17 |
 | Top sign-off | SIGNOFF PASS | FAIL: 25 passed; slack, clocks and record open (P17); P18 cut off after 25 classes passed, no verdict | P17, P18 |
 | Flat timing across the hierarchy | met in both modes at SS and FF | all eight cases pass; functional mode at SS setup +2.6 ps, hold +19.8 ps; at FF hold +8.0 ps | P18 |
-| Channels between tiles | at most 10 um | 7.97 to 8.18 um | P18 |
+| Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P19 |
 | SLVT share | at most 35% at each level | tile 17.6%, top 11.9% | P17 |
 | Static IR drop | 3% a rail across both levels | VDD 1.95%, VSS 2.17% | P17 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385, top 19 of 365 or 366 and one of 338; shift simulation passes | P17 |
