@@ -113,4 +113,6 @@ P19  top    groute repair      +20.9     0         +11.7      0         --      
 P19  top    detailed route     --        --        --         --        0       --          Top twelfth pass (P19), 1
 P19  top    ECO round 1        -1.8      --        -3.1       --        0       --          Top twelfth pass (P19), 4
 P19  top    ECO round 2        +5.1      0         +9.7       --        --      8,631.4     Top twelfth pass (P19), 5
+P19  top    flat timing        +7.0      --        +9.7       --        --      --          Top twelfth pass (P19), 7
+P19  top    sign-off           +5.1      --        +9.7       0         0       8,631.4     Top twelfth pass (P19), 7
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -54,6 +54,8 @@ Time    Step
 02:41   second ECO round: setup +5.1 ps (SS), hold +9.7 ps (FF), no change
 03:09   fill, final and views done; the top's sign-off run (ten threads)
         and the own checks start
+04:27   ``SIGNOFF OPEN gnn_top (not signed off): 28 passed; open:
+        record``; ``make signoff`` ends, 6 h 39 min after it started
 ======  =================================================================
 
 4 First ECO round
@@ -157,3 +159,38 @@ A clean clone of ``b57219f`` passed ``.ci/run`` with an empty HOME in
 tile's detailed route at fourteen threads. The machine that P18 ran on had
 been replaced, and pytest had been installed into its Python once before
 the run, so the install step of ``.ci/run`` for pytest was not exercised.
+
+7 Sign-off
+==========
+
+The top's sign-off run (ten threads, 03:09 to 04:27, beside the own
+checks) passed every class but the record, which is open because
+``runs/signoff.csv`` has no row for the top yet::
+
+    PASS  electrical   13 of 13 items passed, 3186 s
+    PASS  slack        42 of 42 items passed, 3188 s
+    PASS  drc          3 of 3 items passed, 3818 s
+    PASS  clocks       16 of 16 items passed, 3950 s
+    PASS  routing      6 of 6 items passed, 4644 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... synth_cells=25334 die_area_um2=2.7323e+05 core_area_um2=2.7171e+05 cell_area_um2=8631.4 wire_length_um=1.532e+06 power_mw=285.78 period_ns=1 setup_slack_ns=0.005116 hold_slack_ns=0.009694 timed_endpoints=43066 exceptions=14
+    SIGNOFF OPEN gnn_top (not signed off): 28 passed; open: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock class reads not applicable because the second checkout has no
+lock beside it. Setup is met by 5.1 ps at SS and hold by 9.7 ps at FF,
+the flow's own final figures, and every port register lies within 50 ps
+of the mean. The own checks passed beside it: SLVT share (top 11.9%),
+outline and utilisation, channels (7.97 to 8.02 um between tiles, 6.98 to
+8.18 um to the band), IR split (VDD 1.96%, VSS 2.17%), flat timing in all
+eight cases (functional mode at SS: setup +7.0 ps, hold +21.2 ps; at FF:
+setup +159.9 ps, hold +9.7 ps), scan shift at both levels, the port
+budgets (the flow 0 to 18.9 ps more pessimistic than sign-off) and the
+scan exceptions, and the four-state simulation.
+
+This is the first ``make signoff`` that ended with every run complete in
+one invocation from an empty folder: SIGNOFF PASS for the tile and SIGNOFF
+OPEN for the top, on its record class alone. The top is therefore still
+not signed off. Its figures are recorded by a run with ``--record``, made
+on P19's folder after this one.

@@ -17,20 +17,14 @@ The routed top of run P19 (1,178.08 x 231.93 um): two rows of tiles, the
 central band of SRAMs and column logic, the west strip in purple and the
 clock trunk's taps in cyan.
 
-**The tile is signed off. The top is not signed off.** The top's latest
-complete sign-off run (P17) ends `SIGNOFF FAIL gnn_top` with 25 classes
-passed: one output setup path at -27.2 ps and two port registers at +64.9
-and +58.5 ps from the mean clock arrival. Run P18 rebuilt the top with the
-fixes of both misses (final stage setup +2.6 ps at SS, hold +8.0 ps at FF,
-flat timing met in all eight cases), and its sign-off run passed every
-class it reached, slack and clocks among them, but was cut off with its
-machine before the routing, levels, goals and record classes (run record
-*Top eleventh pass to GDS (P18)*). Run P19 rebuilds both levels with
-`make signoff` from an empty folder, with nothing done by hand (run record
-*Top twelfth pass to GDS (P19)*). Its tile passed sign-off (T15), and its
-top was routed with no marker and met timing in its second ECO round
-(setup +5.1 ps at SS, hold +9.7 ps at FF, the flow's figures). The top's
-sign-off run of P19 had not ended at this commit.
+**The tile is signed off. The top is not yet signed off.** Run P19, one
+`make signoff` from an empty build folder with nothing done by hand, ends
+`SIGNOFF PASS gnn_tile` and `SIGNOFF OPEN gnn_top` with 28 classes passed
+and only the record class open, because `runs/signoff.csv` has no row for
+the top yet (run record *Top twelfth pass to GDS (P19)*). The top meets
+setup by 5.1 ps at SS and hold by 9.7 ps at FF in sign-off, every port
+register lies within 50 ps of the mean clock arrival, and every own check
+passes.
 
 ## Targets and results
 
@@ -47,17 +41,17 @@ record *Status history of the passes*.
 | Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 29 of 30 / 20 of 20, survivor proved equivalent; 100% / 100% | `make bench`, `make mutants` |
 | Tile cells | estimate 26,000, ceiling 52,000 | 27,503 synthesised | T9 |
 | Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised, 81% over the estimate | P17 |
-| Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T14 |
-| Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P17 |
+| Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T15 |
+| Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19 |
 | Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +13.3 ps, hold +9.0 ps | T15 |
-| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup -27.2 ps at SS (1 of 595 endpoints, `dma_in_ready`), hold +6.1 ps; P18's final stage +2.6 and +8.0 ps, its sign-off slack class passed | P17, P18 |
-| Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 711.5 ps mean insertion at SS; 2 of 565 port registers over (+64.9 ps); slew met; P18's sign-off clocks class passed | P17, P18 |
-| Top electrical, DRC, LVS, grid, IR | clean | all pass | P17 |
-| Top sign-off | SIGNOFF PASS | FAIL: 25 passed; slack, clocks and record open (P17); P18 cut off after 25 classes passed, no verdict | P17, P18 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | all eight cases pass; functional mode at SS setup +2.6 ps, hold +19.8 ps; at FF hold +8.0 ps | P18 |
+| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF, 42 of 42 items | P19 |
+| Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 16 of 16 items pass; 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17) | P19 |
+| Top electrical, DRC, LVS, grid, IR | clean | all pass | P19 |
+| Top sign-off | SIGNOFF PASS | OPEN: 28 passed, record open (no row yet) | P19 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P19 |
-| SLVT share | at most 35% at each level | tile 17.6%, top 11.9% | P17 |
-| Static IR drop | 3% a rail across both levels | VDD 1.95%, VSS 2.17% | P17 |
+| SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P19 |
+| Static IR drop | 3% a rail across both levels | VDD 1.96%, VSS 2.17% | P19 |
 | Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385, top 19 of 365 or 366 and one of 338; shift simulation passes | P17 |
 
 | Run | Commit |
@@ -70,24 +64,20 @@ record *Status history of the passes*.
 ## Status
 
 Closed: the specification, model, RTL (frozen at `86b2b87`), testbench,
-mutants and coverage; the tile's sign-off, repeated on every rebuild; the
-top's central clock trunk and its tree; the top's electrical, DRC, LVS, grid,
-IR, power, crossings and equivalence classes (P17, again in P18); the own
-checks (P18, but the port budget and scan exception checks, last passed on
-P17).
+mutants and coverage; the tile's sign-off, repeated on every rebuild; every
+class of the top's sign-off but the record (P19); the own checks (P19).
 
 Open, each in `signoff/pending` with its figure and cause: the top's record
-class, which needs a complete top sign-off run; one `make signoff` from an
-empty folder that ends with every run complete (P19 reached the top's
-sign-off run in 5 h 21 min, which takes about 1.5 hours more). Weaknesses:
-the top's tree stage has repeated P17's figures exactly in P18 and P19 but
-was once seen to differ at a fixed thread count, a tile
-rebuild repeats its figures to about a picosecond, the first ECO route of
-P17 and P18 stopped on DRT-1231 at a pin of `u_edges` that the round had
-not touched, and the scan ports' multicycle paths rest, for `scan_out`, on
-the tester reading the chains only while shifting (`make
-check-scan-exceptions` shows the structure at both levels; no check sees
-the protocol).
+class, whose row is written by a sign-off run with `--record` on P19's
+folder; one `make signoff` that gives SIGNOFF PASS at both levels, which
+follows once that row is committed; release 1.0. Weaknesses: the top's
+tree stage has repeated P17's figures exactly in P18 and P19 but was once
+seen to differ at a fixed thread count, a tile rebuild repeats its figures
+to about a picosecond, scan chains still begin and end where the stitching
+puts them and the ECO moves the late ends, and the scan ports' multicycle
+paths rest, for `scan_out`, on the tester reading the chains only while
+shifting (`make check-scan-exceptions` shows the structure at both levels;
+no check sees the protocol).
 
 ## Tools
 
