@@ -365,9 +365,14 @@ The state of each level at this hand-off is below.
 ==============  ==========  ============================================================
 Level           Run         Verdict
 ==============  ==========  ============================================================
-``gnn_tile``    T9 to T14   SIGNOFF PASS. T14, the tile of runs P17 and P18: 27 classes,
-                            setup +13.1 ps, hold +9.6 ps.
-``gnn_top``     P17         SIGNOFF FAIL, the latest complete top sign-off. 25 classes
+``gnn_tile``    T9 to T15   SIGNOFF PASS. T15, the tile of run P19: 27 classes, setup
+                            +13.3 ps, hold +9.0 ps.
+``gnn_top``     P19         SIGNOFF OPEN, the latest complete top sign-off, from one
+                            ``make signoff`` on an empty folder. 28 classes pass, slack
+                            (setup +5.1 ps at SS, hold +9.7 ps at FF) and clocks among
+                            them. The record class is open because the top has no
+                            recorded figures yet.
+``gnn_top``     P17         SIGNOFF FAIL. 25 classes
                             pass, among them DRC, LVS, IR drop, power, gate-level
                             simulation, equivalence, crossings and the SDC. Slack and
                             clocks are open on misses at SS, electrical fails only on a
@@ -377,7 +382,8 @@ Level           Run         Verdict
                             goals and record classes had reported.
 ==============  ==========  ============================================================
 
-The top is therefore not signed off. In P17's sign-off run hold is met in
+The top is therefore not yet signed off. Its open class is a record of
+figures, not a miss of the design. In P17's sign-off run hold is met in
 both modes at every corner (+6.1 ps), and no pin is over a slew or
 capacitance limit. Setup misses by 27.2 ps at SS on one endpoint, the
 ingress ready output ``dma_in_ready``, whose output budget the flow's
