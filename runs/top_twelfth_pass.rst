@@ -194,3 +194,20 @@ one invocation from an empty folder: SIGNOFF PASS for the tile and SIGNOFF
 OPEN for the top, on its record class alone. The top is therefore still
 not signed off. Its figures are recorded by a run with ``--record``, made
 on P19's folder after this one.
+
+8 Record
+========
+
+The top's figures were then written by a sign-off run on P19's folder
+with ``--record``, limited to the classes that give most of them (``signoff
+run signoff/gnn_top.toml --only size,bench,routing,power,slack,sdc,exceptions,record
+--record -j 14``, 04:30 to 05:21). All seven classes passed, and 15
+figures were written to ``runs/signoff.csv``::
+
+    note: 15 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=25334 wire_length_um=1.532e+06 power_mw=285.78 period_ns=1 setup_slack_ns=0.005116 hold_slack_ns=0.009694 exceptions=14 excepted_endpoints=1772 max_delays_ns=1 multicycles=19
+
+The record class itself failed in that run only because the pending row
+of the record still stood. The die, core and cell areas and the count of
+timed endpoints were not recorded, since their checks were not run, so
+the row stays in the pending list until a full run with ``--record``.
