@@ -76,7 +76,8 @@
    "+test=ahb_errors",
    "+test=core_reset",
    "+test=fabric_reset",
-   "+test=soft_reset"
+   "+test=soft_reset",
+   "+test=push_reset,job_gaps"
   ]
  },
  "spec": "doc/specification.rst",

@@ -183,12 +183,12 @@ Review of the central clock trunk
 =================================
 
 The central clock trunk (Sfax-GNN specification, section 10) changes the
-clock plan, so it was reviewed in the same way, by a reviewer who had only the
-requirements, the plan and the changed clock section, and who worked its
-budgets through. The faults below were reported with their failing cases.
-Rows R2 and R3 stay open until a complete top sign-off passes. Run P18's
-routed top met sign-off's limits for both, and its sign-off run passed the
-slack and clocks classes, but that run was cut off before its verdict.
+clock plan, so it was reviewed in the same way, against only the
+requirements, the plan and the changed clock section, with its budgets worked
+through. The faults below were reported with their failing cases. Row R2
+stays open as a miss of the specification's 30 ps, which sign-off does not
+check (its limit is 50 ps). Row R3 stays open until a complete top sign-off
+passes. Run P19's sign-off run passed the slack and clocks classes.
 
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | No.  | Failing case                                 | Severity   | Fix or reason for none                   | Covered by                               |
@@ -202,10 +202,16 @@ slack and clocks classes, but that run was cut off before its verdict.
 |      | ps that the ingress budget suggests.         |            |                                          |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | R2   | The trial leaves one of 537 port registers   | Serious,   | The tree stage moves port registers to a | clock report of the tree stage (run C1:  |
-|      | at +33.1 ps from the mean at SS, against the | open       | leaf nearer the mean (aim 20 ps), and    | 1 over 30 ps; P13: 107), sign-off clocks |
-|      | specification's 30 ps. Sign-off checks 50    |            | the ECO again (aim 45 ps). The clock     | class (P17: 2 of 565 over 50 ps at SS;   |
-|      | ps.                                          |            | report of each tree stage counts port    | P18: passed, run cut off)                |
-|      |                                              |            | registers over 30 ps.                    |                                          |
+|      | at +33.1 ps from the mean at SS, against the | open       | leaf nearer the mean (aim 20 ps), and    | 1 over 30 ps; P13: 107; P19: 1, -24.6 to |
+|      | specification's 30 ps. Sign-off checks 50    | (miss)     | the ECO again (aim 45 ps). The clock     | +37.8 ps), sign-off clocks class, limit  |
+|      | ps.                                          |            | report of each tree stage counts port    | 50 ps (P19: 16 of 16 items passed)       |
+|      |                                              |            | registers over 30 ps. The                |                                          |
+|      |                                              |            | specification's 30 ps is missed, so the  |                                          |
+|      |                                              |            | row stays open. After the tree           |                                          |
+|      |                                              |            | stage of run P19 the port registers lie  |                                          |
+|      |                                              |            | from -24.6 to +37.8 ps from the mean at  |                                          |
+|      |                                              |            | SS. No routed count against 30 ps has    |                                          |
+|      |                                              |            | been recorded.                           |                                          |
 +------+----------------------------------------------+------------+------------------------------------------+------------------------------------------+
 | R3   | The trial's registers spread over 222.8 ps   | Serious,   | The spread is between registers behind   | stage slack after the tree and global    |
 |      | at SS. A path from a late register to an     | open       | clock gates and free ones at opposite    | route, sign-off slack class (P17: hold   |

@@ -224,11 +224,14 @@ ports do meanwhile is below.
 |                  |                                    | (``fabric_clk``)                   |
 +==================+====================================+====================================+
 | ``core_rst_n``   | ``dma_in_ready`` and               | Transfers are answered. A push to  |
-| alone            | ``res_out_valid`` fall in the      | FILL_PUSH or JOB_PUSH gets ERROR   |
-|                  | cycle in which the port falls and  | once STATUS.ENGINE_RESET reads 1,  |
-|                  | stay 0 until the core has left     | and a push in the first three      |
-|                  | reset. Beats in flight are lost.   | ``fabric_clk`` cycles can get OKAY |
-|                  |                                    | and is lost.                       |
+| alone            | ``res_out_valid`` fall in the      | FILL_PUSH or JOB_PUSH that was     |
+|                  | cycle in which the port falls and  | written to its queue after the     |
+|                  | stay 0 until the core has left     | port fell gets ERROR, and so does  |
+|                  | reset. Beats in flight are lost.   | every push until                   |
+|                  |                                    | STATUS.ENGINE_RESET reads 0. A push|
+|                  |                                    | written before the port fell is    |
+|                  |                                    | lost with the queues, even when    |
+|                  |                                    | its OKAY comes after the fall.     |
 +------------------+------------------------------------+------------------------------------+
 | ``fabric_rst_n`` | The core flushes two to three      | ``ahb_hreadyout`` is 1 and         |
 | alone            | ``core_clk`` cycles after the port | ``ahb_hresp`` 0 while no transfer  |

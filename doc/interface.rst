@@ -90,8 +90,9 @@ is taken when ``ahb_hsel`` and ``ahb_hready`` are 1 and ``ahb_htrans`` is NONSEQ
 or SEQ. The address-phase registers have no reset and sample the bus in every
 cycle in which ``ahb_hready`` is 1, so an address phase is taken in the first
 ``fabric_clk`` cycle after ``fabric_rst_n`` rises. A write takes effect at the
-end of its data phase. A read of CPL_POP pops the word that it returns, at the
-end of its data phase.
+end of its data phase, except that a push enters its queue at the first edge
+of its data phase that no flush holds. A read of CPL_POP pops the word that it
+returns, at the end of its data phase.
 
 Read data is registered at the end of the address phase, and again at the end
 of each wait state, so ``ahb_hrdata`` comes from a flop. A read returns the
@@ -120,8 +121,19 @@ flush that follows a reset is still running       emptied the fabric side, at mo
                                                   16 ``fabric_clk`` cycles after
                                                   the later reset ends, then as
                                                   below
+any other write to FILL_PUSH or JOB_PUSH          written to its queue at the
+                                                  first edge of its data phase,
+                                                  then two wait states, then
+                                                  ERROR if ``core_rst_n`` was
+                                                  low at that edge, else OKAY
 any other transfer                                OKAY, zero wait states
 ================================================  ==============================
+
+The two wait states of a push let the core reset pass the fabric side's
+synchroniser before the push is answered. A push written before
+``core_rst_n`` falls is lost in the flush like any queued descriptor, even
+when its OKAY comes after the fall. Where ``core_rst_n`` falls within the
+synchroniser's sampling window at the write edge, either response can occur.
 
 An ERROR response takes two cycles, ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1 in
 the first and both 1 in the second. While the slave is in reset with no transfer
@@ -189,7 +201,7 @@ Bit    Field          Meaning
 [1]    SOFT_RESET     a soft reset is in progress (the same as CTRL bit 8)
 [2]    CORE_BUSY      a fill or job has started and not yet completed, synchronised;
                       descriptors waiting in a queue do not count
-[3]    IRQ            the level of ``irq``
+[3]    IRQ            the level of ``irq`` in the read's data phase
 =====  =============  ================================================================
 
 The ERROR fields are below. Bits 0 and 1 are levels kept in the core and seen
@@ -395,9 +407,12 @@ Push to a full queue            Nothing is pushed, the response is OKAY, and
                                 Fullness is judged from the fabric side's
                                 view, as in LEVELS, so a push can be refused
                                 just after the core has popped.
-Completion to a full queue      The completing fill or job holds its
-                                completion, and its queue does not advance
-                                until there is room. Nothing is lost.
+Completion to a full queue      A fill that completes holds its completion,
+                                and the next fill does not start until it has
+                                been queued. A job holds its completion in
+                                the same way, and the next job's final result
+                                beat waits until it has been queued. Nothing
+                                is lost.
 Completion pop against push     A pop returns the oldest word that the fabric
                                 side sees, or 0 without popping when it sees
                                 none. A word pushed meanwhile appears with the
@@ -409,11 +424,13 @@ Bus after fabric reset          A transfer in the first cycle after
                                 ``fabric_rst_n`` rises is taken, held with
                                 wait states until the internal reset ends, and
                                 then completed. A push so completed is kept.
-Bus around core reset           A push in the first three ``fabric_clk``
-                                cycles after ``core_rst_n`` falls can get OKAY
-                                and is then lost in the flush. From then until
-                                ENGINE_RESET reads 0, pushes get ERROR. Reads
-                                are answered normally.
+Bus around core reset           A push is answered ERROR when ``core_rst_n``
+                                was low at the edge that wrote it to its queue
+                                (section 3), and from then until ENGINE_RESET
+                                reads 0. Reads are answered normally. A
+                                completion pushed by the core at the edge
+                                where its reset arrives is queued whole or
+                                not at all.
 Core reset and a stream beat    No beat moves in the cycle in which
                                 ``core_rst_n`` falls or while the core is in
                                 reset. The running fill and the unsent results
@@ -424,8 +441,9 @@ Fabric reset and a stream beat  The core flushes once it has synchronised the
                                 ``fabric_rst_n`` falls. An ingress beat taken
                                 before that is discarded with its fill, and a
                                 result beat taken before that is delivered.
-Soft reset and a stream beat    As for a fabric reset, from the cycle in which
-                                the core has synchronised the request.
+Soft reset and a stream beat    As for a fabric reset, counted from the first
+                                ``fabric_clk`` edge after the end of the CTRL
+                                write's data phase.
 Soft reset and core reset       In either order, the core acknowledges the
                                 request after it has left reset, and
                                 SOFT_RESET then reads 0.
@@ -433,5 +451,7 @@ Fabric reset during soft reset  The request is withdrawn, the core flushes
                                 for the fabric reset instead, and SOFT_RESET
                                 reads 0 after the reset.
 Transform, then aggregation     The sequencer holds the first edge until G3
-                                holds. Jobs otherwise follow without a gap.
+                                holds. Jobs otherwise follow without a gap,
+                                with the exceptions of the Sfax-GNN
+                                specification, section 5.3.
 ==============================  ==============================================

@@ -209,7 +209,7 @@ Bits       Field            Meaning
                             as 4)
 [3]        complete         set the target half FULL after the fill's last beat;
                             for edges only, complete the partly filled edge
-                            half
+                            half. A fill of count 0 does this when it starts.
 [11:4]     first row        first feature or weight row written
 [23:12]    beat count       0 to 4095
 [31:24]    edge period *k*  0: no edge beats; *k* > 0: beat *n* (counting from
@@ -273,7 +273,8 @@ fill to a FULL half waits at the head of the fill queue until the half is
 released. A fill with the complete bit sets its half FULL after its last beat
 has been written. A job waits at the head of the job queue until its feature
 half, and for transform its weight half, is FULL. When a job ends, its halves
-become EMPTY unless it sets keep. A job and a fill therefore never work on one
+become EMPTY unless it sets keep. A release or a reset leaves a half's rows as
+they were last written. A job and a fill therefore never work on one
 half at the same time, and the queue order between a fill and a job is decided
 by the half's state alone.
 
@@ -323,11 +324,17 @@ weight matrix *m*. Node *v* goes to row v mod ``ACC_ROWS``.
 The last beat of a job's final block has ``res_out_last`` set, and all other
 beats have it clear. A job with a count of 0 does not wait for its halves and
 releases none. It sends nothing and completes once every earlier job's results
-have left the engine.
+have left the engine, and the jobs behind it start only then.
 
 Jobs of either pass follow each other without a gap, except that an aggregation
 job after a transform job keeps the spacing of guarantee G3 (Sfax-GNN interface,
-section 7).
+section 7). A job starts while the job ahead still launches its last inputs, and
+never on a half that the job ahead releases. A transform job behind an
+aggregation job fetches its first activations while the aggregation launches its
+last edges, which needs the other feature half. On the same feature half, when
+its first node closes a block, or when G1 or a busy bank holds the aggregation's
+last edge past the fetch, the transform starts after that edge, and its first
+input reaches the tiles five cycles later.
 
 5.4 Completion points
 ---------------------
@@ -339,7 +346,9 @@ Request                   End                                   Completion queue
 ========================  ====================================  ====================================
 Fill                      not applicable                        when its last beat has been written
                                                                 to its SRAM or to the staging buffer
-Fill of count 0           not applicable                        at once
+Fill of count 0           not applicable                        when it starts, after waiting for a
+                                                                FULL half like any fill (section
+                                                                5.1)
 Aggregation job           when its final block closes, and its  when its final result beat has been
                           feature half becomes EMPTY unless     taken on ``res_out``
                           keep is set
@@ -352,9 +361,13 @@ Edge half                 released after its last read          not applicable
                           (section 5.2)
 ========================  ====================================  ====================================
 
-A completion is never dropped. While the completion queue is full, the fill or
-job that completes holds its completion, and the next descriptor of its queue
-does not start until the completion has been queued. A fill and a job that
+The cycles from a fill's last beat at the port to its completion, and from a
+block's close to its first result beat, are free.
+
+A completion is never dropped. While the completion queue is full, a fill that
+completes holds its completion, and the next fill does not start until it has
+been queued. A job holds its completion in the same way, and the next job's
+final result beat waits until it has been queued. A fill and a job that
 complete in the same cycle are both queued, in either order. The interrupt
 ``irq`` and the error bits are described in the Sfax-GNN interface, section 4.
 
@@ -484,8 +497,14 @@ Clock           ``func``    ``shift``    Setup uncertainty  Hold uncertainty
 ``fabric_clk``  2.0 ns      10 ns        60 ps              8 ps
 ==============  ==========  ===========  =================  ================
 
+``fabric_clk`` may run at any frequency up to that of ``core_clk``, in any
+phase to it. The bound of 16 ``fabric_clk`` cycles on the queue flush after a
+reset (Sfax-GNN interface, section 3) holds only while ``fabric_clk`` runs at
+half the frequency of ``core_clk`` or below.
+
 The port delays are below. They count from the mean clock arrival at the top's
-own registers, and every register on a port path lies within 30 ps of that mean.
+own registers, and every register on a port path must lie within 30 ps of that
+mean. The built top misses this bound (section 10).
 
 ==================  ===========  ============
 Interface           Input delay  Output delay
@@ -673,8 +692,8 @@ The structure gives each tap the same mix of cell and wire delay, so that the
 taps stay aligned at every corner. Its sizes are below, from the tree stages
 of the west entry on run P13's placement, of the trunk's trial on the same
 placement (run C1) and of the built trunk (run P17). They are placement
-estimates, read one corner a session. Run P18's tree stage gave P17's
-figures.
+estimates, read one corner a session. The tree stages of runs P18 and P19
+gave P17's figures.
 
 ==================================  ================  ================  ================
 Figure                              West entry (P13)  Trial (C1)        Built (P17)
@@ -697,15 +716,11 @@ views' 288.8 ps the tiles' registers lie within 13.5 ps of the top's mean.
 The insertion delay is given to integration. The port budgets count from the
 mean register arrival, so the insertion delay does not enter them, but every
 port register must lie within 30 ps of that mean (the Sfax-GNN design review,
-items 7 and R1). The built tree does not yet meet that bound. At the tree
-stage of P17 one port register lies at +37.8 ps (``u_egress/res_data[249]``),
-12.2 ps inside sign-off's limit of 50 ps. After routing, P17's sign-off run
-read 711.5 ps of mean insertion at SS and found 2 of 565 port registers over
-50 ps (+64.9 and +58.5 ps), both late scan chain ends. The ECO now moves
-such a register to the net ahead of its leaf driver, and in run P18 the
-second ECO round left none over 50 ps. The clocks class of P18's sign-off
-run passed, but the run was cut off before its verdict. No routed count
-against 30 ps has been recorded.
+items 7, R1 and R2). This requirement is missed. After the tree stage of run P19
+the port registers lie from -24.6 to +37.8 ps from the mean at SS, so one
+(``u_egress/res_data[249]``) lies over 30 ps. After routing, the clocks class
+of P19's sign-off run, whose limit is 50 ps, passed. No routed count against
+30 ps has been recorded.
 
 ``fabric_clk`` clocks only the west strip. Clock gates are inferred at every
 enable group (accumulator entries, lane registers, drain-buffer rows, spine
@@ -782,9 +797,9 @@ Ingress budget                 1,000 - 650 = 350 ps inside the block, 320 ps
 Egress and bus budgets         1,000 - 450 = 550 ps and 2.0 - 0.8 = 1.2 ns.
 SRAM read delay                218 ps typical x 1.10 for the typical-only view
                                x 1.05 OCV = 252 ps (estimate). With an input
-                               delay of 450 ps on the tile's ``op_vec``, 198
+                               delay of 550 ps on the tile's ``op_vec``, 298
                                ps remain for the ping-pong multiplexer and the
-                               wire, and the tile keeps 1,000 - 30 - 450 = 520
+                               wire, and the tile keeps 1,000 - 30 - 550 = 420
                                ps.
 Rounding add                   25 bits at shift 23 (section 6).
 IR drop                        Tile 1.0% and top 2.0% per rail, within 3% for
@@ -902,7 +917,15 @@ Figure                                   Value     Run                       Con
 ======================================== ========  ========================  ====================================
 ``agg_edges_per_cycle``                  1.000     ``test=workload``         one 1,024-edge job, idle halves
                                                                              filling, egress always ready
-``agg_stream_edges_per_cycle``           0.890     ``test=workload``         two back-to-back 1,024-edge jobs
+``agg_stream_edges_per_cycle``           0.890     ``test=workload``         two back-to-back 1,024-edge jobs,
+                                                                             the first job's features and first
+                                                                             512 edges loaded beforehand, its
+                                                                             other edges and the second job's
+                                                                             first 512 at edge period 7 in the
+                                                                             second job's feature fill (after
+                                                                             32 rows without edges), the second
+                                                                             job's last 512 at edge period 7 in
+                                                                             the next weight fill
 ``xform_macs_per_cycle``                 128.000   ``test=workload``         one 32-node transform job
 ``egress_beats_per_cycle_backpressure``  0.307     ``test=backpressure``     ``res_out_ready`` high in every
                                                                              second cycle, one 256-edge job at

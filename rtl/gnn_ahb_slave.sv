@@ -98,6 +98,11 @@ module gnn_ahb_slave
   logic        error_second;
   logic        push_selected;
   logic        push_refused;
+  logic        push_write;
+  logic        push_written;
+  logic        push_settled;
+  logic        push_late;
+  logic        push_dropped;
   logic        error_first;
   logic        stall;
   logic        transfer_done;
@@ -175,13 +180,19 @@ module gnn_ahb_slave
   // Data phase response
   // ----------------------------------------------------------------------------
   // A captured transfer waits while the slave is in reset and while a queue
-  // flush started by a reset has not yet cleared the queues.
+  // flush started by a reset has not yet cleared the queues. A push enters
+  // its queue in its first free data cycle and is answered two cycles later,
+  // once the core reset sampled at that edge has passed the synchroniser, so
+  // a push that the core reset overtook gets ERROR and not a lost OKAY.
   assign push_selected = write_fill || write_job;
-  assign push_refused  = push_selected && (engine_reset || soft_reset_busy);
+  assign push_refused  = push_selected && !push_written && (engine_reset || soft_reset_busy);
+  assign push_late     = push_settled && engine_reset;
+  assign push_write    = phase_valid && fabric_reset_n && !error_second && push_selected
+                         && !push_refused && !push_written && !queue_waiting;
   assign error_first   = phase_valid && fabric_reset_n && !error_second
-                         && (phase_size_error || push_refused);
+                         && (phase_size_error || push_refused || push_late);
   assign stall         = phase_valid && !error_second
-                         && (!fabric_reset_n || (push_selected && queue_waiting && !push_refused));
+                         && (!fabric_reset_n || (push_selected && !push_refused && !push_settled));
   assign transfer_done = phase_valid && fabric_reset_n && !error_second && !error_first && !stall;
 
   assign ahb_hreadyout = !(error_first || stall);
@@ -190,8 +201,19 @@ module gnn_ahb_slave
   always_ff @(posedge fabric_clk) begin
     if (!fabric_reset_n) begin
       error_second <= 1'b0;
+      push_written <= 1'b0;
+      push_settled <= 1'b0;
     end else begin
       error_second <= error_first;
+      push_written <= push_written ? !(transfer_done || error_first) : push_write;
+      push_settled <= push_written && !(transfer_done || error_first);
+    end
+  end
+
+  // Fullness is judged when the push is written
+  always_ff @(posedge fabric_clk) begin
+    if (push_write) begin
+      push_dropped <= write_fill ? fill_full : job_full;
     end
   end
 
@@ -200,8 +222,8 @@ module gnn_ahb_slave
   // ----------------------------------------------------------------------------
   // A pop takes exactly the word that the read returned, whose valid bit
   // already holds the queue hold of its address phase.
-  assign fill_push        = transfer_done && write_fill;
-  assign job_push         = transfer_done && write_job;
+  assign fill_push        = push_write && write_fill;
+  assign job_push         = push_write && write_job;
   assign completion_pop   = transfer_done && read_completion && ahb_hrdata[31];
   assign soft_reset_start = transfer_done && write_ctrl && ahb_hwdata[8];
 
@@ -217,15 +239,16 @@ module gnn_ahb_slave
     end
   end
 
-  // A push to a full queue is dropped and leaves a sticky bit
+  // A push to a full queue is dropped and leaves a sticky bit when it is
+  // answered OKAY
   always_comb begin
     fill_full_error_next = 1'b0;
     job_full_error_next  = 1'b0;
     if (fabric_reset_n) begin
       fill_full_error_next = (fill_full_error && !(transfer_done && write_error && ahb_hwdata[2]))
-                             || (fill_push && fill_full);
+                             || (transfer_done && write_fill && push_dropped);
       job_full_error_next  = (job_full_error && !(transfer_done && write_error && ahb_hwdata[3]))
-                             || (job_push && job_full);
+                             || (transfer_done && write_job && push_dropped);
     end
   end
 

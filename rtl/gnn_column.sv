@@ -18,6 +18,8 @@ module gnn_column
   input  logic                issue_activation_read,
   input  logic [2:0]          issue_activation_column,
   input  logic [3:0]          issue_activation_byte,
+  input  logic                issue_activation_half,
+  input  logic [7:0]          issue_activation_row,
   input  logic                issue_weight_read,
   input  logic                issue_weight_half,
   input  logic [7:0]          issue_weight_row,
@@ -108,11 +110,14 @@ module gnn_column
   logic                issue_clk;
   logic                feature_read_q;
   logic                activation_read_q;
+  logic [1:0]          activation_on_half;
   logic                weight_read_q;
   logic                valid_q;
   logic                feature_half_q;
   logic [7:0]          feature_row_q;
   logic [3:0]          activation_byte_q;
+  logic                activation_half_q;
+  logic [7:0]          activation_row_q;
   logic                weight_half_q;
   logic [7:0]          weight_row_q;
   logic                operand_weight_q;
@@ -133,13 +138,16 @@ module gnn_column
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      feature_read_q    <= 1'b0;
-      activation_read_q <= 1'b0;
+      feature_read_q     <= 1'b0;
+      activation_read_q  <= 1'b0;
+      activation_on_half <= '0;
       weight_read_q     <= 1'b0;
       valid_q           <= 1'b0;
     end else begin
-      feature_read_q    <= issue_feature_read;
-      activation_read_q <= activation_this_column;
+      feature_read_q     <= issue_feature_read;
+      activation_read_q  <= activation_this_column;
+      activation_on_half <= {activation_this_column && issue_activation_half,
+                             activation_this_column && !issue_activation_half};
       weight_read_q     <= issue_weight_read;
       valid_q           <= issue_valid;
     end
@@ -156,6 +164,8 @@ module gnn_column
     feature_half_q    <= issue_feature_half;
     feature_row_q     <= issue_feature_row;
     activation_byte_q <= issue_activation_byte;
+    activation_half_q <= issue_activation_half;
+    activation_row_q  <= issue_activation_row;
     weight_half_q     <= issue_weight_half;
     weight_row_q      <= issue_weight_row;
     operand_weight_q  <= issue_operand_weight;
@@ -211,17 +221,21 @@ module gnn_column
   logic [3:0]        ram_write;
   logic [3:0]        ram_read;
   logic [3:0][127:0] ram_data;
-  logic              feature_access;
+  logic [1:0][7:0]   feature_read_row;
 
-  assign feature_access = feature_read_q || activation_read_q;
+  // An aggregation read and a transform's activation read can share a cycle
+  // on different halves, when a transform starts behind an aggregation
+  for (genvar h = 0; h < 2; h++) begin : g_feature_row
+    assign feature_read_row[h] = activation_on_half[h] ? activation_row_q : feature_row_q;
+  end
 
   for (genvar h = 0; h < 4; h++) begin : g_port
     assign ram_write[h] = write_out_valid && !write_out_edge && 32'(write_out_beat) == PAIR
                           && write_out_half == 2'(h);
   end
 
-  assign ram_read[0] = feature_access && !feature_half_q;
-  assign ram_read[1] = feature_access && feature_half_q;
+  assign ram_read[0] = (feature_read_q && !feature_half_q) || activation_on_half[0];
+  assign ram_read[1] = (feature_read_q && feature_half_q) || activation_on_half[1];
   assign ram_read[2] = weight_read_q && !weight_half_q;
   assign ram_read[3] = weight_read_q && weight_half_q;
 
@@ -229,7 +243,7 @@ module gnn_column
     .clk   (clk),
     .ce    (ram_read[0] || ram_write[0]),
     .we    (ram_write[0]),
-    .addr  (ram_write[0] ? write_out_row : feature_row_q),
+    .addr  (ram_write[0] ? write_out_row : feature_read_row[0]),
     .wdata (write_out_data),
     .rdata (ram_data[0])
   );
@@ -238,7 +252,7 @@ module gnn_column
     .clk   (clk),
     .ce    (ram_read[1] || ram_write[1]),
     .we    (ram_write[1]),
-    .addr  (ram_write[1] ? write_out_row : feature_row_q),
+    .addr  (ram_write[1] ? write_out_row : feature_read_row[1]),
     .wdata (write_out_data),
     .rdata (ram_data[1])
   );
@@ -322,7 +336,7 @@ module gnn_column
   assign feature_data = {ram_data[1], ram_data[0]};
 
   always_ff @(posedge clk) begin
-    activation_pick <= activation_read_q ? 32'd1 << {feature_half_q, activation_byte_q} : 32'd0;
+    activation_pick <= activation_read_q ? 32'd1 << {activation_half_q, activation_byte_q} : 32'd0;
   end
 
   always_comb begin

@@ -300,4 +300,29 @@ module gnn_control
 
   assign cpl_ready = !completion_full && !core_queue_hold;
 
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+  // The completion queue's pointer and entry gate sample cpl_ready at the
+  // same edge without a reset, so it must not move between core_clk edges.
+  // The check arms at the first core reset release and stays armed.
+  logic check_armed;
+  logic cpl_ready_settled;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(negedge core_clk) begin
+    cpl_ready_settled <= cpl_ready;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (check_armed) begin
+      completion_ready_between_edges : assert (cpl_ready == cpl_ready_settled);
+    end
+  end
+
 endmodule

@@ -68,8 +68,10 @@ module gnn_ctrl_core_flush (
     end
   end
 
-  assign queue_hold  = !core_reset_n || fabric_reset_seen || flush_request || waiting
-                       || flushing || flush_acknowledge;
+  // The hold comes from flops alone. The queue pointers and entry gates
+  // have no reset, and the core reset asserts between clock edges, so a
+  // hold taken straight from it could split a push between them.
+  assign queue_hold  = fabric_reset_seen || flush_request || waiting || flushing || flush_acknowledge;
   assign queue_clear = flushing;
 
   // ----------------------------------------------------------------------------

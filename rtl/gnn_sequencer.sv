@@ -35,6 +35,8 @@ module gnn_sequencer
   output logic                      issue_activation_read,
   output logic [2:0]                issue_activation_column,
   output logic [3:0]                issue_activation_byte,
+  output logic                      issue_activation_half,
+  output logic [7:0]                issue_activation_row,
   output logic                      issue_weight_read,
   output logic                      issue_weight_half,
   output logic [7:0]                issue_weight_row,
@@ -84,7 +86,7 @@ module gnn_sequencer
   // input, so it counts eight more.
   localparam logic [5:0] CLOSE_SPACING       = 6'(ACC_ROWS + 9);
   localparam logic [5:0] CLOSE_SPACING_TRANSFORM = 6'(ACC_ROWS + 17);
-  localparam logic [3:0] JOB_GAP             = 4'd8;
+  localparam logic [3:0] EMPTY_GAP           = 4'd8;
   localparam int         TRANSFORM_DELAY         = 5;
 
   // --------------------------------------------------------------------------
@@ -147,49 +149,61 @@ module gnn_sequencer
   assign slot_count        = slot_desc[22:11];
 
   // --------------------------------------------------------------------------
-  // Job start
+  // Job stages
   // --------------------------------------------------------------------------
+  // A started job reads its edges or issues its inputs while the job ahead
+  // still launches its last ones. Its descriptor waits in the next fields,
+  // and the job fields belong to the job that launches.
   logic        aggregation_active;
   logic        transform_active;
   logic        transform_issuing;
+  logic        front_valid;
   logic [3:0]  holdoff;
   logic [1:0]  bank_busy;
   logic        close_bank_next;
   logic        job_ready_to_start;
+  logic        reads_free;
+  logic        issues_free;
   logic        start_empty;
   logic        start_aggregation;
   logic        start_transform;
+  logic        start_job;
+  logic        back_ending;
+  logic        job_switch;
+  logic [3:0]  back_release;
+  logic [3:0]  release_pending;
+  logic [1:0]  release_wait;
+  logic [3:0]  releasing;
+  logic [3:0]  half_ready;
 
-  logic        job_transform;
-  logic        job_feature_half;
-  logic        job_weight_half;
-  logic        job_matrix;
-  logic        job_relu;
-  logic        job_keep;
-  logic [4:0]  job_shift;
-  logic [7:0]  job_tag;
+  typedef struct packed {
+    logic       transform;
+    logic       feature_half;
+    logic       weight_half;
+    logic       matrix;
+    logic       relu;
+    logic       keep;
+    logic [4:0] shift;
+    logic [7:0] tag;
+  } job_fields_t;
 
-  // A job with no work completes once every earlier result has left
-  assign job_ready_to_start = slot_valid && !aggregation_active && !transform_active
-                              && holdoff == 4'd0;
-  assign start_empty        = job_ready_to_start && slot_count == 12'd0
-                              && bank_busy == 2'b00 && egress_idle_q;
-  assign start_aggregation  = job_ready_to_start && slot_count != 12'd0 && !slot_transform
-                              && half_full_q[{1'b0, slot_feature_half}];
-  assign start_transform    = job_ready_to_start && slot_count != 12'd0 && slot_transform
-                              && half_full_q[{1'b0, slot_feature_half}]
-                              && half_full_q[{1'b1, slot_weight_half}];
+  job_fields_t slot_job;
+  job_fields_t next_job;
+  job_fields_t job;
+  logic        issuing_feature_half;
+
+  assign slot_job = {slot_transform, slot_feature_half, slot_weight_half, slot_desc[3], slot_desc[4],
+                     slot_desc[5], slot_shift, slot_desc[30:23]};
 
   always_ff @(posedge clk) begin
-    if (start_aggregation || start_transform) begin
-      job_transform    <= slot_transform;
-      job_feature_half <= slot_feature_half;
-      job_weight_half  <= slot_weight_half;
-      job_matrix       <= slot_desc[3];
-      job_relu         <= slot_desc[4];
-      job_keep         <= slot_desc[5];
-      job_shift        <= slot_shift;
-      job_tag          <= slot_desc[30:23];
+    if (start_job) begin
+      next_job <= slot_job;
+    end
+    if (start_transform) begin
+      issuing_feature_half <= slot_feature_half;
+    end
+    if (job_switch) begin
+      job <= next_job;
     end
   end
 
@@ -215,13 +229,16 @@ module gnn_sequencer
   logic        current_close;
   logic        current_in_range;
   logic        blocked;
+  logic [2:0]  spacing_wait;
+  logic        spacing_wait_active;
   logic        launch_aggregation;
   logic        advance;
 
   assign current_close      = current_word[20] || current_final;
   assign current_in_range   = current_word[19:16] <= ROW_BITS'(ACC_ROWS - 1);
-  assign blocked            = current_valid && current_close
-                              && (close_wait_active || bank_busy[close_bank_next]);
+  assign blocked            = current_valid
+                              && (!aggregation_active || spacing_wait_active
+                                  || (current_close && (close_wait_active || bank_busy[close_bank_next])));
   assign launch_aggregation = current_valid && !blocked;
   assign advance            = !blocked;
 
@@ -309,8 +326,21 @@ module gnn_sequencer
   delay_entry_t           launch_entry;
   logic                   launch_transform;
 
+  // A transform behind an aggregation on the other feature half issues its
+  // first inputs while the aggregation launches its last edges. Should the
+  // aggregation still launch when the transform's first input leaves the
+  // delay line, the transform is squashed and starts again after it. Its
+  // first node must not close a block, because the bank check of a closing
+  // node would see the aggregation's bank.
+  logic overlap_issue;
+  logic overlap_blocked;
+  logic squash_transform;
+
   assign closing_node    = node_row == ROW_BITS'(ACC_ROWS - 1) || node == last_node;
-  assign transform_issue = transform_active && transform_issuing
+  assign overlap_issue   = aggregation_active && !overlap_blocked
+                           && issuing_feature_half != job.feature_half && node == 8'd0 && !closing_node
+                           && (input_index != 7'd0 || !edges_pending || edges_left <= 12'd3);
+  assign transform_issue = transform_issuing && (transform_active || overlap_issue)
                            && (input_index != 7'd0 || !closing_node || !bank_busy[close_bank_next]);
 
   assign issue_entry.index      = input_index;
@@ -321,14 +351,15 @@ module gnn_sequencer
   assign issue_entry.bank       = close_bank_next;
   assign issue_entry.final_node = node == last_node;
 
-  assign launch_transform = delay_valid[TRANSFORM_DELAY-1];
+  assign squash_transform = delay_valid[TRANSFORM_DELAY-1] && aggregation_active;
+  assign launch_transform = delay_valid[TRANSFORM_DELAY-1] && !aggregation_active;
   assign launch_entry     = delay_entry[TRANSFORM_DELAY-1];
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[TRANSFORM_DELAY-2:0], transform_issue};
+      delay_valid <= squash_transform ? '0 : {delay_valid[TRANSFORM_DELAY-2:0], transform_issue};
     end
   end
 
@@ -354,12 +385,41 @@ module gnn_sequencer
   logic close_aggregation;
   logic close_transform_launch;
   logic reserve_transform;
-  logic transform_done;
+  logic last_issue;
 
   assign close_aggregation      = launch_aggregation && current_close;
   assign close_transform_launch = launch_transform && launch_entry.close;
   assign reserve_transform      = transform_issue && issue_entry.close;
-  assign transform_done         = transform_active && !transform_issuing && delay_valid == '0;
+  assign last_issue             = transform_issue && input_index == 7'd127 && node == last_node;
+
+  // A job starts once the stage it needs is free or frees in this cycle, and
+  // only on halves that the job ahead will not release. A released half
+  // still reads FULL here for three cycles, so it is masked meanwhile.
+  assign back_release       = {job.transform && job.weight_half, job.transform && !job.weight_half,
+                               job.feature_half, !job.feature_half};
+  assign release_pending    = (aggregation_active || transform_active) && !job.keep ? back_release : 4'b0000;
+  assign releasing          = release_wait != 2'd0 ? release_mask : 4'b0000;
+  assign half_ready         = half_full_q & ~release_pending & ~releasing;
+  assign reads_free         = !edges_pending || (edge_read && last_edge);
+  assign issues_free        = !transform_issuing || last_issue;
+  assign job_ready_to_start = slot_valid && !front_valid && slot_count != 12'd0;
+
+  // A job with no work completes once every earlier result has left
+  assign start_empty       = slot_valid && slot_count == 12'd0 && !front_valid
+                             && !aggregation_active && !transform_active
+                             && bank_busy == 2'b00 && egress_idle_q && holdoff == 4'd0;
+  assign start_aggregation = job_ready_to_start && !slot_transform && reads_free
+                             && half_ready[{1'b0, slot_feature_half}];
+  assign start_transform   = job_ready_to_start && slot_transform && issues_free
+                             && half_ready[{1'b0, slot_feature_half}]
+                             && half_ready[{1'b1, slot_weight_half}];
+  assign start_job         = start_aggregation || start_transform;
+
+  // The launching job ends with its last launch, and the started job moves
+  // up then, or at once when nothing launches
+  assign back_ending = (launch_aggregation && current_final)
+                       || (launch_transform && launch_entry.last && launch_entry.final_node);
+  assign job_switch  = front_valid && (back_ending || (!aggregation_active && !transform_active));
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -368,7 +428,12 @@ module gnn_sequencer
       aggregation_active <= 1'b0;
       transform_active   <= 1'b0;
       transform_issuing  <= 1'b0;
+      front_valid        <= 1'b0;
+      overlap_blocked    <= 1'b0;
       holdoff            <= '0;
+      release_wait       <= '0;
+      spacing_wait       <= '0;
+      spacing_wait_active <= 1'b0;
       bank_busy          <= '0;
       close_bank_next    <= 1'b0;
       close_wait         <= '0;
@@ -388,14 +453,52 @@ module gnn_sequencer
 
       if (slot_load) begin
         slot_valid <= 1'b1;
-      end else if (start_empty || start_aggregation || start_transform) begin
+      end else if (start_empty || start_job) begin
         slot_valid <= 1'b0;
       end
 
-      if (start_empty || start_aggregation || start_transform) begin
+      if (start_empty || start_job) begin
         pop_pending <= 1'b1;
       end else if (job_valid) begin
         pop_pending <= 1'b0;
+      end
+
+      // Stages
+      if (start_job) begin
+        front_valid <= 1'b1;
+      end else if (job_switch) begin
+        front_valid <= 1'b0;
+      end
+
+      if (squash_transform) begin
+        overlap_blocked <= 1'b1;
+      end else if (job_switch) begin
+        overlap_blocked <= 1'b0;
+      end
+
+      if (job_switch) begin
+        aggregation_active <= !next_job.transform;
+        transform_active   <= next_job.transform;
+      end else if (back_ending) begin
+        aggregation_active <= 1'b0;
+        transform_active   <= 1'b0;
+      end
+
+      if (release_wait != 2'd0) begin
+        release_wait <= release_wait - 2'd1;
+      end
+      if (back_ending) begin
+        release_valid <= !job.keep;
+        release_wait  <= job.keep ? 2'd0 : 2'd3;
+      end
+
+      // G3 spacing from the last transform launch
+      if (launch_transform) begin
+        spacing_wait        <= 3'd7;
+        spacing_wait_active <= 1'b1;
+      end else if (spacing_wait != 3'd0) begin
+        spacing_wait        <= spacing_wait - 3'd1;
+        spacing_wait_active <= spacing_wait != 3'd1;
       end
 
       if (holdoff != 4'd0) begin
@@ -411,23 +514,22 @@ module gnn_sequencer
         bank_busy[bank_free_bank_q] <= 1'b0;
       end
 
-      // Empty job
+      // Empty job, spaced from the next one while egress_idle_q catches up
       if (start_empty) begin
         empty_valid <= 1'b1;
-        holdoff     <= JOB_GAP;
+        holdoff     <= EMPTY_GAP;
       end
 
       // Aggregation
-      if (start_aggregation) begin
-        aggregation_active <= 1'b1;
-        edges_left         <= slot_count;
-        edges_pending      <= 1'b1;
-        last_edge          <= slot_count == 12'd1;
-      end
       if (edge_read) begin
         edges_left    <= edges_left - 12'd1;
         edges_pending <= !last_edge;
         last_edge     <= edges_left == 12'd2;
+      end
+      if (start_aggregation) begin
+        edges_left    <= slot_count;
+        edges_pending <= 1'b1;
+        last_edge     <= slot_count == 12'd1;
       end
       if (close_aggregation) begin
         bank_busy[close_bank_next] <= 1'b1;
@@ -436,19 +538,13 @@ module gnn_sequencer
         close_wait_active          <= 1'b1;
         close_valid                <= 1'b1;
       end
-      if (launch_aggregation && current_final) begin
-        aggregation_active <= 1'b0;
-        holdoff            <= JOB_GAP;
-        release_valid      <= !job_keep;
-      end
 
       // Transform
-      if (start_transform) begin
-        transform_active  <= 1'b1;
-        transform_issuing <= 1'b1;
-      end
-      if (transform_issue && input_index == 7'd127 && node == last_node) begin
+      if (last_issue) begin
         transform_issuing <= 1'b0;
+      end
+      if (start_transform) begin
+        transform_issuing <= 1'b1;
       end
       if (reserve_transform) begin
         bank_busy[close_bank_next] <= 1'b1;
@@ -459,18 +555,15 @@ module gnn_sequencer
         close_wait_active <= 1'b1;
         close_valid       <= 1'b1;
       end
-      if (transform_done) begin
-        transform_active <= 1'b0;
-        holdoff          <= JOB_GAP;
-        release_valid    <= !job_keep;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_transform) begin
+      last_node <= slot_count > 12'd255 ? 8'd255 : 8'(slot_count - 12'd1);
+    end
+    if (start_transform || squash_transform) begin
       node        <= '0;
-      last_node   <= slot_count > 12'd255 ? 8'd255 : 8'(slot_count - 12'd1);
       input_index <= '0;
       node_row    <= '0;
     end else if (transform_issue) begin
@@ -488,19 +581,18 @@ module gnn_sequencer
       close_bank      <= close_bank_next;
       close_job_last  <= current_final;
       close_transform <= 1'b0;
-      close_tag       <= job_tag;
+      close_tag       <= job.tag;
     end else if (close_transform_launch) begin
       close_bank      <= launch_entry.bank;
       close_job_last  <= launch_entry.final_node;
       close_transform <= 1'b1;
-      close_tag       <= job_tag;
+      close_tag       <= job.tag;
     end
     if (start_empty) begin
       empty_tag <= slot_desc[30:23];
     end
-    if ((launch_aggregation && current_final) || transform_done) begin
-      release_mask <= {job_transform && job_weight_half, job_transform && !job_weight_half,
-                       job_feature_half, !job_feature_half};
+    if (back_ending) begin
+      release_mask <= back_release;
     end
   end
 
@@ -508,32 +600,35 @@ module gnn_sequencer
   // Issue bundle
   // --------------------------------------------------------------------------
   // Aggregation launches from the edge register, transform from the delay
-  // line output, and the two never overlap because jobs do not overlap.
+  // line output, and the two never overlap because a job launches only after
+  // the job ahead has launched its last input.
   assign issue_feature_read      = launch_aggregation;
-  assign issue_feature_half      = job_feature_half;
-  assign issue_feature_row       = job_transform ? node : current_word[7:0];
+  assign issue_feature_half      = job.feature_half;
+  assign issue_feature_row       = current_word[7:0];
   assign issue_activation_read   = transform_issue;
   assign issue_activation_column = input_index[6:4];
   assign issue_activation_byte   = input_index[3:0];
+  assign issue_activation_half   = issuing_feature_half;
+  assign issue_activation_row    = node;
   assign issue_weight_read       = launch_transform;
-  assign issue_weight_half       = job_weight_half;
-  assign issue_weight_row        = {job_matrix, launch_entry.index};
-  assign issue_operand_weight    = job_transform;
-  assign issue_operand_half      = job_transform ? job_weight_half : job_feature_half;
+  assign issue_weight_half       = job.weight_half;
+  assign issue_weight_row        = {job.matrix, launch_entry.index};
+  assign issue_operand_weight    = job.transform;
+  assign issue_operand_half      = job.transform ? job.weight_half : job.feature_half;
   assign issue_valid             = launch_transform
                                   || (launch_aggregation && (current_in_range || current_close));
-  assign issue_xform             = job_transform;
-  assign issue_row               = job_transform ? launch_entry.row : current_word[19:16];
-  assign issue_first             = job_transform && launch_entry.first;
-  assign issue_last              = job_transform && launch_entry.last;
-  assign issue_close             = job_transform ? launch_entry.close : current_close;
-  assign issue_bank              = job_transform ? launch_entry.bank : close_bank_next;
-  assign issue_shift             = job_shift;
-  assign issue_relu              = job_relu;
-  assign issue_scalar            = job_transform ? centre_activation : current_word[15:8];
+  assign issue_xform             = job.transform;
+  assign issue_row               = job.transform ? launch_entry.row : current_word[19:16];
+  assign issue_first             = job.transform && launch_entry.first;
+  assign issue_last              = job.transform && launch_entry.last;
+  assign issue_close             = job.transform ? launch_entry.close : current_close;
+  assign issue_bank              = job.transform ? launch_entry.bank : close_bank_next;
+  assign issue_shift             = job.shift;
+  assign issue_relu              = job.relu;
+  assign issue_scalar            = job.transform ? centre_activation : current_word[15:8];
 
-  assign busy = slot_valid || aggregation_active || transform_active || bank_busy != 2'b00
-                || current_valid;
+  assign busy = slot_valid || front_valid || aggregation_active || transform_active
+                || bank_busy != 2'b00 || current_valid;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -569,6 +664,7 @@ module gnn_sequencer
                                             || 32'(since_close) + 1 >= ACC_ROWS + 10);
       transform_to_aggregation_g3 : assert (!(issue_valid && !issue_xform) || since_transform >= 4'd7);
       skid_single_entry           : assert (!(skid_valid && inflight));
+      launch_one_pass             : assert (!(launch_transform && launch_aggregation));
     end
   end
 

@@ -244,6 +244,8 @@ module gnn_top
   logic                       issue_activation_read;
   logic [2:0]                 issue_activation_column;
   logic [3:0]                 issue_activation_byte;
+  logic                       issue_activation_half;
+  logic [7:0]                 issue_activation_row;
   logic                       issue_weight_read;
   logic                       issue_weight_half;
   logic [7:0]                 issue_weight_row;
@@ -293,6 +295,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -402,6 +406,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -473,6 +479,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -544,6 +552,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -615,6 +625,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -686,6 +698,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -757,6 +771,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -828,6 +844,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),
@@ -899,6 +917,8 @@ module gnn_top
     .issue_activation_read   (issue_activation_read),
     .issue_activation_column (issue_activation_column),
     .issue_activation_byte   (issue_activation_byte),
+    .issue_activation_half   (issue_activation_half),
+    .issue_activation_row    (issue_activation_row),
     .issue_weight_read       (issue_weight_read),
     .issue_weight_half       (issue_weight_half),
     .issue_weight_row        (issue_weight_row),

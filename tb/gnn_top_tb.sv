@@ -46,6 +46,8 @@ module gnn_top_tb;
   localparam logic [7:0] OP_ACCESS        = 8'h1A;
   localparam logic [7:0] OP_PIPELINE      = 8'h1B;
   localparam logic [7:0] OP_FIGURE_RANGE  = 8'h1C;
+  localparam logic [7:0] OP_BLOCK_GAP     = 8'h1D;
+  localparam logic [7:0] OP_PUSH_RESET    = 8'h1E;
   localparam logic [7:0] OP_HEADER        = 8'hF0;
   localparam logic [7:0] OP_COUNTS        = 8'hF1;
 
@@ -191,9 +193,12 @@ module gnn_top_tb;
   int prog_line = 0;
   int cpl_popped = 0;
 
+  int case_start = 0;
+
   always @(posedge core_clk) begin
-    if (core_cycle > watchdog_cycles) begin
-      $display("BENCH FAIL %s: watchdog expired after %0d core cycles at program line %0d", test_name, core_cycle, prog_line);
+    if (core_cycle - case_start > watchdog_cycles) begin
+      $display("BENCH FAIL %s: watchdog expired after %0d core cycles at program line %0d", test_name,
+               core_cycle - case_start, prog_line);
       $display("  ingress beats offered up to %0d, %0d taken; %0d of %0d result beats seen; %0d completions popped",
                in_idx, in_accepted, out_idx, out_count, cpl_popped);
       $finish;
@@ -472,18 +477,23 @@ module gnn_top_tb;
     end
     rdata = ahb_hrdata;
     resp  = ahb_hresp;
-    // A push may wait for the queue flush after a reset, up to the 16th
-    // fabric_clk edge after the later reset ends; nothing else waits unless
-    // its data phase met the slave's internal reset
-    if (wait_states > 0 && push) begin
-      if ($realtime > release_time + 16.0 * fabric_period + 0.001) begin
-        fail($sformatf("%0d wait states in a push to 0x%03h ending %0.1f fabric cycles after the later reset ended, at most 16 allowed",
+    // A push gets two wait states. After a reset the queue flush can hold it
+    // first, up to the 16th fabric_clk edge after the later reset ends, so it
+    // ends by the 18th. A push refused during a reset may get none. Nothing
+    // else waits unless its data phase met the slave's internal reset.
+    if (push && resp === 1'b0 && wait_states < 2) begin
+      fail($sformatf("%0d wait states in an OKAY push to 0x%03h, expected two", wait_states, addr));
+    end else if (push && wait_states == 1) begin
+      fail($sformatf("one wait state in a push to 0x%03h answered ERROR, expected two or none", addr));
+    end else if (push && wait_states > 2) begin
+      if ($realtime > release_time + 18.0 * fabric_period + 0.001) begin
+        fail($sformatf("%0d wait states in a push to 0x%03h ending %0.1f fabric cycles after the later reset ended, at most 18 allowed",
                        wait_states, addr, ($realtime - release_time) / fabric_period));
       end else begin
         $display("push to 0x%03h held by %0d wait states, ending %0.1f fabric cycles after the later reset ended",
                  addr, wait_states, ($realtime - release_time) / fabric_period);
       end
-    end else if (wait_states > 0 && !allow_wait) begin
+    end else if (!push && wait_states > 0 && !allow_wait) begin
       fail($sformatf("%0d wait states in a %s of 0x%03h, expected none", wait_states,
                      ahb_hwrite ? "write" : "read", addr));
     end
@@ -752,6 +762,109 @@ module gnn_top_tb;
     end
   endtask
 
+  // A push with its address phase at fabric edge K+offset, while core_rst_n
+  // falls between edges K and K+1, fall_permille thousandths of a core cycle
+  // after K, and stays low for eight fabric cycles. The push is written at
+  // the edge that ends the first cycle of its data phase. After the reset a
+  // second push of the same kind serves as a fence, and any completion of
+  // the first push must come ahead of the fence's.
+  task automatic push_around_reset(input int offset, input bit job, input int fall_permille,
+                                   input logic [31:0] desc, input logic [31:0] cpl_word,
+                                   input logic [31:0] next_desc, input logic [31:0] next_cpl_word);
+    logic [11:0] addr;
+    logic [31:0] rdata;
+    logic        resp;
+    real         edge_k;
+    real         fall_time;
+    real         write_time;
+    bit          after_fall;
+    bit          completed;
+    bit          fenced;
+    int          tries;
+    string       trial;
+    string       outcome;
+
+    addr  = job ? REG_JOB_PUSH : REG_FILL_PUSH;
+    trial = $sformatf("to 0x%03h at edge K%s%0d, core_rst_n low %0.2f core cycles after edge K", addr,
+                      offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, real'(fall_permille) / 1000.0);
+
+    // Schedule
+    @(posedge fabric_clk);
+    edge_k     = $realtime + 3.0 * fabric_period;
+    fall_time  = edge_k + core_period * real'(fall_permille) / 1000.0;
+    write_time = edge_k + real'(offset + 1) * fabric_period;
+    after_fall = write_time > fall_time;
+    fork
+      begin
+        #(fall_time - $realtime);
+        core_rst_n = 1'b0;
+      end
+    join_none
+
+    // Push
+    repeat (offset + 2) @(posedge fabric_clk);
+    ahb_address(addr, 1'b1, 3'b010);
+    ahb_data(desc, 1'b0, rdata, resp);
+    if (after_fall && resp !== 1'b1) begin
+      fail($sformatf("push %s: written after core_rst_n fell, answered OKAY, expected ERROR", trial));
+    end else if (!after_fall && resp !== 1'b0) begin
+      fail($sformatf("push %s: written before core_rst_n fell, answered ERROR, expected OKAY", trial));
+    end
+
+    // Reset ends
+    if ($realtime < fall_time + 8.0 * fabric_period) begin
+      #(fall_time + 8.0 * fabric_period - $realtime);
+    end
+    core_rst_n   = 1'b1;
+    release_time = $realtime;
+    ahb_poll(REG_STATUS, 32'h0, 32'h1);
+    while ($realtime < release_time + 20.0 * fabric_period) begin
+      @(posedge fabric_clk);
+    end
+    ahb_read(REG_LEVELS, rdata);
+    if (resp === 1'b1 && (rdata & 32'h000F0F0F) !== 32'h0) begin
+      fail($sformatf("push %s answered ERROR: LEVELS=0x%08h after the reset, expected 0", trial, rdata));
+    end
+
+    // Fence push
+    ahb_write(addr, next_desc, 1'b0);
+    completed = 1'b0;
+    fenced    = 1'b0;
+    tries     = 0;
+    while (!fenced && tries < 100) begin
+      ahb_read(REG_CPL_POP, rdata);
+      tries = tries + 1;
+      if (rdata === cpl_word && !completed) begin
+        completed = 1'b1;
+      end else if (rdata === next_cpl_word) begin
+        fenced = 1'b1;
+      end else if (rdata !== 32'h0) begin
+        fail($sformatf("after push %s: completion 0x%08h, expected 0x%08h or 0x%08h", trial, rdata, cpl_word,
+                       next_cpl_word));
+      end
+    end
+    if (!fenced) begin
+      fail($sformatf("after push %s: the push 0x%08h after the reset never completes", trial, next_desc));
+    end
+    if (completed && resp === 1'b1) begin
+      fail($sformatf("push %s answered ERROR, but it completed", trial));
+    end else if (!completed && resp === 1'b0 && after_fall) begin
+      fail($sformatf("push %s answered OKAY after core_rst_n fell, and it never completes", trial));
+    end
+    ahb_read(REG_LEVELS, rdata);
+    if ((rdata & 32'h000F0F0F) !== 32'h0) begin
+      fail($sformatf("after push %s: LEVELS=0x%08h once the fence has completed, expected 0", trial, rdata));
+    end
+    if (resp === 1'b1) begin
+      outcome = "ERROR";
+    end else if (completed) begin
+      outcome = "OKAY, completed";
+    end else begin
+      outcome = "OKAY, lost";
+    end
+    $display("push %s: %s", trial, outcome);
+  endtask
+
   // --------------------------------------------------------------------------
   // Figures
   // --------------------------------------------------------------------------
@@ -800,6 +913,25 @@ module gnn_top_tb;
         fail($sformatf("%s is %0.3f, outside %0.3f to %0.3f", name, value, real'(figure_low[figure_id]) / 1000.0,
                        real'(figure_high[figure_id]) / 1000.0));
       end
+    end
+  endtask
+
+  // A block's first result beat against the first beat of the block before
+  task automatic block_gap(input int first_beat, input int next_beat, input int expected);
+    int cycles;
+    int block_beats;
+
+    if (first_beat >= out_idx || next_beat >= out_idx) begin
+      fail($sformatf("block gap: result beats %0d and %0d were not both seen", first_beat, next_beat));
+      return;
+    end
+    block_beats = acc_rows * 4;
+    cycles      = beat_cycle[next_beat] - beat_cycle[first_beat];
+    $display("block %0d to block %0d: %0d cycles between first result beats, %0d expected", first_beat / block_beats,
+             next_beat / block_beats, cycles, expected);
+    if (cycles != expected) begin
+      fail($sformatf("block %0d to block %0d: first result beats %0d and %0d are %0d cycles apart, expected %0d",
+                     first_beat / block_beats, next_beat / block_beats, first_beat, next_beat, cycles, expected));
     end
   endtask
 
@@ -1019,6 +1151,20 @@ module gnn_top_tb;
           figure(int'(arg_a), int'(arg_b[31:24]), int'(arg_b[23:0]), int'(arg_c));
         end
 
+        OP_BLOCK_GAP: begin
+          block_gap(int'(arg_a), int'(arg_b), int'(arg_c));
+        end
+
+        OP_PUSH_RESET: begin
+          // a address phase from edge K (signed), b descriptor, c[15:0] fall
+          // after K in thousandths of a core cycle, c[16] JOB_PUSH. The next
+          // line holds its completion word (b) and the fence descriptor (c),
+          // the line after it the fence's completion word (b).
+          push_around_reset(int'($signed(arg_a)), arg_c[16], int'(arg_c[15:0]), arg_b, prog_mem[pc][63:32],
+                            prog_mem[pc][31:0], prog_mem[pc + 1][63:32]);
+          pc = pc + 2;
+        end
+
         OP_WAIT_IRQ: begin
           tries = 0;
           while (irq !== arg_a[0]) begin
@@ -1059,50 +1205,63 @@ module gnn_top_tb;
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
-  initial begin
+  // A run takes one case, or several separated by commas, each from a reset
+  // of both domains. The clocks start once, so every case of a run must ask
+  // for the same fabric_clk phase.
+  task automatic load_case(input string name, output int phase_permille);
     string base;
-    int    phase_permille;
-
-    core_rst_n   = 1'b0;
-    fabric_rst_n = 1'b0;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test=NAME given");
-      $finish;
-    end
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 1.0;
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
 
     for (int i = 0; i < PROG_DEPTH; i++) begin
       prog_mem[i] = '0;
     end
-    base = {"tests/cases/", test_name};
+    base = {"tests/cases/", name};
     $readmemh({base, "_prog.hex"}, prog_mem);
     $readmemh({base, "_in.hex"}, in_mem);
     $readmemh({base, "_out.hex"}, out_mem);
 
     if (prog_mem[0][95:88] !== OP_HEADER || prog_mem[1][95:88] !== OP_COUNTS) begin
-      $display("BENCH FAIL %s: cannot read tests/cases/%s_prog.hex", test_name, test_name);
+      $display("BENCH FAIL %s: cannot read tests/cases/%s_prog.hex", name, name);
       $finish;
     end
-    acc_rows          = int'(prog_mem[0][87:64]);
-    watchdog_cycles   = int'(prog_mem[0][63:32]);
-    phase_permille    = int'(prog_mem[0][31:0]);
-    in_count          = int'(prog_mem[1][63:32]);
-    out_count         = int'(prog_mem[1][31:0]);
-    fabric_period     = 2.0 * core_period;
-    fabric_phase      = core_period * real'(phase_permille) / 1000.0;
-    void'($urandom(seed));
+    test_name       = name;
+    acc_rows        = int'(prog_mem[0][87:64]);
+    watchdog_cycles = int'(prog_mem[0][63:32]);
+    phase_permille  = int'(prog_mem[0][31:0]);
+    in_count        = int'(prog_mem[1][63:32]);
+    out_count       = int'(prog_mem[1][31:0]);
     $display("test %s: core_clk %0.3f ns, fabric_clk %0.3f ns, %0d ingress beats, %0d result beats, ACC_ROWS %0d",
              test_name, core_period, fabric_period, in_count, out_count, acc_rows);
+  endtask
 
-    clocks_on = 1'b1;
+  // Driver and monitor state back to its start, in the middle of a core cycle
+  task automatic clear_state();
+    @(negedge core_clk);
+    in_idx          = 0;
+    in_limit        = 0;
+    in_accepted     = 0;
+    in_gap_pct      = 0;
+    in_stop         = 1'b0;
+    in_jump_req     = 1'b0;
+    in_pushed       = 0;
+    dma_in_valid_r  = 1'b0;
+    out_idx         = 0;
+    abort_mode      = 1'b0;
+    egress_mode     = 0;
+    egress_param1   = 100;
+    egress_param2   = 0;
+    stretch_left    = 0;
+    period_count    = 0;
+    hold_idx        = -1;
+    hold_left       = 0;
+    prev_offer      = 1'b0;
+    flush_window    = 1'b0;
+    cpl_popped      = 0;
+    figure_low      = '{default: 0};
+    figure_high     = '{default: 0};
+    case_start      = core_cycle;
+  endtask
 
-    // Initial reset of both domains
+  task automatic reset_both();
     repeat (12) @(posedge fabric_clk);
     #(fabric_period * 0.3);
     fabric_rst_n = 1'b1;
@@ -1112,17 +1271,82 @@ module gnn_top_tb;
     release_time = $realtime;
     checks_on    = 1'b1;
     @(posedge fabric_clk);
+  endtask
 
-    run_program();
+  initial begin
+    string names;
+    string run_names;
+    string name;
+    int    phase_permille;
+    int    first_phase;
+    int    case_errors;
+    int    cases;
 
-    if (!abort_mode && out_idx != out_count) begin
-      fail($sformatf("%0d of %0d result beats seen", out_idx, out_count));
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", names)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
     end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    fabric_period = 2.0 * core_period;
+    void'($urandom(seed));
+
+    run_names = names;
+    cases     = 0;
+    names     = {names, ","};
+    while (names.len() > 0) begin
+      name  = "";
+      for (int i = 0; i < names.len(); i++) begin
+        if (names[i] == ",") begin
+          name  = names.substr(0, i - 1);
+          names = names.substr(i + 1, names.len() - 1);
+          break;
+        end
+      end
+      if (name == "") begin
+        break;
+      end
+      load_case(name, phase_permille);
+
+      // Both resets, the first time with the clocks starting
+      if (cases == 0) begin
+        first_phase  = phase_permille;
+        fabric_phase = core_period * real'(phase_permille) / 1000.0;
+        clocks_on    = 1'b1;
+      end else begin
+        if (phase_permille != first_phase) begin
+          fail($sformatf("fabric_clk phase %0d permille, but the run started with %0d", phase_permille, first_phase));
+        end
+        checks_on = 1'b0;
+        @(posedge fabric_clk);
+        #(fabric_period * 0.3);
+        core_rst_n   = 1'b0;
+        fabric_rst_n = 1'b0;
+        clear_state();
+      end
+      reset_both();
+
+      case_errors = errors;
+      run_program();
+      if (!abort_mode && out_idx != out_count) begin
+        fail($sformatf("%0d of %0d result beats seen", out_idx, out_count));
+      end
+      $display("test %s: %0d errors", test_name, errors - case_errors);
+      cases = cases + 1;
+    end
+
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors", run_names, errors);
     end
     $finish;
   end

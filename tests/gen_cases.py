@@ -52,6 +52,8 @@ OP_CHECK_IRQ     = 0x19
 OP_ACCESS        = 0x1A
 OP_PIPELINE      = 0x1B
 OP_FIGURE_RANGE  = 0x1C
+OP_BLOCK_GAP     = 0x1D
+OP_PUSH_RESET    = 0x1E
 OP_HEADER        = 0xF0
 OP_COUNTS        = 0xF1
 
@@ -751,7 +753,7 @@ def case_ahb_errors():
     c = Case("ahb_errors", seed=808, watchdog=40000, phase_permille=550)
     rng = c.rng
 
-    # A push right after STATUS shows the engine out of reset: zero-wait OKAY
+    # A push right after STATUS shows the engine out of reset gets OKAY
     del c.prog[1:]
     c.fill(FB, 0, 0x5A, direct=True)
     c.read(ID, ID_VALUE)
@@ -1095,12 +1097,104 @@ def case_soft_reset():
 
 
 # ----------------------------------------------------------------------------
+# Pushes around a core reset
+# ----------------------------------------------------------------------------
+
+# core_rst_n falls this far after fabric edge K, in thousandths of a core
+# cycle. With the fabric phase at 0 the core edges lie at K + 0.5 and K + 1.5
+# core cycles, so the falls come a quarter and three quarters of a core cycle
+# before a core edge, in either half of the fabric cycle.
+RESET_FALLS = (250, 750, 1250, 1750)
+
+
+def case_push_reset():
+    c = Case("push_reset", seed=1212, watchdog=20000, phase_permille=0)
+
+    pushes = [
+        (1, gm.job_descriptor(0, 0, 0, 0, 0, 0, 0, 0, 0xE0), gm.completion_word(gm.KIND_JOB, 0, 0xE0),
+         gm.job_descriptor(0, 0, 0, 0, 0, 0, 0, 0, 0xE1), gm.completion_word(gm.KIND_JOB, 0, 0xE1), RESET_FALLS),
+        (0, gm.fill_descriptor(FB, 0, 0xE0, 0, 0), gm.completion_word(gm.KIND_FILL, FB, 0xE0),
+         gm.fill_descriptor(FB, 0, 0xE1, 0, 0), gm.completion_word(gm.KIND_FILL, FB, 0xE1), RESET_FALLS[1::2]),
+    ]
+
+    # Address phase from edge K-2 to K+3, so the write edge runs from two
+    # edges before the fall to four after it
+    for job, desc, word, fence, fence_word, falls in pushes:
+        for offset in range(-2, 4):
+            for fall in falls:
+                c.op(OP_PUSH_RESET, offset, desc, fall | job << 16)
+                c.op(OP_EXPECT_CPL, 0, word, fence)
+                c.op(OP_EXPECT_CPL, 0, fence_word, 0)
+
+    c.read(CPL_POP, 0)
+    c.finish()
+    return c
+
+
+# ----------------------------------------------------------------------------
+# Jobs back to back
+# ----------------------------------------------------------------------------
+
+# Cycles between the closes of consecutive blocks with no idle cycle. A
+# transform close takes effect at lane 7, and the first aggregation edge after
+# a transform comes 8 cycles after its last input.
+XFORM_BLOCK_CYCLES = ACC_ROWS * 128
+XFORM_CLOSE_LANE   = 7
+XFORM_TO_EDGE      = 8
+
+# From aggregation to transform the gap is 2,048 inputs plus the 8 cycles by
+# which a transform block's drain latency exceeds an aggregation block's. One
+# idle cycle at the tile inputs between the jobs would read 2,057.
+XFORM_EXTRA_DRAIN  = 8
+
+
+def case_job_gaps():
+    c = Case("job_gaps", seed=1313, watchdog=20000, phase_permille=0)
+    rng = c.rng
+
+    first_features  = random_rows(rng, 256)
+    second_features = random_rows(rng, 256)
+    weights         = random_rows(rng, 256)
+    block           = 64
+    first_edges     = random_edges(rng, 256, 256, block_sizes=[block] * 4)
+    second_edges    = random_edges(rng, 256, 256, block_sizes=[block] * 4)
+    last_edges      = random_edges(rng, block, 256, block_sizes=[block])
+
+    # EA and EB are filled by edge beats in every 17th beat of FA
+    c.op(OP_INGRESS_LIMIT, 1 << 20)
+    c.fill(FA, 1, 0, rows=first_features, edges=first_edges + second_edges, period=16)
+    c.fill(FB, 1, 0, rows=second_features)
+    c.fill(WA, 1, 0, rows=weights)
+    c.pop()
+
+    c.job(0, FA, 256, shift=9, keep=1, tag=0xC1, edges=first_edges)
+    c.job(0, FB, 256, shift=9, relu=1, keep=1, tag=0xC2, edges=second_edges)
+    c.job(1, FA, ACC_ROWS, shift=10, keep=1, tag=0xC3, weight_half=0, matrix=0)
+    c.job(1, FB, ACC_ROWS, shift=10, relu=1, keep=1, tag=0xC4, weight_half=0, matrix=1)
+    c.fill(EDGES, 1, edges=last_edges)
+    c.job(0, FA, block, shift=9, tag=0xC5, edges=last_edges)
+    c.pop()
+    c.close_segment()
+    c.op(OP_WAIT_RESULTS, len(c.expected))
+
+    # Eight aggregation blocks, two transform blocks and one aggregation block
+    agg_xform = XFORM_BLOCK_CYCLES + XFORM_EXTRA_DRAIN
+    xform_agg = XFORM_TO_EDGE + block - 1 - XFORM_CLOSE_LANE
+    gaps      = [block] * 7 + [agg_xform, XFORM_BLOCK_CYCLES, xform_agg]
+    assert len(c.expected) == (len(gaps) + 1) * BEATS_PER_BLOCK
+    for number, gap in enumerate(gaps):
+        c.op(OP_BLOCK_GAP, number * BEATS_PER_BLOCK, (number + 1) * BEATS_PER_BLOCK, gap)
+    c.finish()
+    return c
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 CASES = [case_workload, case_backpressure, case_drain_limits, case_same_row, case_short_block,
          case_edge_fill, case_pass_switch, case_ahb_errors, case_core_reset, case_fabric_reset,
-         case_soft_reset]
+         case_soft_reset, case_push_reset, case_job_gaps]
 
 
 def main():

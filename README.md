@@ -22,7 +22,8 @@ clock trunk's taps in cyan.
 `SIGNOFF PASS gnn_tile` and `SIGNOFF OPEN gnn_top` with 28 classes passed
 and only the record class open, because `runs/signoff.csv` has no row for
 the top yet (run record *Top twelfth pass to GDS (P19)*). The top meets
-setup by 5.1 ps at SS and hold by 9.7 ps at FF in sign-off, every port
+setup by 5.1 ps at SS and hold by 9.7 ps at FF in sign-off (estimates, because
+the SRAMs have a typical-only view with a 10% derate), every port
 register lies within 50 ps of the mean clock arrival, and every own check
 passes.
 
@@ -44,11 +45,11 @@ record *Status history of the passes*.
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T15 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19 |
 | Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +13.3 ps, hold +9.0 ps | T15 |
-| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF, 42 of 42 items | P19 |
-| Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 16 of 16 items pass; 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17) | P19 |
+| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P19 |
+| Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: -24.6 to +37.8 ps after the tree stage (over 30 ps); not measured against 30 ps after routing; sign-off's 50 ps check passes (16 of 16 items); 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17) | P19 |
 | Top electrical, DRC, LVS, grid, IR | clean | all pass | P19 |
 | Top sign-off | SIGNOFF PASS | OPEN: 28 passed, record open (no row yet) | P19 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P19 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P19 |
 | Static IR drop | 3% a rail across both levels | VDD 1.96%, VSS 2.17% | P19 |
