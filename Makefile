@@ -141,11 +141,13 @@ top-early-netlist: $(TOP_BUILD)/synth/1_synth.v
 # The top's sign-off has the machine to itself but for the own checks, so
 # it takes more threads than the top's build (P12's took 1 h 46 min at 6).
 # The tile's build has the machine to itself too: at 8 threads its detailed
-# route took 65 of its 80 minutes (T14).
+# route took 65 of its 80 minutes (T14). The top's build shares the machine
+# only with the tile's sign-off, which runs beside its placement. Detailed
+# routing repeats exactly only at a fixed thread count, so these stay pinned.
 TILE_CORES         ?= 14
-TOP_CORES          ?= 8
-TILE_SIGNOFF_CORES ?= 6
-TOP_SIGNOFF_CORES  ?= 10
+TOP_CORES          ?= 12
+TILE_SIGNOFF_CORES ?= 3
+TOP_SIGNOFF_CORES  ?= 11
 CHECK_JOBS         ?= 4
 
 # Under make -n, make still runs each recipe line that names $(MAKE), and

@@ -52,3 +52,64 @@ commit ``8c3ba84``. Its sign-off run ends in ``SIGNOFF PASS gnn_tile`` (26
 checks) with setup +12.2 ps at SS and hold +9.5 ps (T8: +7.8 ps and
 +7.0 ps), 27,503 synthesised cells (T8: 27,529) and 5,252.5 um2 of cell
 area (T8: 5,221.3 um2); ``runs/signoff.csv`` holds its figures.
+
+2 Pushes around a core reset, and jobs back to back
+===================================================
+
+Two faults were shown at the ports of ``gnn_top`` after the layout of P19,
+and both are mended at ``5bba3ce`` for one new layout run.
+
+A push whose address phase came in the fabric cycle after ``core_rst_n``
+fell was answered OKAY without a wait state and then cleared by the flush,
+because the fabric side learns of the core reset only through a two-flop
+synchroniser. A push now enters its queue at the first edge of its data
+phase and is answered two wait states later, when the synchroniser shows
+the core reset as it was at that edge: ERROR if it was low. The same late
+view let the asynchronously asserted core reset drop ``cpl_ready`` between
+``core_clk`` edges, where the completion queue's pointer and entry gate
+could disagree. The core side's queue hold now comes from flops alone.
+
+Jobs left idle cycles between them: the sequencer held every job for a
+hold-off of eight cycles after the previous job had launched its last
+input, and then for its start pipeline. It now runs two job stages, so a
+job reads its edges or issues its inputs while the job ahead finishes, and
+a transform behind an aggregation on the other feature half fetches its
+first activations during the aggregation's last edges. The hold-off stays
+for jobs of count 0, G3 is kept by a counter, and a half that the job ahead
+releases is masked until its flag has dropped.
+
+The gaps between the first result beats of consecutive blocks in the
+``job_gaps`` case (64 inside an aggregation job) were:
+
+=============================  ===========  ======  =======================
+Boundary                       Before       After   Idle at the tile inputs
+=============================  ===========  ======  =======================
+aggregation to aggregation     75           64      0
+aggregation to transform       2,070        2,056   0
+transform to transform         2,063        2,048   0
+transform to aggregation       68           64      G3 alone (8 cycles)
+=============================  ===========  ======  =======================
+
+The idle cycles at the tile inputs were read with a probe on the sequencer's
+launches in a scratch copy of the RTL; the probe is not part of the tree.
+
+Checks run on the change:
+
+===============================================  ==============================
+Check                                            Result
+===============================================  ==============================
+``push_reset`` and ``job_gaps`` on the previous  both fail (OKAY without wait
+RTL                                              states, never completed;
+                                                 gaps above)
+``job_gaps`` with one idle cycle added           fails (2,057 against 2,056)
+``completion_ready_between_edges``, old hold,    fires
+reset in the second half of a core cycle
+``make bench`` (12 runs)                         16 of 16 items, coverage 3 of
+                                                 3
+``make xprop``                                   passes, and fails on ``+bad``
+===============================================  ==============================
+
+Not covered: a reset edge inside the synchroniser's sampling window, which
+zero-delay simulation cannot model (either response is allowed there), and
+the assertion misses a reset that falls in the first half of a core cycle.
+No run showed a push written before the fall completing after the reset.
