@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------------
+.. top_thirteenth_pass.rst  Run P20: both levels for the RTL of 5bba3ce
+.. ----------------------------------------------------------------------------
+
+##############################
+Top thirteenth pass to GDS (P20)
+##############################
+
+Run P20 lays out the RTL of ``5bba3ce``, which mends two faults found at the
+ports after P19 (run record *RTL changes after the freeze*, section 2): a
+push overtaken by a core reset, and idle cycles between jobs. The tile's RTL
+is unchanged, but the machine had been replaced since P19, so the tile was
+built again as run T16. Both levels were built from an empty build folder
+with the Makefile's stage targets in one checkout at ``ded79c0`` (tile 14
+threads; top 12 threads beside the tile's 3-thread sign-off run), which are
+the stages and thread counts that ``make signoff`` runs. The flow scripts
+are those of P19.
+
+1 Sequence
+==========
+
+The table gives the steps as the logs reported them.
+
+======  =================================================================
+Time    Step
+======  =================================================================
+13:30   ``make tile-gds top-tile-views`` starts: tile synthesis
+13:39   tile global route and its repair done; detailed route starts at
+        fourteen threads, beside RTL simulations
+14:47   tile ECO stage: setup +12.8 ps (SS), hold +8.6 ps (FF), no change
+14:50   tile views written
+14:53   the tile's sign-off run (three threads, ``--record``) and
+        ``make top-gds top-views`` (twelve threads) start
+15:34   ``SIGNOFF PASS gnn_tile: 27 passed`` (run T16); 16 figures written
+        to ``runs/signoff.csv``
+15:40   top placed: setup +3.8 ps on ideal clocks
+15:58   tree stage: setup -2.6 ps (SS), hold +5.7 ps (FF) after its
+        repairs; mean insertion 709.9 ps at SS with 169.5 ps of skew, port
+        registers -21.9 to -2.0 ps from the mean (none over 30 ps)
+16:28   global route with no overflow and its repair: setup +18.5 ps
+        (SS), hold +15.2 ps (FF); 95 endpoints stay under the 25 ps hold
+        margin
+======  =================================================================
+
+2 The tile (T16)
+================
+
+The tile's sign-off run ends::
+
+    SIGNOFF PASS gnn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +12.8 ps at SS and hold +8.6 ps at FF (T15: +13.3 and +9.0 ps)
+and 5,252.2 um2 of cells. The tile's detailed route repeats its figures to
+about a picosecond from one rebuild to the next, as T10 to T15 did.
+
+3 The top's placement and tree
+==============================
+
+Placement's repair inserted the usual buffer trees on the scan enable and
+the tile pins. Its timing repair left one new register among the worst
+endpoints, ``u_col0/activation_on_half[1]``, the column's register of the
+activation read's half, which the sequencer's issue wires reach across the
+band (placement WNS +3.8 ps, P19 +3.3 ps).
+
+The tree stage's port registers lie from -21.9 to -2.0 ps from the mean at
+SS (``build/gnn_top/reports/8_cts_clock_slow.txt``), so at this stage every
+port register is within the specification's 30 ps::
+
+    clock        port regs   min - mean   max - mean over 30 ps
+    core_clk          536        -21.9         -2.0          0
+    fabric_clk        289         -7.8          6.6          0

@@ -17,15 +17,17 @@ The routed top of run P19 (1,178.08 x 231.93 um): two rows of tiles, the
 central band of SRAMs and column logic, the west strip in purple and the
 clock trunk's taps in cyan.
 
-**The tile is signed off. The top is not yet signed off.** Run P19, one
-`make signoff` from an empty build folder with nothing done by hand, ends
-`SIGNOFF PASS gnn_tile` and `SIGNOFF OPEN gnn_top` with 28 classes passed
-and only the record class open, because `runs/signoff.csv` has no row for
-the top yet (run record *Top twelfth pass to GDS (P19)*). The top meets
-setup by 5.1 ps at SS and hold by 9.7 ps at FF in sign-off (estimates, because
-the SRAMs have a typical-only view with a 10% derate), every port
-register lies within 50 ps of the mean clock arrival, and every own check
-passes.
+**The tile is signed off. The top is not yet signed off for the current
+RTL.** The RTL was changed at `5bba3ce` to mend two faults: a push that a
+core reset overtook was answered OKAY and lost, and jobs left idle cycles
+between them (run record *RTL changes after the freeze*, section 2). Run
+T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`. Run
+P20 lays out the top for the new RTL (run record *Top thirteenth pass to
+GDS (P20)*) and has not yet been signed off. The latest top sign-off is
+P19's, of the RTL before `5bba3ce`: `SIGNOFF OPEN gnn_top` with 28 classes
+passed and only the record class open, setup +5.1 ps at SS and hold +9.7 ps
+at FF (estimates, because the SRAMs have a typical-only view with a 10%
+derate).
 
 ## Targets and results
 
@@ -39,17 +41,19 @@ record *Status history of the passes*.
 | Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | `workload` |
 | Back-to-back aggregation (`agg_stream_edges_per_cycle`) | none (0.889 planned) | 0.890 | `workload` |
 | Egress under back-pressure (`egress_beats_per_cycle_backpressure`) | none (checked 0.300 to 0.500) | 0.307 | `backpressure` |
-| Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 29 of 30 / 20 of 20, survivor proved equivalent; 100% / 100% | `make bench`, `make mutants` |
+| Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); 29 of 30 / 20 of 20, survivor proved equivalent; 100% / 100% | `make bench`, `make mutants` at `5bba3ce` |
+| Jobs back to back (`job_gaps`) | no idle cycle between jobs but G3 after a transform | none in the test's four boundaries, G3 exactly (8 cycles); see weaknesses for the cases that keep five | `job_gaps` |
+| Push around a core reset (`push_reset`) | no port accepts a transfer while the logic behind it is in reset | ERROR for every push written after the fall, 36 trials | `push_reset` |
 | Tile cells | estimate 26,000, ceiling 52,000 | 27,503 synthesised | T9 |
 | Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised, 81% over the estimate | P17 |
-| Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T15 |
-| Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19 |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +13.3 ps, hold +9.0 ps | T15 |
-| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P19 |
-| Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: -24.6 to +37.8 ps after the tree stage (over 30 ps); not measured against 30 ps after routing; sign-off's 50 ps check passes (16 of 16 items); 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17) | P19 |
-| Top electrical, DRC, LVS, grid, IR | clean | all pass | P19 |
-| Top sign-off | SIGNOFF PASS | OPEN: 28 passed, record open (no row yet) | P19 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 |
+| Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T16 |
+| Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19, P20 |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +12.8 ps, hold +8.6 ps | T16 |
+| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P19 (RTL before `5bba3ce`) |
+| Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: -24.6 to +37.8 ps after the tree stage (over 30 ps); not measured against 30 ps after routing; sign-off's 50 ps check passes (16 of 16 items); 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17). P20 after its tree stage: -21.9 to -2.0 ps at SS, -11.7 to +4.3 ps at FF, none over 30 ps; routed not yet measured | P19, P20 |
+| Top electrical, DRC, LVS, grid, IR | clean | all pass | P19 (RTL before `5bba3ce`) |
+| Top sign-off | SIGNOFF PASS | P19, RTL before `5bba3ce`: OPEN, 28 passed, record open. P20, current RTL: not yet run | P19, P20 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 (RTL before `5bba3ce`) |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P19 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P19 |
 | Static IR drop | 3% a rail across both levels | VDD 1.96%, VSS 2.17% | P19 |
@@ -60,6 +64,7 @@ record *Status history of the passes*.
 | T9 | RTL of `8c3ba84`, flow of `f978a49` |
 | T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
 | T15, P19 | `make signoff` at `a6204a0` from an empty build folder, with nothing done by hand |
+| T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts |
 | P18 | `make signoff` at `5fc37c0` from a copy of P17's folder (the tile from its ECO stage, the top from its placement); its stalled first ECO route continued by hand with the clearing of `0c59943`, the later stages with the Makefile's commands |
 
 ## Status
