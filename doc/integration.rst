@@ -368,13 +368,16 @@ The state of each level at this hand-off is below.
 ==============  ==========  ============================================================
 Level           Run         Verdict
 ==============  ==========  ============================================================
-``gnn_tile``    T9 to T15   SIGNOFF PASS. T15, the tile of run P19: 27 classes, setup
-                            +13.3 ps, hold +9.0 ps.
-``gnn_top``     P19         SIGNOFF OPEN, the latest complete top sign-off, from one
-                            ``make signoff`` on an empty folder. 28 classes pass, slack
-                            (setup +5.1 ps at SS, hold +9.7 ps at FF) and clocks among
-                            them. The record class is open because the top has no
-                            recorded figures yet.
+``gnn_tile``    T9 to T16   SIGNOFF PASS. T16, the tile of run P20: 27 classes, setup
+                            +12.8 ps, hold +8.6 ps.
+``gnn_top``     P20         No sign-off run yet. P20 lays out the RTL of ``5bba3ce``,
+                            which changes the push response around a core reset and
+                            lets jobs follow without a gap.
+``gnn_top``     P19         SIGNOFF OPEN, the latest complete top sign-off, of the RTL
+                            before ``5bba3ce``, from one ``make signoff`` on an empty
+                            folder. 28 classes pass, slack (setup +5.1 ps at SS, hold
+                            +9.7 ps at FF) and clocks among them. The record class is
+                            open because the top had no recorded figures.
 ``gnn_top``     P17         SIGNOFF FAIL. 25 classes
                             pass, among them DRC, LVS, IR drop, power, gate-level
                             simulation, equivalence, crossings and the SDC. Slack and

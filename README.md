@@ -69,21 +69,40 @@ record *Status history of the passes*.
 
 ## Status
 
-Closed: the specification, model, RTL (frozen at `86b2b87`), testbench,
-mutants and coverage; the tile's sign-off, repeated on every rebuild; every
-class of the top's sign-off but the record (P19); the own checks (P19).
+Closed: the specification, model, RTL (frozen at `86b2b87`, changed after
+the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
+`5bba3ce`; the tile's sign-off, repeated on every rebuild (T16).
 
-Open, each in `signoff/pending` with its figure and cause: the top's record
-class, whose row is written by a sign-off run with `--record` on P19's
-folder; one `make signoff` that gives SIGNOFF PASS at both levels, which
-follows once that row is committed; release 1.0. Weaknesses: the top's
-tree stage has repeated P17's figures exactly in P18 and P19 but was once
-seen to differ at a fixed thread count, a tile rebuild repeats its figures
-to about a picosecond, scan chains still begin and end where the stitching
-puts them and the ECO moves the late ends, and the scan ports' multicycle
-paths rest, for `scan_out`, on the tester reading the chains only while
-shifting (`make check-scan-exceptions` shows the structure at both levels;
-no check sees the protocol).
+Open, each in `signoff/pending` with its figure and cause: the top's
+sign-off for the current RTL, whose run with `--record` on P20's folder
+writes the top's rows (P19 passed every class of the previous RTL's top but
+the record); one `make signoff` that gives SIGNOFF PASS at both levels; the
+specification's 30 ps bound on port registers, which sign-off does not
+check and no routed count has yet shown met; release 1.0.
+
+Weaknesses:
+
+- A transform job behind an aggregation job starts five cycles late at the
+  tile inputs when it uses the same feature half, when its first node
+  closes a block, or when G1 or a busy bank holds the aggregation's last
+  edge (specification, section 5.3). `job_gaps` covers only the case
+  without such a gap.
+- The bound of 16 `fabric_clk` cycles on the queue flush after a reset
+  holds only while `fabric_clk` runs at half the core clock or below; at
+  equal frequency a push waited 18.9 to 19.7 cycles in a trial outside the
+  bench (specification, section 8.2).
+- `push_reset` cannot place a reset edge inside the synchroniser's sampling
+  window, where either response is allowed, and the assertion on
+  `cpl_ready` sees only a reset that falls in the second half of a core
+  cycle.
+- A tile rebuild repeats its figures to about a picosecond; the top's tree
+  stage repeated exactly at eight threads (P17 to P19) and has not yet been
+  repeated at twelve.
+- Scan chains still begin and end where the stitching puts them, and the
+  ECO moves the late ends; the scan ports' multicycle paths rest, for
+  `scan_out`, on the tester reading the chains only while shifting (`make
+  check-scan-exceptions` shows the structure at both levels; no check sees
+  the protocol).
 
 ## Tools
 
