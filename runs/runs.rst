@@ -115,4 +115,8 @@ P19  top    ECO round 1        -1.8      --        -3.1       --        0       
 P19  top    ECO round 2        +5.1      0         +9.7       --        --      8,631.4     Top twelfth pass (P19), 5
 P19  top    flat timing        +7.0      --        +9.7       --        --      --          Top twelfth pass (P19), 7
 P19  top    sign-off           +5.1      --        +9.7       0         0       8,631.4     Top twelfth pass (P19), 7
+T16  tile   sign-off           +12.8     0         +8.6       0         0       5,252.2     Top thirteenth pass (P20), 2
+P20  top    placement (ideal)  +3.8      0         --         --        --      --          Top thirteenth pass (P20), 3
+P20  top    clock tree         -2.6      -2.6      +5.7       --        --      --          Top thirteenth pass (P20), 3
+P20  top    groute repair      +18.5     0         +15.2      0         --      --          Top thirteenth pass (P20), 1
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -2,9 +2,9 @@
 .. top_thirteenth_pass.rst  Run P20: both levels for the RTL of 5bba3ce
 .. ----------------------------------------------------------------------------
 
-##############################
+################################
 Top thirteenth pass to GDS (P20)
-##############################
+################################
 
 Run P20 lays out the RTL of ``5bba3ce``, which mends two faults found at the
 ports after P19 (run record *RTL changes after the freeze*, section 2): a
