@@ -27,7 +27,8 @@ Time    Step
 13:30   ``make tile-gds top-tile-views`` starts: tile synthesis
 13:39   tile global route and its repair done; detailed route starts at
         fourteen threads, beside RTL simulations
-14:47   tile ECO stage: setup +12.8 ps (SS), hold +8.6 ps (FF), no change
+14:42   tile detailed route ends with no marker (60 minutes)
+14:43   tile ECO stage: setup +12.8 ps (SS), hold +8.6 ps (FF), no change
 14:50   tile views written
 14:53   the tile's sign-off run (three threads, ``--record``) and
         ``make top-gds top-views`` (twelve threads) start
@@ -37,10 +38,27 @@ Time    Step
 15:58   tree stage: setup -2.6 ps (SS), hold +5.7 ps (FF) after its
         repairs; mean insertion 709.9 ps at SS with 169.5 ps of skew, port
         registers -21.9 to -2.0 ps from the mean (none over 30 ps)
-16:28   global route with no overflow and its repair: setup +18.5 ps
+16:24   global route with no overflow and its repair: setup +18.5 ps
         (SS), hold +15.2 ps (FF); 95 endpoints stay under the 25 ps hold
         margin
+16:25   detailed route starts at fourteen threads
+18:42   detailed route at its thirteenth round with 20 markers (16,938
+        after the first round, 4,928, 4,385, 1,367, 708, then 36 for three
+        rounds), against its cap of 20 rounds
 ======  =================================================================
+
+The top's detailed route is far slower than P19's (96 minutes to no marker
+in 17 rounds at eight threads). Its first two rounds took 25 and 31 minutes
+at fourteen threads, and its last markers sit in one spot at the band's
+centre, about x = 600 to 606 um and y = 119 to 142 um, where the sequencer
+meets the edge SRAMs (``build/gnn_top/reports/11_route_drc.rpt-15.rpt``:
+seven shorts, eleven metal spacing, twelve end-of-line keep-out, four cut
+spacing and two end-of-line spacing markers on M3 and M4, most against the
+VSS and VDD rails). The sequencer gained the next job's fields, the job
+stages and the activation row and half of the columns, and
+``runs/top_placed_p20.png`` (drawn by ``make top-image`` from P20's
+placement) shows the centre logic (red) as a dense block whose east edge
+meets the markers.
 
 2 The tile (T16)
 ================
