@@ -119,4 +119,6 @@ T16  tile   sign-off           +12.8     0         +8.6       0         0       
 P20  top    placement (ideal)  +3.8      0         --         --        --      --          Top thirteenth pass (P20), 3
 P20  top    clock tree         -2.6      -2.6      +5.7       --        --      --          Top thirteenth pass (P20), 3
 P20  top    groute repair      +18.5     0         +15.2      0         --      --          Top thirteenth pass (P20), 1
+P20  top    detailed route     --        --        --         --        6       --          Top thirteenth pass (P20), 1
+P20  top    ECO round 1        -34.4     -129.1    -4.2       --        --      --          Top thirteenth pass (P20), 1
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

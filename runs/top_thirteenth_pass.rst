@@ -45,7 +45,26 @@ Time    Step
 18:42   detailed route at its thirteenth round with 20 markers (16,938
         after the first round, 4,928, 4,385, 1,367, 708, then 36 for three
         rounds), against its cap of 20 rounds
+18:52   detailed route ends at its cap with 6 markers (two shorts, three
+        metal spacing, one cut spacing), 2 hours 27 minutes; no antenna
+        violation
+18:53   first ECO round: the extracted top reads setup -34.4 ps (SS) and
+        hold -4.2 ps (FF) in the flow's mode (P19: -1.8 and -3.1 ps)
+18:59   the round changed 104 cells (2 port registers moved, 72 hold delay
+        cells, 15 resized) with its setup repair reaching -5.4 ps; its
+        route, with the clearing step for the 6 markers, starts
 ======  =================================================================
+
+The worst setup endpoints of the first ECO round's repair are the job
+queue's read pointer (``u_control/u_job_queue/read_gray[0]``, -34.4 ps at
+the start), the tiles' ``op_vec`` inputs (``u_tile_s5/op_vec[8]``,
+``u_tile_n4/op_vec[23]``) and the sequencer's slot clock gate enable. The
+``op_vec`` paths run from the column's read address through the SRAM, and
+the column now selects each feature half's read address between the
+aggregation row and the activation row, which adds a multiplexer before the
+SRAM address. The session ended its record here; the route of the first
+ECO round, the second round, the final stage, the views and the top's
+sign-off run had not run by then.
 
 The top's detailed route is far slower than P19's (96 minutes to no marker
 in 17 rounds at eight threads). Its first two rounds took 25 and 31 minutes

@@ -23,7 +23,10 @@ core reset overtook was answered OKAY and lost, and jobs left idle cycles
 between them (run record *RTL changes after the freeze*, section 2). Run
 T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`. Run
 P20 lays out the top for the new RTL (run record *Top thirteenth pass to
-GDS (P20)*) and has not yet been signed off. The latest top sign-off is
+GDS (P20)*): its detailed route ended at its round cap with 6 markers, and
+its first ECO round read setup -34.4 ps at SS on the extracted route before
+repair (the tiles' `op_vec` inputs behind the column's new read address
+multiplexer among the worst), so it has neither closed nor been signed off. The latest top sign-off is
 P19's, of the RTL before `5bba3ce`: `SIGNOFF OPEN gnn_top` with 28 classes
 passed and only the record class open, setup +5.1 ps at SS and hold +9.7 ps
 at FF (estimates, because the SRAMs have a typical-only view with a 10%
