@@ -50,7 +50,7 @@ Time    Step
         violation
 18:53   first ECO round: the extracted top reads setup -34.4 ps (SS) and
         hold -4.2 ps (FF) in the flow's mode (P19: -1.8 and -3.1 ps)
-18:59   the round changed 104 cells (2 port registers moved, 72 hold delay
+18:58   the round changed 104 cells (2 port registers moved, 72 hold delay
         cells, 15 resized) with its setup repair reaching -5.4 ps; its
         route, with the clearing step for the 6 markers, starts
 ======  =================================================================

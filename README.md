@@ -77,7 +77,8 @@ the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
 `5bba3ce`; the tile's sign-off, repeated on every rebuild (T16).
 
 Open, each in `signoff/pending` with its figure and cause: the top's
-sign-off for the current RTL, whose run with `--record` on P20's folder
+closure and sign-off for the current RTL (P20 had reached its first ECO
+round, setup -34.4 ps before repair), whose sign-off run with `--record`
 writes the top's rows (P19 passed every class of the previous RTL's top but
 the record); one `make signoff` that gives SIGNOFF PASS at both levels; the
 specification's 30 ps bound on port registers, which sign-off does not
