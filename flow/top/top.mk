@@ -203,14 +203,20 @@ TOP_ECO ?= 1
 # no marker in 7, and P17's first ECO route in 10, the last that a cap of
 # 10 allowed.
 TOP_ECO_ROUTE_ITERATIONS ?= 16
+# TOP_ECO_HOLD_MARGIN is the ECO's hold aim in ps. Sign-off needs hold met
+# at every corner; the second round passes a met database through. P20's
+# first round at 10 ps inserted 72 delay cells (59 endpoints were under 10
+# ps, hold WNS -4.2 ps) and its route stalled twice at 222 and 224 markers
+# beside them, in the west strip and the columns.
+TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_IN := $(call top_script,eco.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN) \
               $(call content,top_extract,flow/tile/extract.tcl flow/common/eco.tcl)
 
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/11_route.odb $(TOP_ECO_IN)
-	$(call top_stage,eco.tcl,12_1_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=11_route ECO_TO=12_1_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
+	$(call top_stage,eco.tcl,12_1_eco,ECO_REPAIR=$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_FROM=11_route ECO_TO=12_1_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_ECO_IN)
-	$(call top_stage,eco.tcl,12_2_eco,ECO_REPAIR=$(TOP_ECO) ECO_FROM=12_1_eco ECO_TO=12_eco ECO_LOG=12_2_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
+	$(call top_stage,eco.tcl,12_2_eco,ECO_REPAIR=$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_FROM=12_1_eco ECO_TO=12_eco ECO_LOG=12_2_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb $(call top_script,fill.tcl)
 	$(call top_stage,fill.tcl,13_fill)
