@@ -13,7 +13,9 @@ the standard-cell area without taps. A dash marks a figure that the run did not
 produce. T7's sign-off hold is the functional mode's; its shift mode reads
 -34.3 ps at SS. The P7 detailed-route count is the router's markers after its
 first round. T8's sign-off hold is the worst of both modes (shift mode at
-FF). The records named in the last column give the cause and fix.
+FF). P20's ECO rows name the round's hold aim in ps; their WNS is the setup
+repair's estimate before the route, and DRC the markers at which the route
+stalled. The records named in the last column give the cause and fix.
 
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
 Run  Level  Stage reached      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)  Record
@@ -121,4 +123,6 @@ P20  top    clock tree         -2.6      -2.6      +5.7       --        --      
 P20  top    groute repair      +18.5     0         +15.2      0         --      --          Top thirteenth pass (P20), 1
 P20  top    detailed route     --        --        --         --        6       --          Top thirteenth pass (P20), 1
 P20  top    ECO round 1        -34.4     -129.1    -4.2       --        --      --          Top thirteenth pass (P20), 1
+P20  top    ECO round 1 (10)   +5.4      --        --         --        224     --          Top thirteenth pass (P20), 4
+P20  top    ECO round 1 (4)    +5.4      --        --         --        102     --          Top thirteenth pass (P20), 4
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

@@ -51,20 +51,38 @@ Time    Step
 18:53   first ECO round: the extracted top reads setup -34.4 ps (SS) and
         hold -4.2 ps (FF) in the flow's mode (P19: -1.8 and -3.1 ps)
 18:58   the round changed 104 cells (2 port registers moved, 72 hold delay
-        cells, 15 resized) with its setup repair reaching -5.4 ps; its
-        route, with the clearing step for the 6 markers, starts
+        cells, 15 resized) and its setup repair ended at +5.4 ps; its route
+        starts
+19:00   the route's first try stops on DRT-1231 (no access point for
+        ``u_edges/g_entry[3].data[169]/SE``, a flop in the centre hotspot)
+        and the wires of 222 nets around it are removed for a second try
+20:00   the session that ran P20 so far ends while the round's route runs;
+        the next session finds the build folder and 11_route.odb intact
+20:23   the first ECO round runs again unchanged from 11_route.odb (make
+        top-eco, fourteen threads); it repeats the first run to the marker
+        count (section 4)
+22:13   its route stalls at 224 markers after the clearing step; the stage
+        stops and saves 12_1_eco_markers.odb
+22:25   the first ECO round runs again with a hold aim of 4 ps in place of
+        10 ps (``14fb9b9``): 41 cells changed
+23:52   its route stalls at 102 markers after the clearing step
+23:53   trial P21 starts in a separate checkout: P20's flow with placement
+        padding, from the floorplan (section 5)
 ======  =================================================================
 
-The worst setup endpoints of the first ECO round's repair are the job
+The worst setup endpoints at the start of the first ECO round are the job
 queue's read pointer (``u_control/u_job_queue/read_gray[0]``, -34.4 ps at
 the start), the tiles' ``op_vec`` inputs (``u_tile_s5/op_vec[8]``,
 ``u_tile_n4/op_vec[23]``) and the sequencer's slot clock gate enable. The
 ``op_vec`` paths run from the column's read address through the SRAM, and
 the column now selects each feature half's read address between the
 aggregation row and the activation row, which adds a multiplexer before the
-SRAM address. The session ended its record here; the route of the first
-ECO round, the second round, the final stage, the views and the top's
-sign-off run had not run by then.
+SRAM address. The worst path of all starts at the sequencer's
+``job_ready`` register at the band centre and reaches the job queue in the
+west strip through five wire buffers (370 ps of the path at SS), with its
+launch clock 104 ps later than its capture clock. Section 4 gives the first
+ECO round's routes; the second round, the final stage, the views and the
+top's sign-off run have not run.
 
 The top's detailed route is far slower than P19's (96 minutes to no marker
 in 17 rounds at eight threads). Its first two rounds took 25 and 31 minutes
@@ -106,3 +124,70 @@ port register is within the specification's 30 ps::
     clock        port regs   min - mean   max - mean over 30 ps
     core_clk          536        -21.9         -2.0          0
     fabric_clk        289         -7.8          6.6          0
+
+4 First ECO round
+=================
+
+The first ECO round ran three times from the same ``11_route.odb``
+(``build/gnn_top/logs/12_1_eco.log``; the logs and marker reports of the
+earlier runs were kept outside the repository). Each route starts with a
+try that stops on DRT-1231 at the same pin,
+``u_edges/g_entry[3].data[169]$_DFF_P_/SE`` in the centre hotspot, which
+no changed cell touches; the stage then removes the wires of the 222 nets
+around that flop and routes again, and after a stall removes the wires of
+the signal nets that the markers name and routes a last time.
+
+==========================  =====================  =====================
+Figure                      hold aim 10 ps         hold aim 4 ps
+==========================  =====================  =====================
+Endpoints under the aim     59 (hold WNS -4.2 ps)  12
+Cells changed               104 (89 added, 15      41 (26 added, 15
+                            resized)               resized)
+Nets routed again           1,251                  635
+Setup after the repair      +5.4 ps (SS)           +5.4 ps (SS)
+Second try, markers after   4364, 879, 579, 358,   3789, 793, 445, 307,
+each round                  330, 299, 280, 280,    205, 185, 183, 178,
+                            278, 270, 263, 263,    151, 151, 123, 104,
+                            263, 231, 230, 227,    104, 104, 105, 101,
+                            222                    101
+Nets cleared for the last   154                    54
+try
+Last try, markers after     859, 273, 256, 240,    338, 163, 148, 120,
+each round                  235, 228, 228, 228,    120, 102, then 102
+                            228, 228, then 224     for eleven rounds
+                            for seven rounds
+Markers at the stall        224                    102
+of them west of x = 60 um   123                    80
+Time (fourteen threads)     1 h 50 min             1 h 27 min
+==========================  =====================  =====================
+
+The round at 10 ps was run twice, the second time after the session that
+first ran it had stopped, and repeated the marker counts of the first
+exactly. The setup repair is the same in both (17 resized cells; the worst
+endpoint, the job queue's read pointer, mended by sizing). The hold aim of
+4 ps (``TOP_ECO_HOLD_MARGIN``) replaced 10 ps because the 72 delay cells of
+the first round stood beside the west strip's port buffers and in the
+columns, and most of its markers lay within 10 um of a new cell; sign-off
+still needs hold met at every corner, and the second round passes a
+database only when hold is met there.
+
+Neither route converges. The markers that stay are shorts and end-of-line
+keep-outs on M2 and M3, most in the west strip between the port buffers'
+nets: pairs of nets routed again along one M3 track, such as ``net618``
+and ``net619`` at x = 42.2 um or ``net604`` and ``net19609`` at x = 48.0
+um, short at each global-route cell edge over 50 to 70 um. Clearing the
+named nets brings the same markers back, since the nets are routed again
+on the same guides. Both point at too little free track in the west strip
+and at the band centre, where the main route also ended at its cap with 6
+markers, rather than at the size of the change.
+
+5 Trial P21
+===========
+
+P21 is P20's flow with placement padding of one site on each side of every
+cell (global placement's ``-pad_left 1 -pad_right 1`` and
+``set_placement_padding -global -left 1 -right 1`` in every top stage's
+legalisation), run from the floorplan in a checkout of its own at
+``14fb9b9`` plus that change, with twelve threads; it is judged at
+placement and global route against P20's figures before any detailed
+route.
