@@ -372,7 +372,9 @@ Level           Run         Verdict
                             +12.8 ps, hold +8.6 ps.
 ``gnn_top``     P20         No sign-off run yet. P20 lays out the RTL of ``5bba3ce``,
                             which changes the push response around a core reset and
-                            lets jobs follow without a gap.
+                            lets jobs follow without a gap. Its first ECO round's
+                            route stalls (102 markers at best), so it has no final
+                            database.
 ``gnn_top``     P19         SIGNOFF OPEN, the latest complete top sign-off, of the RTL
                             before ``5bba3ce``, from one ``make signoff`` on an empty
                             folder. 28 classes pass, slack (setup +5.1 ps at SS, hold

@@ -23,10 +23,11 @@ core reset overtook was answered OKAY and lost, and jobs left idle cycles
 between them (run record *RTL changes after the freeze*, section 2). Run
 T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`. Run
 P20 lays out the top for the new RTL (run record *Top thirteenth pass to
-GDS (P20)*): its detailed route ended at its round cap with 6 markers, and
-its first ECO round read setup -34.4 ps at SS on the extracted route before
-repair (the tiles' `op_vec` inputs behind the column's new read address
-multiplexer among the worst), so it has neither closed nor been signed off. The latest top sign-off is
+GDS (P20)*): its detailed route ended at its round cap with 6 markers at the
+band centre, and its first ECO round, whose repair meets setup (+5.4 ps
+estimated), does not route clean: the route stalls at 224 markers with a
+hold aim of 10 ps and at 102 with 4 ps, most in the west strip. So the top
+has neither closed nor been signed off for the current RTL. The latest top sign-off is
 P19's, of the RTL before `5bba3ce`: `SIGNOFF OPEN gnn_top` with 28 classes
 passed and only the record class open, setup +5.1 ps at SS and hold +9.7 ps
 at FF (estimates, because the SRAMs have a typical-only view with a 10%
@@ -67,7 +68,7 @@ record *Status history of the passes*.
 | T9 | RTL of `8c3ba84`, flow of `f978a49` |
 | T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
 | T15, P19 | `make signoff` at `a6204a0` from an empty build folder, with nothing done by hand |
-| T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts |
+| T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts; `make top-eco` from P20's `11_route.odb` again with the ECO script of `14fb9b9` at a hold aim of 10 ps (before that commit made the aim a setting) and at 4 ps (`14fb9b9`) |
 | P18 | `make signoff` at `5fc37c0` from a copy of P17's folder (the tile from its ECO stage, the top from its placement); its stalled first ECO route continued by hand with the clearing of `0c59943`, the later stages with the Makefile's commands |
 
 ## Status
@@ -77,8 +78,8 @@ the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
 `5bba3ce`; the tile's sign-off, repeated on every rebuild (T16).
 
 Open, each in `signoff/pending` with its figure and cause: the top's
-closure and sign-off for the current RTL (P20 had reached its first ECO
-round, setup -34.4 ps before repair), whose sign-off run with `--record`
+closure and sign-off for the current RTL (P20's first ECO round does not
+route clean; trial P21 adds placement padding), whose sign-off run with `--record`
 writes the top's rows (P19 passed every class of the previous RTL's top but
 the record); one `make signoff` that gives SIGNOFF PASS at both levels; the
 specification's 30 ps bound on port registers, which sign-off does not
@@ -99,6 +100,9 @@ Weaknesses:
   window, where either response is allowed, and the assertion on
   `cpl_ready` sees only a reset that falls in the second half of a core
   cycle.
+- The top's routes have little free track in the west strip and at the
+  band centre: P20's detailed route needed its whole cap of 20 rounds and
+  its ECO routes stall there, where P19's routed clean.
 - A tile rebuild repeats its figures to about a picosecond; the top's tree
   stage repeated exactly at eight threads (P17 to P19) and has not yet been
   repeated at twelve.
