@@ -125,4 +125,7 @@ P20  top    detailed route     --        --        --         --        6       
 P20  top    ECO round 1        -34.4     -129.1    -4.2       --        --      --          Top thirteenth pass (P20), 1
 P20  top    ECO round 1 (10)   +5.4      --        --         --        224     --          Top thirteenth pass (P20), 4
 P20  top    ECO round 1 (4)    +5.4      --        --         --        102     --          Top thirteenth pass (P20), 4
+P21  top    placement (ideal)  +0.1      0         --         --        --      --          Top thirteenth pass (P20), 5
+P21  top    clock tree         -12.0     --        +9.2       --        --      --          Top thirteenth pass (P20), 5
+P21  top    groute repair      -215.4    -935.1    +14.5      0         --      --          Top thirteenth pass (P20), 5
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

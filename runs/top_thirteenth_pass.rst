@@ -68,6 +68,8 @@ Time    Step
 23:52   its route stalls at 102 markers after the clearing step
 23:53   trial P21 starts in a separate checkout: P20's flow with placement
         padding, from the floorplan (section 5)
+01:07   P21's global route and repair end: setup -215.4 ps at SS after the
+        repair, against P20's +18.5 ps; P21 is rejected
 ======  =================================================================
 
 The worst setup endpoints at the start of the first ECO round are the job
@@ -145,15 +147,14 @@ Cells changed               104 (89 added, 15      41 (26 added, 15
                             resized)               resized)
 Nets routed again           1,251                  635
 Setup after the repair      +5.4 ps (SS)           +5.4 ps (SS)
-Second try, markers after   4364, 879, 579, 358,   3789, 793, 445, 307,
-each round                  330, 299, 280, 280,    205, 185, 183, 178,
+Markers, second try         4364, 879, 579, 358,   3789, 793, 445, 307,
+                            330, 299, 280, 280,    205, 185, 183, 178,
                             278, 270, 263, 263,    151, 151, 123, 104,
                             263, 231, 230, 227,    104, 104, 105, 101,
                             222                    101
-Nets cleared for the last   154                    54
-try
-Last try, markers after     859, 273, 256, 240,    338, 163, 148, 120,
-each round                  235, 228, 228, 228,    120, 102, then 102
+Nets cleared, last try      154                    54
+Markers, last try           859, 273, 256, 240,    338, 163, 148, 120,
+                            235, 228, 228, 228,    120, 102, then 102
                             228, 228, then 224     for eleven rounds
                             for seven rounds
 Markers at the stall        224                    102
@@ -162,8 +163,8 @@ Time (fourteen threads)     1 h 50 min             1 h 27 min
 ==========================  =====================  =====================
 
 The round at 10 ps was run twice, the second time after the session that
-first ran it had stopped, and repeated the marker counts of the first
-exactly. The setup repair is the same in both (17 resized cells; the worst
+first ran it had stopped, and repeated the first's marker counts as far
+as the first had run. The setup repair is the same in both (the worst
 endpoint, the job queue's read pointer, mended by sizing). The hold aim of
 4 ps (``TOP_ECO_HOLD_MARGIN``) replaced 10 ps because the 72 delay cells of
 the first round stood beside the west strip's port buffers and in the
@@ -188,6 +189,37 @@ P21 is P20's flow with placement padding of one site on each side of every
 cell (global placement's ``-pad_left 1 -pad_right 1`` and
 ``set_placement_padding -global -left 1 -right 1`` in every top stage's
 legalisation), run from the floorplan in a checkout of its own at
-``14fb9b9`` plus that change, with twelve threads; it is judged at
-placement and global route against P20's figures before any detailed
-route.
+``14fb9b9`` plus that change, with twelve threads (``make top-repair``), to
+give each pin a free track beside it. It was judged at placement and global
+route against P20's figures, with no detailed route:
+
+======================================  ===================  ===================
+Figure                                  P20                  P21 (padding)
+======================================  ===================  ===================
+Placement, setup WNS (ideal clocks)     +3.8 ps              +0.1 ps
+Tree stage, setup SS / hold FF          -2.6 / +5.7 ps       -12.0 / +9.2 ps
+Tree, mean insertion and skew at SS     709.9, 169.5 ps      693.4, 203.4 ps
+Port registers from the mean at SS      -21.9 to -2.0 ps     -37.6 to +4.4 ps
+Port registers over 30 ps               0                    257 (u_skid)
+Global route overflow                   0                    0
+Global route wirelength                 1,640,560 um         1,670,408 um
+Hold delay cells at global route        4,037                3,622
+Last legalisation moves, sum / max      6,293 / 11.4 um      7,424 / 21.3 um
+Repair's end, setup SS / hold FF        +18.5 / +15.2 ps     -215.4 / +14.5 ps
+Incremental route                       no congestion        ends with
+                                                             congestion
+                                                             (GRT-0115)
+======================================  ===================  ===================
+
+At its end P21's repair stage reports 119 violations, slews among them
+up to 577 ps against 290 ps on scan inputs of the edge store and on hold
+delay cells. The padding takes the room beside each cell that the 3,600 hold delay
+cells of the global-route repair need: they land further from their loads
+(largest move 21.3 um against 11.4), their nets are longer and slower, and
+the incremental route finds too few tracks. P21 is rejected and its change
+is not in the flow. Placement padding on all cells is not the way to give
+the routes room in the west strip and at the band centre; the next fixes to
+try act there alone (a lower density or a partial blockage in those two
+places, or a wider sequencer window), and for the ECO routes, fresh global
+routes for the nets that a stall names, since routing them again on the
+same guides brings the same markers back.

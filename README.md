@@ -79,7 +79,8 @@ the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
 
 Open, each in `signoff/pending` with its figure and cause: the top's
 closure and sign-off for the current RTL (P20's first ECO round does not
-route clean; trial P21 adds placement padding), whose sign-off run with `--record`
+route clean; trial P21, with placement padding, was worse at global route
+and is rejected), whose sign-off run with `--record`
 writes the top's rows (P19 passed every class of the previous RTL's top but
 the record); one `make signoff` that gives SIGNOFF PASS at both levels; the
 specification's 30 ps bound on port registers, which sign-off does not
