@@ -149,6 +149,9 @@ TOP_CORES          ?= 12
 TILE_SIGNOFF_CORES ?= 3
 TOP_SIGNOFF_CORES  ?= 11
 CHECK_JOBS         ?= 4
+# TOP_SIGNOFF_FLAGS=--record renews the top's rows in runs/signoff.csv in
+# the same run, after a change that moves its figures
+TOP_SIGNOFF_FLAGS  ?=
 
 # Under make -n, make still runs each recipe line that names $(MAKE), and
 # the sign-off commands share those lines: a dry run of this target would
@@ -167,7 +170,7 @@ else
 	  > build/signoff/gnn_tile.log 2>&1 & tile_run=$$!; \
 	if $(MAKE) top-gds top-views NUM_CORES=$(TOP_CORES); then \
 	  $(MAKE) -k -j $(CHECK_JOBS) checks xprop > build/signoff/checks.log 2>&1 & checks_run=$$!; \
-	  $(SIGNOFF) run signoff/gnn_top.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/gnn_top || status=1; \
+	  $(SIGNOFF) run signoff/gnn_top.toml -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_FLAGS) --out build/signoff/gnn_top || status=1; \
 	  wait $$checks_run || status=1; \
 	  cat build/signoff/checks.log; \
 	else \

@@ -257,6 +257,15 @@ eco-route-bad: $(TILE_BUILD)/9_route.odb
 	  OUT=$(CHECKS)/eco_route_bad LOG_PATH=$(CHECKS)/eco_route_bad/route.log ROUTE_ITERATIONS=1 \
 	  openroad -exit -no_init -threads $(ECO_ROUTE_BAD_THREADS) tests/eco_route/route_cap_bad.tcl,^FAIL  eco route: eco: route (ended with|stalled at))
 
+# The top's ECO route runs each try in a session of its own
+# (route_eco_sessions in flow/top/eco.tcl); its stop on markers is seen on
+# the same kind of bad input, a sixteenth of the tile's core unrouted
+.PHONY: eco-route-sessions-bad
+eco-route-sessions-bad: $(TILE_BUILD)/9_route.odb
+	$(call check_bad,$(CHECKS)/eco_route_sessions_bad/route.log,FLOW_DIR=$(CURDIR)/flow TILE_ROUTED=$(TILE_BUILD)/9_1_droute.odb \
+	  OUT=$(CHECKS)/eco_route_sessions_bad ROUTE_ITERATIONS=1 \
+	  openroad -exit -no_init -threads $(ECO_ROUTE_BAD_THREADS) tests/eco_route/route_sessions_bad.tcl,^FAIL  eco route: eco: route ended with)
+
 # ----------------------------------------------------------------------------
 # The tile's Liberty views against its routed netlist
 # ----------------------------------------------------------------------------

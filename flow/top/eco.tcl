@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/top/views.tcl
 source $::env(FLOW_DIR)/top/drivers.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/top/grid_markers.tcl
 
 set build_dir $::env(BUILD_DIR)
 set eco_from  [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "11_route"}]
@@ -135,6 +136,96 @@ proc buffer_slew_nets {buffer_cell} {
   return [expr {$upsized + $buffered}]
 }
 
+# ----------------------------------------------------------------------------
+# Detailed route in sessions of their own
+# ----------------------------------------------------------------------------
+# Each try is one session of eco_route.tcl, which reads the database that
+# the try before it saved: the router keeps its own copy of the design
+# between calls in one session, and wires removed between them stay in it
+# (eco_route.tcl gives P20's case). Tries:
+# - a stop on DRT-1231 (a kept wire beside a new cell took every access
+#   point of a pin; P11: u_col4/activation_pick[8]/SI, P20:
+#   u_edges/g_entry[3].data[169]/SE) clears the nets on the cells around
+#   the named pins, a second stop every signal wire, and the route runs
+#   again from the same database;
+# - a route that ends with markers clears the signal nets named in them
+#   and runs again from its own database, at most twice. P18's first ECO
+#   round stalled at 626 markers, every one on a net that the round had
+#   routed again; the router kept moving the same few wires.
+# A route that still ends with markers stops the stage once its report is
+# written, and its database is saved beside the stage's for inspection.
+# The last try writes the stage's database; the caller exits after it.
+proc route_eco_sessions {build_dir stage log_stem iterations} {
+  set report   $build_dir/reports/${stage}_drc.rpt
+  set antennas $build_dir/reports/${stage}_antennas.txt
+  set input    $build_dir/${stage}_route_0.odb
+  save_stage $input
+  set clear        none
+  set pin_stops    0
+  set marker_tries 0
+  for {set try 1} {1} {incr try} {
+    set log    $build_dir/logs/${log_stem}_route_$try.log
+    set output $build_dir/${stage}_route_$try.odb
+    set failed [catch {exec env ECO_ROUTE_IN=$input ECO_ROUTE_OUT=$output ECO_ROUTE_REPORT=$report \
+                          ECO_ROUTE_ANTENNAS=$antennas ECO_ROUTE_CLEAR=$clear ROUTE_ITERATIONS=$iterations \
+                          openroad -exit -no_init -threads [ord::thread_count] \
+                          $::env(FLOW_DIR)/top/eco_route.tcl > $log 2>@1} message]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {$failed} {
+      set pins {}
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+      }
+      if {[llength $pins] == 0 || $pin_stops >= 2} {
+        error "eco: route try $try failed, see $log: $message"
+      }
+      incr pin_stops
+      if {$pin_stops == 1} {
+        set pin_file $build_dir/reports/${stage}_access_pins.txt
+        set file [open $pin_file w]
+        puts $file [join $pins \n]
+        close $file
+        set clear [list pins $pin_file]
+      } else {
+        set clear all
+      }
+      puts "eco: route try $try stopped on DRT-1231 at [join $pins {, }]; next clearing: [lindex $clear 0]"
+      continue
+    }
+    if {![regexp {eco_route: every net routed (\d)} $text -> routed]} {
+      error "eco: route try $try wrote no routing state, see $log"
+    }
+    set counts {}
+    foreach {line count} [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $text] {
+      lappend counts $count
+    }
+    set markers [marker_count $report]
+    puts "eco: route try $try (clearing [lindex $clear 0]), [llength $counts] rounds, markers after each: [join $counts {, }]"
+    if {$markers == 0} {
+      if {!$routed} {
+        error "eco: route try $try left some nets unrouted, see $log"
+      }
+      file rename -force $output $build_dir/$stage.odb
+      puts "Saved $build_dir/$stage.odb"
+      for {set old 0} {$old < $try} {incr old} {
+        file delete -force $build_dir/${stage}_route_$old.odb
+      }
+      return
+    }
+    if {$marker_tries >= 2} {
+      file rename -force $output $build_dir/${stage}_markers.odb
+      error "eco: route ended with $markers markers after [expr {$marker_tries + 1}] tries, see $report"
+    }
+    incr marker_tries
+    set kept $build_dir/reports/${stage}_drc_try$try.rpt
+    file copy -force $report $kept
+    set clear [list markers $kept]
+    set input $output
+  }
+}
+
 # ECO_REPAIR=0 passes the database through unrepaired, for a pass that
 # must reach sign-off before its routed timing is closed.
 if {!$::env(ECO_REPAIR)} {
@@ -171,6 +262,17 @@ foreach net [$block getNets] {
 # clock buffers of the next steps too, so that their nets get routes
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+
+# The markers that the routed stage left against the grid move their cells
+# first (grid_markers.tcl): P20's main route ended with u_sequencer/_0879_
+# against a VSS via stack, and its first ECO round routed it again to the
+# same marker. The round's repair then times the moved cells.
+set grid_report $build_dir/reports/${eco_from}_drc.rpt
+if {![file exists $grid_report]} {
+  error "eco: no marker report $grid_report of $eco_from"
+}
+set grid_moved [move_grid_marker_cells $block $grid_report 0]
+puts "eco: $grid_moved cells moved off the grid's via stacks"
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew
@@ -545,7 +647,7 @@ incr clock_upsized $gates_delayed
 # repairs fanout.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-set met [expr {$electrical == 0 && $clock_upsized == 0 && [sta::worst_slack -max] >= 0 &&
+set met [expr {$electrical == 0 && $clock_upsized == 0 && $grid_moved == 0 && [sta::worst_slack -max] >= 0 &&
                [sta::worst_slack -min] >= 0}]
 if {$met} {
   global_route -end_incremental
@@ -639,11 +741,10 @@ if {$met} {
   }
   puts "eco: non-default rule taken off $ruled clock nets"
 
-  route_eco $build_dir $eco_to $build_dir/logs/$eco_log.log $bins $::env(ROUTE_ITERATIONS)
-  check_antennas -report_file $build_dir/reports/${eco_to}_antennas.txt
-  if {![design_is_routed]} {
-    error "eco: some nets are not routed"
-  }
+  # The route runs in sessions of its own, which write the stage's
+  # database (route_eco_sessions, above)
+  route_eco_sessions $build_dir $eco_to $eco_log $::env(ROUTE_ITERATIONS)
+  exit
 }
 
 save_stage $build_dir/$eco_to.odb

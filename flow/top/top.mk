@@ -154,7 +154,7 @@ $(TOP_BUILD)/6_pdn.odb: $(TOP_BUILD)/5_taps.odb $(call top_script,pdn.tcl)
 
 # Scan chains are stitched here, after global placement
 $(TOP_BUILD)/7_1_place_global.odb: $(TOP_BUILD)/6_pdn.odb $(call top_script,place_global.tcl) $(TOP_SDC_IN) \
-                                   $(TILE_LIB_SLOW) $(TILE_LIB_FAST) flow/common/scan_chains.tcl
+                                   $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(call content,top_scan_chains,flow/common/scan_chains.tcl)
 	$(call top_stage,place_global.tcl,7_1_place_global)
 
 $(TOP_BUILD)/7_2_place_resize.odb: $(TOP_BUILD)/7_1_place_global.odb $(call top_script,place_resize.tcl) \
@@ -199,6 +199,8 @@ TOP_ECO ?= 1
 # round timed its hold buffers without them, EST-0027, and sign-off then
 # missed setup by 69 ps through them). A round whose timing is met passes
 # its database through unchanged.
+# Each detailed route of a round runs in a session of its own
+# (eco_route.tcl), from a saved database.
 # TOP_ECO_ROUTE_ITERATIONS caps each ECO route's rounds: 11_route reached
 # no marker in 7, and P17's first ECO route in 10, the last that a cap of
 # 10 allowed.
@@ -209,7 +211,8 @@ TOP_ECO_ROUTE_ITERATIONS ?= 16
 # ps, hold WNS -4.2 ps) and its route stalled twice at 222 and 224 markers
 # beside them, in the west strip and the columns.
 TOP_ECO_HOLD_MARGIN ?= 4
-TOP_ECO_IN := $(call top_script,eco.tcl) $(TOP_HOLD_IN) $(TOP_REPAIR_IN) \
+TOP_ECO_IN := $(call top_script,eco.tcl) $(call top_script,eco_route.tcl) $(call top_script,grid_markers.tcl) \
+              $(TOP_HOLD_IN) $(TOP_REPAIR_IN) \
               $(call content,top_extract,flow/tile/extract.tcl flow/common/eco.tcl)
 
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/11_route.odb $(TOP_ECO_IN)

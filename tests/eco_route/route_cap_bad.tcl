@@ -13,30 +13,15 @@
 # and exits 0 when the route came out clean; any other error propagates.
 source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source [file dirname [info script]]/clear_corner.tcl
 
 set out $::env(OUT)
 file mkdir $out/reports
 read_db $::env(TILE_ROUTED)
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set x_mid [expr {([$core xMin] + [$core xMax]) / 2}]
-set y_mid [expr {([$core yMin] + [$core yMax]) / 2}]
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    lassign [[$term getInst] getLocation] x y
-    if {$x < $x_mid && $y < $y_mid} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-      break
-    }
-  }
-}
+set block   [ord::get_db_block]
+set cleared [clear_corner $block 2]
 puts "note  eco route: wires of $cleared nets with a pin in the lower left quarter removed"
 if {$cleared == 0} {
   error "route_cap_bad: $::env(TILE_ROUTED) has no routed signal net"
