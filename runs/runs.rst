@@ -13,9 +13,11 @@ the standard-cell area without taps. A dash marks a figure that the run did not
 produce. T7's sign-off hold is the functional mode's; its shift mode reads
 -34.3 ps at SS. The P7 detailed-route count is the router's markers after its
 first round. T8's sign-off hold is the worst of both modes (shift mode at
-FF). P20's ECO rows name the round's hold aim in ps; their WNS is the setup
-repair's estimate before the route, and DRC the markers at which the route
-stalled. The records named in the last column give the cause and fix.
+FF). P20's ECO rows name the round's hold aim in ps (4 ps for the rows named
+"sessions", each route try in a session of its own, and "cell moved", with
+the grid marker's cell moved first); their WNS is the setup repair's
+estimate before the route, and DRC the markers at which the route stalled
+or ended. The records named in the last column give the cause and fix.
 
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
 Run  Level  Stage reached      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)  Record
@@ -125,6 +127,10 @@ P20  top    detailed route     --        --        --         --        6       
 P20  top    ECO round 1        -34.4     -129.1    -4.2       --        --      --          Top thirteenth pass (P20), 1
 P20  top    ECO round 1 (10)   +5.4      --        --         --        224     --          Top thirteenth pass (P20), 4
 P20  top    ECO round 1 (4)    +5.4      --        --         --        102     --          Top thirteenth pass (P20), 4
+P20  top    ECO 1, sessions    +5.4      --        --         --        3       --          Top thirteenth pass (P20), 6
+P20  top    ECO 1, cell moved  +5.4      --        --         --        0       --          Top thirteenth pass (P20), 6
+P20  top    ECO round 2        -9.8      -12.8     -27.4      --        --      --          Top thirteenth pass (P20), 7
+P20  top    ECO 2, try 2       +8.7      --        --         --        1       --          Top thirteenth pass (P20), 7
 P21  top    placement (ideal)  +0.1      0         --         --        --      --          Top thirteenth pass (P20), 5
 P21  top    clock tree         -12.0     --        +9.2       --        --      --          Top thirteenth pass (P20), 5
 P21  top    groute repair      -215.4    -935.1    +14.5      0         --      --          Top thirteenth pass (P20), 5

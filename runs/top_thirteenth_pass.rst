@@ -70,6 +70,22 @@ Time    Step
         padding, from the floorplan (section 5)
 01:07   P21's global route and repair end: setup -215.4 ps at SS after the
         repair, against P20's +18.5 ps; P21 is rejected
+02:36   next session: the build folder is intact; the saved database of
+        the stall at 102 markers holds no wire of the second net at three
+        of its shorts (section 6)
+02:44   the first ECO round runs with each route try in a session of its
+        own; its second try ends at 3 markers at one cell at the band
+        centre (04:06); a third try is stopped at 04:41
+04:42   the first ECO round runs again (``3b84678``), with that cell moved
+        off the grid's via stacks first
+05:47   its route ends with no marker in its second try (12 rounds)
+05:48   ``make signoff TOP_SIGNOFF_FLAGS=--record`` starts on the folder
+        (``3b84678``): the tile's sign-off run beside the top's second ECO
+        round (section 7)
+06:29   ``SIGNOFF PASS gnn_tile: 28 passed`` (T16's database again)
+07:20   the second ECO round's second route try ends with 1 marker after
+        17 rounds; its third try moves two flops off the grid's via
+        stacks and routes again
 ======  =================================================================
 
 The worst setup endpoints at the start of the first ECO round are the job
@@ -180,7 +196,9 @@ um, short at each global-route cell edge over 50 to 70 um. Clearing the
 named nets brings the same markers back, since the nets are routed again
 on the same guides. Both point at too little free track in the west strip
 and at the band centre, where the main route also ended at its cap with 6
-markers, rather than at the size of the change.
+markers, rather than at the size of the change. (Section 6 shows this
+reading of the west strip's markers to be wrong: they lay against wires
+that the saved database no longer held.)
 
 5 Trial P21
 ===========
@@ -223,3 +241,100 @@ try act there alone (a lower density or a partial blockage in those two
 places, or a wider sequencer window), and for the ECO routes, fresh global
 routes for the nets that a stall names, since routing them again on the
 same guides brings the same markers back.
+
+6 The stall's cause and the ECO route in sessions
+=================================================
+
+Section 4 read the stalls as a lack of free track. That reading was wrong.
+The saved database of the stall at 102 markers (``12_1_eco_markers.odb``)
+was searched for every wire shape inside three of the short markers
+(``net618``/``net619`` at x = 42.2 um, ``net604``/``net19609`` at x = 48.0
+um, ``net635``/``net1071`` at x = 48.9 um): each holds a wire of one of its
+two nets only. ``net618``, for one, runs on the M3 tracks at x = 42.55 to
+42.71 um and has no shape at x = 42.2 um. The detailed router keeps its own
+copy of the design between two calls in one OpenROAD session and takes in
+only the changes that the database reports to it; the wires that the stage
+removed between its tries (after the DRT-1231 stop and after the first
+stall) stayed in that copy, and the router counted shorts against them that
+no round could clear, at each worker's edge along the old wire.
+
+A new session on the same saved database was run by hand at fourteen
+threads (``detailed_route`` with no net cleared): through half of its first
+round, which covers the die from the west edge past the band centre, it
+found 1 violation where the stall had listed 98. It was stopped there to
+free the machine.
+
+The ECO stage now runs each try of its route in a session of its own
+(``flow/top/eco_route.tcl``), each from the database that the try before
+saved, with the same rules (clearing around a DRT-1231 pin, then clearing
+the nets of the markers, at most twice). Its first run (with that change
+alone, before the cell move below, not committed on its own), from the
+same repair as
+the 4 ps round of section 4 (41 cells changed), gave try 1: DRT-1231 at the
+same SE pin (10 minutes); try 2, with the 222 nets around that pin cleared:
+3690, 694, 346, 208, 106, 86, 80, 70, 64, 10, 8, 7, 7, 4, 4, 4, 3 markers
+in 17 rounds (65 minutes, of which the first two rounds took 16 minutes
+each).
+
+The 3 markers left lie at one cell at the band centre: M3 spacing and a
+short between ``u_sequencer/_0879_`` and ``u_sequencer/_0947_``, the
+output Y and the input A2 of ``u_sequencer/_1703_`` (AO32x1), and the VSS
+and VDD via stacks under the M5 stripe pair at x = 602.88 to 603.19 um,
+between which the pins lie. The main route had ended at its cap with the
+same marker on ``u_sequencer/_0879_``, at the same place. A third try, with
+the 3 nets cleared, was started and stopped in its second round (66
+violations after its first round, 31 at 90% of its second), since each of
+the first two rounds of a try takes 16 to 20 minutes and routing the nets
+again leaves the pins where they are.
+
+So the round now moves such a cell first (``flow/top/grid_markers.tcl``):
+a marker between a signal net and VDD or VSS, in the routed stage's report
+or in a try's, names the cells of that net with a pin within 0.5 um, and
+each moves to the nearest free place within 8 um and 14 rows where the
+pins of the named nets keep 0.05 um from every M5 stripe; its nets get new
+global routes in the incremental route and lose their wires. The band
+centre is full: ``u_sequencer/_1703_`` has no free place in its own row
+segment (x = 596.3 to 615.0 um) within two rows, and moves 5.6 um east and
+12 rows north, to (608.634, 141.480). The stage also names
+``u_edges/word[13]``, whose pin already keeps clear, and "moves" it by 0
+um; the log's count of 2 moved cells includes it.
+
+The first ECO round with both changes (``3b84678``, ``make
+build/gnn_top/12_1_eco.odb``, fourteen threads) changed 42 cells (26 added,
+15 resized, 1 moved) and routed 671 nets again. Its first try stopped on
+DRT-1231 at the same pin; its second routed clean::
+
+    eco: route try 2 (clearing pins), 12 rounds, markers after each: 4033, 796, 539, 251, 129, 87, 48, 46, 1, 1, 1, 0
+
+with no antenna violation and every net routed, 65 minutes from the start
+of the stage. ``build/gnn_top/12_1_eco.odb`` is the first ECO round's
+database of P20.
+
+7 Second ECO round and sign-off
+===============================
+
+``make signoff TOP_SIGNOFF_FLAGS=--record`` ran on P20's folder at
+``3b84678``: the tile's stages were up to date, and its sign-off run ended::
+
+    figures: bench_agg_edges_per_cycle=1 bench_agg_stream_edges_per_cycle=0.89 bench_xform_macs_per_cycle=128 bench_cycles=8035 synth_cells=27503 die_area_um2=8680.3 core_area_um2=8468.1 cell_area_um2=5252.2 wire_length_um=1.5046e+05 power_mw=7.2232 period_ns=1 setup_slack_ns=0.012782 hold_slack_ns=0.008608 timed_endpoints=28324 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS gnn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's second ECO round read the first round's routed database,
+extracted, at setup -9.8 ps (SS, TNS -12.8 ps) and hold -27.4 ps (FF),
+with 29 endpoints under the 4 ps hold aim (275.1 ps short in all). It
+upsized two clock drivers and split two more (9 register clock pins over
+55 ps at TT, at the band centre), and its repair ended at setup +8.7 ps
+estimated (the job queue's read pointer again, mended by sizing) and hold
+at +4.2 ps or more with 9 delay cells: 38 cells changed (31 added, 7
+resized) and 540 nets routed again. Its route's first try stopped on
+DRT-1231 at another scan-enable pin of the edge store,
+``u_edges/g_entry[3].data[16]/SE``; its second ended with 1 marker::
+
+    eco: route try 2 (clearing pins), 17 rounds, markers after each: 4598, 1251, 1009, 385, 242, 193, 178, 170, 170, 167, 129, 98, 55, 12, 7, 7, 1
+
+M3 spacing between the VSS via stack at x = 600.3 um and the clock leaf
+``clknet_leaf_17_u_edges/g_entry[2].entry_clk``. Its third try moved the
+two flops on that leaf whose clock pins lay within 0.5 um of the marker
+(``u_edges/g_entry[2].data[191]`` by 9.3 um and
+``u_edges/g_entry[2].data[159]`` by 6.1 um), routed again from the second
+try's database.

@@ -23,14 +23,19 @@ core reset overtook was answered OKAY and lost, and jobs left idle cycles
 between them (run record *RTL changes after the freeze*, section 2). Run
 T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`. Run
 P20 lays out the top for the new RTL (run record *Top thirteenth pass to
-GDS (P20)*): its detailed route ended at its round cap with 6 markers at the
-band centre, and its first ECO round, whose repair meets setup (+5.4 ps
-estimated), does not route clean: the route stalls at 224 markers with a
-hold aim of 10 ps and at 102 with 4 ps, most in the west strip. So the top
-has neither closed nor been signed off for the current RTL. The latest top sign-off is
-P19's, of the RTL before `5bba3ce`: `SIGNOFF OPEN gnn_top` with 28 classes
-passed and only the record class open, setup +5.1 ps at SS and hold +9.7 ps
-at FF (estimates, because the SRAMs have a typical-only view with a 10%
+GDS (P20)*). Its detailed route ended at its round cap with 6 markers at
+the band centre. Its first ECO round's route used to stall (224 and 102
+markers). The cause was the router's own copy of the design, which kept
+wires that the stage had removed between tries in one session. Since
+`3b84678` each try runs in a session of its own, and a cell whose pins a
+marker puts against the grid's via stacks is moved first. The round now
+routes with no marker (section 6 of that record). The second ECO round,
+the final stages and the top's sign-off run, with `--record`, were started
+with one `make signoff` on P20's folder; their outcome is given below
+where it is known. The latest complete top sign-off is P19's, of the RTL
+before `5bba3ce`: `SIGNOFF OPEN gnn_top` with 28 classes passed and only
+the record class open, setup +5.1 ps at SS and hold +9.7 ps at FF
+(estimates, because the SRAMs have a typical-only view with a 10%
 derate).
 
 ## Targets and results
@@ -52,11 +57,11 @@ record *Status history of the passes*.
 | Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised, 81% over the estimate | P17 |
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T16 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19, P20 |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 classes, setup +12.8 ps, hold +8.6 ps | T16 |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 classes (the lock class, not applicable before, now passes), setup +12.8 ps, hold +8.6 ps | T16, signed off again in the `make signoff` of `3b84678` |
 | Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P19 (RTL before `5bba3ce`) |
 | Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: -24.6 to +37.8 ps after the tree stage (over 30 ps); not measured against 30 ps after routing; sign-off's 50 ps check passes (16 of 16 items); 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17). P20 after its tree stage: -21.9 to -2.0 ps at SS, -11.7 to +4.3 ps at FF, none over 30 ps; routed not yet measured | P19, P20 |
 | Top electrical, DRC, LVS, grid, IR | clean | all pass | P19 (RTL before `5bba3ce`) |
-| Top sign-off | SIGNOFF PASS | P19, RTL before `5bba3ce`: OPEN, 28 passed, record open. P20, current RTL: not yet run | P19, P20 |
+| Top sign-off | SIGNOFF PASS | P19, RTL before `5bba3ce`: OPEN, 28 passed, record open. P20, current RTL: not yet run (its second ECO round was routing when this was written) | P19, P20 |
 | Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 (RTL before `5bba3ce`) |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P19 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P19 |
@@ -68,7 +73,7 @@ record *Status history of the passes*.
 | T9 | RTL of `8c3ba84`, flow of `f978a49` |
 | T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
 | T15, P19 | `make signoff` at `a6204a0` from an empty build folder, with nothing done by hand |
-| T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts; `make top-eco` from P20's `11_route.odb` again with the ECO script of `14fb9b9` at a hold aim of 10 ps (before that commit made the aim a setting) and at 4 ps (`14fb9b9`) |
+| T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts; `make top-eco` from P20's `11_route.odb` again with the ECO script of `14fb9b9` at a hold aim of 10 ps (before that commit made the aim a setting) and at 4 ps (`14fb9b9`); the first ECO round again at `3b84678` (`make build/gnn_top/12_1_eco.odb`, the route in sessions and the grid marker's cell moved), then `make signoff TOP_SIGNOFF_FLAGS=--record` on that folder at `3b84678` |
 | P18 | `make signoff` at `5fc37c0` from a copy of P17's folder (the tile from its ECO stage, the top from its placement); its stalled first ECO route continued by hand with the clearing of `0c59943`, the later stages with the Makefile's commands |
 
 ## Status
@@ -78,9 +83,10 @@ the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
 `5bba3ce`; the tile's sign-off, repeated on every rebuild (T16).
 
 Open, each in `signoff/pending` with its figure and cause: the top's
-closure and sign-off for the current RTL (P20's first ECO round does not
-route clean; trial P21, with placement padding, was worse at global route
-and is rejected), whose sign-off run with `--record`
+closure and sign-off for the current RTL (P20's first ECO round routes
+clean since `3b84678`; its second round's route was in its third try,
+after one marker, when this was written, and the final stages and the
+top's sign-off run had not run), whose sign-off run with `--record`
 writes the top's rows (P19 passed every class of the previous RTL's top but
 the record); one `make signoff` that gives SIGNOFF PASS at both levels; the
 specification's 30 ps bound on port registers, which sign-off does not
@@ -101,9 +107,23 @@ Weaknesses:
   window, where either response is allowed, and the assertion on
   `cpl_ready` sees only a reset that falls in the second half of a core
   cycle.
-- The top's routes have little free track in the west strip and at the
-  band centre: P20's detailed route needed its whole cap of 20 rounds and
-  its ECO routes stall there, where P19's routed clean.
+- The band centre has no free place left: P20's detailed route needed its
+  whole cap of 20 rounds and ended with 6 markers there, and the one cell
+  that the first ECO round moves off the grid's via stacks
+  (`u_sequencer/_1703_`) finds its nearest free place 8.9 um away. Each ECO
+  route's first try also stops on DRT-1231 at a scan-enable pin of an edge
+  store flop there, which costs about 10 minutes before the clearing try.
+- The ECO stage counts a cell that a grid marker names but whose pins
+  already keep clear as moved, by 0 um (`u_edges/word[13]` in P20's first
+  round).
+- The second ECO round's last route try moves cells that a grid marker
+  names after the round's timing repair, so their new wires are first
+  timed by sign-off (P20's second round: two edge store flops, 6.1 and
+  9.3 um).
+- `make eco-route-sessions-bad`, the bad input of the ECO route's new stop
+  on markers, has been written but not yet seen to fail: its one run, at
+  one thread beside the top's route, was stopped after 80 minutes in its
+  first try's first round.
 - A tile rebuild repeats its figures to about a picosecond; the top's tree
   stage repeated exactly at eight threads (P17 to P19) and has not yet been
   repeated at twelve.
