@@ -372,10 +372,9 @@ Level           Run         Verdict
                             +12.8 ps, hold +8.6 ps.
 ``gnn_top``     P20         No sign-off run yet. P20 lays out the RTL of ``5bba3ce``,
                             which changes the push response around a core reset and
-                            lets jobs follow without a gap. Its first ECO round
-                            routes clean since ``3b84678``; its second round was
-                            routing when this was written, so it has no final
-                            database yet.
+                            lets jobs follow without a gap. Both its ECO rounds
+                            route clean since ``3b84678``; its final stages and
+                            sign-off run had not ended when this was written.
 ``gnn_top``     P19         SIGNOFF OPEN, the latest complete top sign-off, of the RTL
                             before ``5bba3ce``, from one ``make signoff`` on an empty
                             folder. 28 classes pass, slack (setup +5.1 ps at SS, hold

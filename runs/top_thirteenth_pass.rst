@@ -86,6 +86,10 @@ Time    Step
 07:20   the second ECO round's second route try ends with 1 marker after
         17 rounds; its third try moves two flops off the grid's via
         stacks and routes again
+08:13   the third try ends with no marker after 7 rounds: ``12_eco.odb``
+        is saved, and the fill, final, GDS, views and the top's sign-off
+        run follow in the same ``make signoff``; this record was written
+        while they ran
 ======  =================================================================
 
 The worst setup endpoints at the start of the first ECO round are the job
@@ -337,4 +341,11 @@ M3 spacing between the VSS via stack at x = 600.3 um and the clock leaf
 two flops on that leaf whose clock pins lay within 0.5 um of the marker
 (``u_edges/g_entry[2].data[191]`` by 9.3 um and
 ``u_edges/g_entry[2].data[159]`` by 6.1 um), routed again from the second
-try's database.
+try's database, and ended with no marker and no antenna violation::
+
+    eco: route try 3 (clearing markers), 7 rounds, markers after each: 361, 102, 93, 92, 92, 25, 0
+
+So both ECO rounds of P20 have routed clean and ``build/gnn_top/12_eco.odb``
+exists. The fill, the final stage, the GDS, the views and the top's
+sign-off run with ``--record`` were still to run, in the same ``make
+signoff``, when this record was written; they are not reported here.

@@ -29,10 +29,11 @@ markers). The cause was the router's own copy of the design, which kept
 wires that the stage had removed between tries in one session. Since
 `3b84678` each try runs in a session of its own, and a cell whose pins a
 marker puts against the grid's via stacks is moved first. The round now
-routes with no marker (section 6 of that record). The second ECO round,
-the final stages and the top's sign-off run, with `--record`, were started
-with one `make signoff` on P20's folder; their outcome is given below
-where it is known. The latest complete top sign-off is P19's, of the RTL
+routes with no marker (section 6 of that record), and so does the second
+(section 7), in its third try after two flops were moved off the grid's
+via stacks. The fill, the final stage, the views and the top's sign-off
+run, with `--record`, were running in the same `make signoff` on P20's
+folder when this was written, and have no result here. The latest complete top sign-off is P19's, of the RTL
 before `5bba3ce`: `SIGNOFF OPEN gnn_top` with 28 classes passed and only
 the record class open, setup +5.1 ps at SS and hold +9.7 ps at FF
 (estimates, because the SRAMs have a typical-only view with a 10%
@@ -61,7 +62,7 @@ record *Status history of the passes*.
 | Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P19 (RTL before `5bba3ce`) |
 | Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: -24.6 to +37.8 ps after the tree stage (over 30 ps); not measured against 30 ps after routing; sign-off's 50 ps check passes (16 of 16 items); 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17). P20 after its tree stage: -21.9 to -2.0 ps at SS, -11.7 to +4.3 ps at FF, none over 30 ps; routed not yet measured | P19, P20 |
 | Top electrical, DRC, LVS, grid, IR | clean | all pass | P19 (RTL before `5bba3ce`) |
-| Top sign-off | SIGNOFF PASS | P19, RTL before `5bba3ce`: OPEN, 28 passed, record open. P20, current RTL: not yet run (its second ECO round was routing when this was written) | P19, P20 |
+| Top sign-off | SIGNOFF PASS | P19, RTL before `5bba3ce`: OPEN, 28 passed, record open. P20, current RTL: running when this was written, no result (both ECO rounds routed clean) | P19, P20 |
 | Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 (RTL before `5bba3ce`) |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P19 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P19 |
@@ -83,10 +84,9 @@ the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
 `5bba3ce`; the tile's sign-off, repeated on every rebuild (T16).
 
 Open, each in `signoff/pending` with its figure and cause: the top's
-closure and sign-off for the current RTL (P20's first ECO round routes
-clean since `3b84678`; its second round's route was in its third try,
-after one marker, when this was written, and the final stages and the
-top's sign-off run had not run), whose sign-off run with `--record`
+closure and sign-off for the current RTL (both of P20's ECO rounds route
+clean since `3b84678`; the final stages and the top's sign-off run had
+not ended when this was written), whose sign-off run with `--record`
 writes the top's rows (P19 passed every class of the previous RTL's top but
 the record); one `make signoff` that gives SIGNOFF PASS at both levels; the
 specification's 30 ps bound on port registers, which sign-off does not
