@@ -275,13 +275,119 @@ set grid_moved [move_grid_marker_cells $block $grid_report 0]
 puts "eco: $grid_moved cells moved off the grid's via stacks"
 
 # ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# The clock gate above a net, or "free" for the ungated tree
+proc clock_domain {net} {
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return other
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return other
+    }
+  }
+}
+
+# Each core_clk leaf net's register pins, every register's offset from the
+# mean arrival at each corner in ps, and the clock gate above each net
+proc core_clock_leaves {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set nets [dict create]
+  set at   [dict create]
+  dict for {pin corners} $pins {
+    set term [sta::sta_to_db_pin $pin]
+    dict set at [$term getId] [dict map {corner time} $corners { expr {1e12 * ($time - [dict get $means $corner])} }]
+    dict lappend nets [[$term getNet] getId] $term
+  }
+  set domain [dict create]
+  dict for {id terms} $nets {
+    dict set domain $id [clock_domain [[lindex $terms 0] getNet]]
+  }
+  return [list $pins $nets $at $domain]
+}
+
+# The leaf net behind the register's own clock gate, other than its own,
+# with a register within reach um, holding fewer than cap moved registers,
+# whose registers' mean arrival lies nearest the mean and below bound ps
+# at every corner. Returns the net's id and that predicted offset, or an
+# empty id.
+proc nearest_mean_leaf {term leaves taken reach cap bound} {
+  lassign $leaves pins nets at domain
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set own [[$term getNet] getId]
+  if {![dict exists $domain $own] || [dict get $domain $own] eq "other"} {
+    return [list "" $bound]
+  }
+  lassign [$term getAvgXY] found x y
+  set best  ""
+  set error $bound
+  dict for {id terms} $nets {
+    if {$id == $own || [dict get $domain $id] ne [dict get $domain $own] ||
+        ([dict exists $taken $id] && [dict get $taken $id] >= $cap)} {
+      continue
+    }
+    set near 0
+    set sums [dict create]
+    foreach other $terms {
+      lassign [$other getAvgXY] found ox oy
+      if {abs($ox - $x) + abs($oy - $y) <= $reach * $dbu} {
+        set near 1
+      }
+      dict for {corner offset} [dict get $at [$other getId]] { dict lappend sums $corner $offset }
+    }
+    if {!$near} {
+      continue
+    }
+    set predicted 0.0
+    dict for {corner values} $sums {
+      set predicted [expr {max($predicted, abs([tcl::mathop::+ {*}$values] / [llength $values]))}]
+    }
+    if {$predicted < $error} {
+      set best  $id
+      set error $predicted
+    }
+  }
+  return [list $best $error]
+}
+
+# A register's clock pin onto another net; both nets lose their wires
+proc move_clock_pin {term new} {
+  set old [$term getNet]
+  foreach net [list $old $new] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  $term disconnect
+  $term connect $new
+  return $old
+}
+
+# ----------------------------------------------------------------------------
 # Clock-pin slew
 # ----------------------------------------------------------------------------
 # The tree builder sizes no clock gate, and repair_design leaves clock nets
 # alone. P10 and P11 left 12 to 16 register clock pins behind one gate
 # (u_col0/write_out_marker) at 155 to 170 ps of slew at TT, against 60 ps.
-# The driver of each clock net with a register clock pin over 55 ps at TT
-# is upsized, ahead of the timing repair, which sees the new arrivals.
+# A register clock pin over 55 ps at TT first moves to a nearby leaf net
+# behind the same gate (nearest_mean_leaf); the driver of each net with
+# a pin still over it is upsized, ahead of the timing repair, which sees
+# the new arrivals.
 proc clock_slew_violators {limit} {
   set pins {}
   foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock == 1" *] {
@@ -312,14 +418,42 @@ proc clock_slew_violators {limit} {
 # behind BUFx24 clock wires and trunks and the tiles' BUFx16f taps) gets a
 # buffer of its own size for the sinks over the aim, halfway between it
 # and their centroid.
+#
+# A move comes first because a new or larger buffer needs room, and the
+# band centre has none: P20's second round upsized
+# clkbuf_leaf_14_clock_htree_tap_3_net_regs to BUFx24 and put five
+# sequencer registers behind a new BUFx24, and legalisation moved the
+# driver 8.1 um and the new buffer 14.7 um away from where the repair had
+# timed them. Those registers came 146 ps late at SS after routing (final
+# setup -68.8 ps at SS, hold -34.2 ps at FF). A leaf net takes at most
+# clock_cap moved pins, and one of its registers must lie within
+# clock_reach um.
 set clock_slew_aim 55.0
+set clock_target   30.0
+set clock_reach    15.0
+set clock_cap      3
 set clock_upsized  0
 set clock_split    0
 for {set pass 0} {$pass < 3} {incr pass} {
   set drivers [dict create]
   set cells   [dict create]
   set sinks [clock_slew_violators $clock_slew_aim]
+  set leaves [core_clock_leaves]
+  set taken  [dict create]
+  set moved  0
   foreach pin $sinks {
+    set term [sta::sta_to_db_pin $pin]
+    if {[dict exists [lindex $leaves 2] [$term getId]]} {
+      lassign [nearest_mean_leaf $term $leaves $taken $clock_reach $clock_cap $clock_target] best error
+      if {$best ne ""} {
+        set old [move_clock_pin $term [[lindex [dict get [lindex $leaves 1] $best] 0] getNet]]
+        dict incr taken $best
+        puts [format "eco: clock pin %s over %.0f ps at TT, moved from %s to %s (%.1f ps predicted)" \
+                [get_full_name $pin] $clock_slew_aim [$old getName] [[$term getNet] getName] $error]
+        incr moved
+        continue
+      }
+    }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
       dict lappend drivers [get_full_name $cell] $pin
@@ -345,9 +479,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
             $name [get_property $cell ref_name] [llength $pins] $buffer $x $y]
     incr split
   }
-  puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, [dict size $drivers] drivers, $resized upsized, $split split"
-  incr clock_upsized [expr {$resized + $split}]
-  if {$resized + $split == 0} {
+  puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, $moved moved, [dict size $drivers] drivers, $resized upsized, $split split"
+  incr clock_upsized [expr {$moved + $resized + $split}]
+  if {$moved + $resized + $split == 0} {
     break
   }
 }
@@ -372,32 +506,6 @@ set port_aim    45.0
 set port_target 30.0
 set port_reach  30.0
 set port_cap    3
-
-# The clock gate above a net, or "free" for the ungated tree
-proc clock_domain {net} {
-  while {1} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return free
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return other
-    }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return other
-    }
-  }
-}
 
 proc port_register_names {} {
   # The test enables reach every scan flop, and the resets have no port
@@ -487,23 +595,11 @@ proc parent_net {term pin offsets reach dbu} {
 }
 
 proc balance_port_registers_routed {aim target reach cap} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set ports [port_register_names]
-  lassign [::clock_arrival::measure core_clk] name pins means
-  # Each free leaf net's register pins and their arrivals, in ps
-  set nets [dict create]
-  set at   [dict create]
-  dict for {pin corners} $pins {
-    set term [sta::sta_to_db_pin $pin]
-    set net  [$term getNet]
-    dict set at [$term getId] [dict map {corner time} $corners { expr {1e12 * ($time - [dict get $means $corner])} }]
-    dict lappend nets [$net getId] $term
-  }
-  set domain [dict create]
-  dict for {id terms} $nets {
-    dict set domain $id [clock_domain [[lindex $terms 0] getNet]]
-  }
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set ports  [port_register_names]
+  set leaves [core_clock_leaves]
+  lassign $leaves pins nets at domain
   set moved 0
   set taken [dict create]
   dict for {pin corners} $pins {
@@ -518,39 +614,10 @@ proc balance_port_registers_routed {aim target reach cap} {
     if {$worst <= $aim} {
       continue
     }
-    set own [[$term getNet] getId]
-    if {[dict get $domain $own] eq "other"} {
+    if {[dict get $domain [[$term getNet] getId]] eq "other"} {
       continue
     }
-    lassign [$term getAvgXY] found x y
-    set best  ""
-    set error $worst
-    dict for {id terms} $nets {
-      if {$id == $own || [dict get $domain $id] ne [dict get $domain $own] ||
-          ([dict exists $taken $id] && [dict get $taken $id] >= $cap)} {
-        continue
-      }
-      set near 0
-      set sums [dict create]
-      foreach other $terms {
-        lassign [$other getAvgXY] found ox oy
-        if {abs($ox - $x) + abs($oy - $y) <= $reach * $dbu} {
-          set near 1
-        }
-        dict for {corner offset} [dict get $at [$other getId]] { dict lappend sums $corner $offset }
-      }
-      if {!$near} {
-        continue
-      }
-      set predicted 0.0
-      dict for {corner values} $sums {
-        set predicted [expr {max($predicted, abs([tcl::mathop::+ {*}$values] / [llength $values]))}]
-      }
-      if {$predicted < $error} {
-        set best  $id
-        set error $predicted
-      }
-    }
+    lassign [nearest_mean_leaf $term $leaves $taken $reach $cap $worst] best error
     set new ""
     if {$best ne "" && $error <= $target && $error <= $worst - 10.0} {
       set new [[lindex [dict get $nets $best] 0] getNet]
@@ -569,14 +636,7 @@ proc balance_port_registers_routed {aim target reach cap} {
       dict incr taken p[$new getId]
       puts [format "eco: port register %s, its leaf driver passed by" [$inst getName]]
     }
-    set old [$term getNet]
-    foreach net [list $old $new] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    $term disconnect
-    $term connect $new
+    set old [move_clock_pin $term $new]
     if {$best ne ""} {
       dict incr taken $best
     }
