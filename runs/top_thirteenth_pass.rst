@@ -346,6 +346,64 @@ try's database, and ended with no marker and no antenna violation::
     eco: route try 3 (clearing markers), 7 rounds, markers after each: 361, 102, 93, 92, 92, 25, 0
 
 So both ECO rounds of P20 have routed clean and ``build/gnn_top/12_eco.odb``
-exists. The fill, the final stage, the GDS, the views and the top's
-sign-off run with ``--record`` were still to run, in the same ``make
-signoff``, when this record was written; they are not reported here.
+exists. The fill ended, and the session that ran this ``make signoff``
+ended inside the final stage, after it had written ``14_final.odb`` and
+the SPEF but before its reports. The next session removed the final
+stage's files and ran it again from ``13_fill.odb``
+(``build/gnn_top/reports/14_final_summary.txt``)::
+
+    setup WNS, slow corner              -68.8 ps
+    setup TNS, slow corner             -263.1 ps
+    hold WNS, typical corner            -18.0 ps
+    hold WNS, fast corner               -34.2 ps
+    hold TNS, fast corner              -757.8 ps
+    setup WNS into tiles, slow           16.1 ps
+    hold WNS into tiles, fast            59.0 ps
+
+The round's own estimate had been +8.7 ps of setup and at least 4.2 ps of
+hold. The worst setup path starts at ``u_sequencer/job_ready`` and ends at
+the job queue's read pointer, with the launch clock at 856.3 ps and the
+capture clock at 643.4 ps. The clock path gives the cause::
+
+    16   27.2   37.7  144.9  782.4 ^ clkbuf_leaf_14_clock_htree_tap_3_net_regs/Y (BUFx24_ASAP7_75t_R)
+     5    5.0   16.8   73.2  855.6 ^ clock_eco_1_124083/Y (BUFx24_ASAP7_75t_R)
+
+The round had upsized ``clkbuf_leaf_14_clock_htree_tap_3_net_regs`` from
+BUFx12 to BUFx24 and then put five of its registers (``job_ready``,
+``egress_idle_q``, ``close_wait_active``, ``close_transform`` and
+``bank_free_q``, at y = 115 to 123 um) behind a new BUFx24 placed halfway
+to them. The band centre has no free room: legalisation moved the upsized
+driver 8.1 um north, from y = 139.6 to 147.7 um, away from its registers
+(y = 132 to 136 um), and the new buffer 14.7 um south of the place at
+which the repair had timed it. At SS the leaf's registers came 72 ps after
+the mean and the five behind the new buffer 146 ps after it. The same
+five registers, late as captures, give the worst hold paths at FF
+(``close_bank`` to ``close_transform``, -34.2 ps, capture clock 559.9 ps
+against 394.5 ps). The other failing setup paths start at
+``last_node[7]`` on the same leaf. No sign-off was run on this database.
+
+8 Second ECO round with clock pins moved
+========================================
+
+Since ``3718659``, a register clock pin over the 55 ps slew aim at TT
+moves first to another leaf net behind the same clock gate, one that has a
+register within 15 um and whose registers' mean arrival lies within 30 ps
+of the clock's mean at every corner (at most three pins a net); only the
+drivers of pins that stay over the aim are upsized or split. On the first
+round's database, taken to the end of the clock pass by a copy of the
+stage run by hand at four threads, the pass moved eight of the nine pins
+(``job_ready`` and ``egress_idle_q`` to ``clknet_leaf_29``, three to
+``clknet_leaf_24``, three to ``clknet_leaf_11``; 10.2 to 14.1 ps from the
+mean predicted) and upsized and then split only
+``clkbuf_0_u_col5/write_clk`` for the port register
+``u_col5/write_out_data[14]``, as before. ``job_ready`` then read 732.8 ps
+at SS against 856.3 ps in the final stage above, and setup was met at the
+estimate before any repair.
+
+The second round was then run again with ``make build/gnn_top/12_eco.odb
+-o build/gnn_top/12_1_eco.odb``, which keeps the first round's database of
+``3b84678``. The change also applies to the first round, whose clock pass
+upsized one driver for three pins, so a rebuild from an empty folder
+redoes that round and need not give the same database. The round's
+result, the final stage and the sign-off runs follow below once they
+have ended.

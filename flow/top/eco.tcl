@@ -417,8 +417,27 @@ proc clock_slew_violators {limit} {
 # A driver already at its strongest size (P12: 20 pins over the aim
 # behind BUFx24 clock wires and trunks and the tiles' BUFx16f taps) gets a
 # buffer of its own size for the sinks over the aim, halfway between it
-# and their centroid.
-#
+# and their centroid. A driver that also feeds other clock cells gets a
+# BUFx12 for those sinks instead of a larger size, since a larger size
+# moves its whole branch: the first ECO round of P20 put the port register
+# u_col5/write_out_data[14] on the root net of its column's write clock,
+# the second upsized that root for it, and the column's write-out
+# registers then missed hold by up to 11.9 ps at FF after routing.
+proc feeds_clock_cells {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $load is_register_clock]} {
+      continue
+    }
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+      if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]] > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # A move comes first because a new or larger buffer needs room, and the
 # band centre has none: P20's second round upsized
 # clkbuf_leaf_14_clock_htree_tap_3_net_regs to BUFx24 and put five
@@ -465,7 +484,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
   dict for {name pins} $drivers {
     set cell   [dict get $cells $name]
     set master [stronger_master [get_property $cell ref_name]]
-    if {$master ne ""} {
+    set branch [feeds_clock_cells $cell]
+    if {$master ne "" && !$branch} {
       replace_cell $cell $master
       incr resized
       continue
@@ -473,10 +493,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set driver [get_pins -of_objects $cell -filter "direction == output"]
     lassign [halfway_to_loads $driver $pins] x y
     set buffer clock_eco_${pass}_$split
-    insert_buffer -load_pins $pins -buffer_cell [get_property $cell ref_name] -location [list $x $y] \
-      -buffer_name $buffer -net_name ${buffer}_net
-    puts [format "eco: clock driver %s (%s) at its strongest, %d sinks behind %s at (%.1f %.1f)" \
-            $name [get_property $cell ref_name] [llength $pins] $buffer $x $y]
+    insert_buffer -load_pins $pins -buffer_cell [expr {$branch ? "BUFx12_ASAP7_75t_R" : [get_property $cell ref_name]}] \
+      -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: clock driver %s (%s) %s, %d sinks behind %s at (%.1f %.1f)" \
+            $name [get_property $cell ref_name] [expr {$branch ? "feeds other clock cells" : "at its strongest"}] \
+            [llength $pins] $buffer $x $y]
     incr split
   }
   puts "eco: clock pass $pass, [llength $sinks] register clock pins over $clock_slew_aim ps at TT, $moved moved, [dict size $drivers] drivers, $resized upsized, $split split"
