@@ -370,12 +370,14 @@ Level           Run         Verdict
 ==============  ==========  ============================================================
 ``gnn_tile``    T9 to T16   SIGNOFF PASS. T16, the tile of run P20: 28 classes, setup
                             +12.8 ps, hold +8.6 ps.
-``gnn_top``     P20         No sign-off run yet. P20 lays out the RTL of ``5bba3ce``,
-                            which changes the push response around a core reset and
-                            lets jobs follow without a gap. Both its ECO rounds
-                            route clean since ``3b84678``; its final stages and
-                            sign-off run had not ended when this was written.
-``gnn_top``     P19         SIGNOFF OPEN, the latest complete top sign-off, of the RTL
+``gnn_top``     P20         SIGNOFF FAIL on two items, the RTL of ``5bba3ce``.
+                            Slack (setup and hold at every corner and mode),
+                            DRC, LVS, IR drop, grid, power and crossings pass.
+                            One pin is 6.2 ps over the 320 ps slew limit at SS
+                            (``wire14949/A``), and one of 567 port registers is
+                            64.8 ps from the mean at SS against 50 ps
+                            (``u_col5/write_out_data[14]``).
+``gnn_top``     P19         SIGNOFF OPEN, the last top sign-off of the RTL
                             before ``5bba3ce``, from one ``make signoff`` on an empty
                             folder. 28 classes pass, slack (setup +5.1 ps at SS, hold
                             +9.7 ps at FF) and clocks among them. The record class is

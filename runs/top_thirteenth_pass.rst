@@ -88,8 +88,23 @@ Time    Step
         stacks and routes again
 08:13   the third try ends with no marker after 7 rounds: ``12_eco.odb``
         is saved, and the fill, final, GDS, views and the top's sign-off
-        run follow in the same ``make signoff``; this record was written
-        while they ran
+        run follow in the same ``make signoff``; the session ends during
+        the final stage
+08:38   next session: the build folder is intact; the final stage runs
+        again (section 7) and reads setup -68.8 ps at SS and hold -34.2
+        ps at FF; its sign-off run is stopped in the views stage
+09:08   the second ECO round runs again at ``3718659`` (section 8)
+10:05   it routes clean; its final stage reads setup +1.1 ps and hold
+        -11.9 ps
+10:34   the second ECO round runs again at ``4f9483d``
+11:28   it routes clean (12 rounds of its second try)
+11:51   final stage: setup +1.8 ps at SS, hold +2.1 ps at FF
+12:26   the top's sign-off run and the own checks start beside the tile's
+        sign-off run; the machine's memory limit stops the top's sign-off
+        run (after gatesim) and the top's scan shift simulation
+12:34   the top's sign-off run starts again alone, with ``--record``;
+        ``SIGNOFF PASS gnn_tile: 28 passed``
+12:58   ``make check-scan`` again: ``SCAN SHIFT PASS`` at both levels
 ======  =================================================================
 
 The worst setup endpoints at the start of the first ECO round are the job
@@ -404,6 +419,109 @@ The second round was then run again with ``make build/gnn_top/12_eco.odb
 -o build/gnn_top/12_1_eco.odb``, which keeps the first round's database of
 ``3b84678``. The change also applies to the first round, whose clock pass
 upsized one driver for three pins, so a rebuild from an empty folder
-redoes that round and need not give the same database. The round's
-result, the final stage and the sign-off runs follow below once they
-have ended.
+redoes that round and need not give the same database.
+
+At ``3718659`` the round changed 32 cells (30 added, 2 resized) and 446
+nets, estimated setup +5.4 ps after its repair, and routed clean in its
+second try (the first stopped on DRT-1231 at the same scan-enable pin)::
+
+    eco: route try 2 (clearing pins), 17 rounds, markers after each: 3750, 902, 788, 480, 300, 214, 177, 164, 86, 69, 41, 16, 16, 1, 1, 1, 0
+
+The fill and final stages then read setup +1.1 ps at SS (TNS 0) and hold
+-11.9 ps at FF (TNS -99.3 ps), 14 endpoints under zero, every one a
+register of ``u_col5/write_out_data``, most on scan inputs. Their capture
+clock runs through the column's write-clock root,
+``clkbuf_0_u_col5/write_clk``, which the round had still upsized to
+BUFx24 for the one port register on its net
+(``u_col5/write_out_data[14]``, put there by the first round) and which
+legalisation had moved 8 um. At FF the next buffer down,
+``clkbuf_4_7_0_u_col5/write_clk``, now takes 91.7 ps, and the repair had
+timed the branch on the wires of the first round. Since ``4f9483d`` a
+clock driver that feeds other clock cells is never upsized: its far sinks
+go behind a BUFx12 of their own. On the first round's database the pass
+then moves the same eight pins and splits the root's one sink, with the
+root left at BUFx12.
+
+At ``4f9483d`` the round (again with ``-o`` on the first round's
+database) changed 22 cells (21 added, 1 resized) and 327 nets, put the
+root's sink behind ``clock_eco_0_0`` (placed 4.3 um from its aim), again
+estimated setup +5.4 ps, and routed clean in its second try::
+
+    eco: route try 2 (clearing pins), 12 rounds, markers after each: 3143, 659, 470, 219, 83, 29, 26, 26, 1, 1, 1, 0
+
+The final stage (``build/gnn_top/reports/14_final_summary.txt``)::
+
+    setup WNS, slow corner                1.8 ps
+    setup WNS, typical corner           121.2 ps
+    hold WNS, typical corner             10.7 ps
+    hold WNS, fast corner                 2.1 ps
+    setup WNS into tiles, slow           16.1 ps
+    hold WNS into tiles, fast            59.0 ps
+    cell area                          8738.4 um2
+
+The GDS, views and sign-off runs then ran with the commands of ``make
+signoff``, each ``make`` given ``-o build/gnn_top/12_1_eco.odb`` (the
+commands were typed in a script outside the repository, since make passes
+no ``-o`` to the make calls inside the ``signoff`` target).
+
+9 Sign-off of P20
+=================
+
+The own checks and both sign-off runs started at 12:26 beside each other,
+as ``make signoff`` runs them. The machine's memory (47 GB) ran out while
+the flat timing cases, the IR check and the top's scan shift simulation
+ran beside the top's sign-off run and the bad-input route of section 10:
+the kernel stopped the sign-off run's main process (8.9 GB) after its
+gatesim class and the Icarus build of the scan simulation. The top's
+sign-off run was started again alone at 12:34 (``signoff run
+signoff/gnn_top.toml -j 11 --record``), and ``make check-scan`` again
+once memory allowed: ``SCAN SHIFT PASS`` at both levels (the top's 308
+chains through the sixteen tiles, 118,230 flops, 791 s). Every other own
+check passed on its first run: SLVT share (tile 17.7%, top 11.9%),
+outline, channels (7.97 to 8.02 um), IR split (VDD 1.96%, VSS 2.18%),
+port budgets, scan exceptions, the four-state simulation and the eight
+flat timing cases (functional mode at SS setup +1.8 ps, at FF hold +2.1
+ps; shift mode at FF hold +9.6 ps).
+
+The tile's run ended ``SIGNOFF PASS gnn_tile: 28 passed`` again. The
+top's run passed slack (42 of 42 items), corners, parasitics, DRC, LVS,
+IR drop, grid, power, crossings, gate-level simulation, equivalence,
+bench, coverage, mutants, placement, the SDC classes and macros, and
+failed two classes on one item each::
+
+    FAIL  electrical   11 of 13 items passed, 2892 s
+            fail slew/func/SS: 1 pins over; worst wire14949/A 0.3262 ns (at most 0.32)
+    FAIL  clocks       15 of 16 items passed, 4394 s
+            fail port_skew/func/SS/core_clk: 0.064847 ns (at most 0.05), u_col5/write_out_data[14]$_DFF_P_/CLK at 0.7727, mean 0.7079; 1 of 567 port registers over
+
+``wire14949/A`` is the far end of a 173 um net from ``output1507``
+(BUFx12_ASAP7_75t_L at x = 326.7 um), which the second ECO round had
+upsized for this pin at the estimate. A trial stage run by hand through
+make (not kept) gave the driver its SLVT flavour, which has the same
+footprint and needs no new routing; the pin then read 321.8 ps, still
+over. The net needs a buffer near its middle.
+
+``u_col5/write_out_data[14]`` is the port register that the first ECO
+round moved onto its column's write-clock root (16.3 ps predicted), and
+whose clock pin the second round then put behind ``clock_eco_0_0`` to
+meet the 55 ps slew aim at TT. That buffer's delay makes it late. The
+project's clock report (``make top-clock``) had shown no port register
+over 30 ps at SS, TT or FF, because it counts the 536 core_clk registers
+on paths from and to the stream, AHB and interrupt ports, and sign-off
+counts 567; this register is among those that the report leaves out.
+Both misses are in ``signoff/pending``. A third ECO round that buffers the
+long net and gives the register a clock pin that meets the slew aim
+without a buffer of its own is the next work, with the clock report
+counting the same registers as sign-off.
+
+10 The ECO route's bad input
+============================
+
+``make eco-route-sessions-bad ECO_ROUTE_BAD_THREADS=3`` ran from 08:38
+beside the top's runs (at a lower priority). Its tries went as the stage
+intends: the first stopped on DRT-1231
+(``u_drain_buffer/g_bank[1].g_row[12].value[18]/D``), the second (pins
+cleared) ended at 3,168 and then 1,391 markers, the third (markers
+cleared) at 5,517 and then 769. It was stopped in its fourth and last try
+at 12:34, to free memory for the top's sign-off run, so the make target
+has still not been seen to print its FAIL line.

@@ -11,9 +11,9 @@ sequencer, the operand broadcast, two 256-bit streams and an AHB-Lite slave.
 The specification, the interface, the integration notes and the design review
 are in `doc/`.
 
-<img src="runs/top_routed_p19.png" alt="Routed top of run P19" width="720">
+<img src="runs/top_routed_p20.png" alt="Routed top of run P20" width="720">
 
-The routed top of run P19 (1,178.08 x 231.93 um): two rows of tiles, the
+The routed top of run P20 (1,178.08 x 231.93 um): two rows of tiles, the
 central band of SRAMs and column logic, the west strip in purple and the
 clock trunk's taps in cyan.
 
@@ -21,23 +21,23 @@ clock trunk's taps in cyan.
 RTL.** The RTL was changed at `5bba3ce` to mend two faults: a push that a
 core reset overtook was answered OKAY and lost, and jobs left idle cycles
 between them (run record *RTL changes after the freeze*, section 2). Run
-T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`. Run
-P20 lays out the top for the new RTL (run record *Top thirteenth pass to
-GDS (P20)*). Its detailed route ended at its round cap with 6 markers at
-the band centre. Its first ECO round's route used to stall (224 and 102
-markers). The cause was the router's own copy of the design, which kept
-wires that the stage had removed between tries in one session. Since
-`3b84678` each try runs in a session of its own, and a cell whose pins a
-marker puts against the grid's via stacks is moved first. The round now
-routes with no marker (section 6 of that record), and so does the second
-(section 7), in its third try after two flops were moved off the grid's
-via stacks. The fill, the final stage, the views and the top's sign-off
-run, with `--record`, were running in the same `make signoff` on P20's
-folder when this was written, and have no result here. The latest complete top sign-off is P19's, of the RTL
-before `5bba3ce`: `SIGNOFF OPEN gnn_top` with 28 classes passed and only
-the record class open, setup +5.1 ps at SS and hold +9.7 ps at FF
-(estimates, because the SRAMs have a typical-only view with a 10%
-derate).
+T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`,
+again in this session's runs. Run P20 lays out the top for the new RTL
+(run record *Top thirteenth pass to GDS (P20)*). Both of its ECO rounds
+route clean, and since `4f9483d` its second round no longer moves clock
+drivers into the full band centre (sections 7 and 8 of that record). Its
+final stage reads setup +1.8 ps at SS and hold +2.1 ps at FF. The top's
+sign-off run on that database, with `--record`, passes slack (42 of 42
+items), DRC, LVS, IR drop, grid, power and crossings, and misses on two
+items. Electrical finds one pin, `wire14949/A`, at 326.2 ps against the
+320 ps slew limit at SS, at the far end of a 173 um net. Clocks finds one
+of 567 port registers, `u_col5/write_out_data[14]`, 64.8 ps after the
+mean at SS, against 50 ps; the second ECO round put it behind a clock
+buffer of its own to meet the clock-pin slew aim. Both are listed in
+`signoff/pending`. A trial stage that gave its driver the SLVT flavour
+of the same footprint, which needs no new routing, left the pin at 321.8
+ps and was not kept; the net needs a buffer and an ECO route. Mending
+both in a third ECO round is the next work.
 
 ## Targets and results
 
@@ -59,22 +59,22 @@ record *Status history of the passes*.
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T16 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19, P20 |
 | Tile sign-off | SIGNOFF PASS | PASS, 28 classes (the lock class, not applicable before, now passes), setup +12.8 ps, hold +8.6 ps | T16, signed off again in the `make signoff` of `3b84678` |
-| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +5.1 ps at SS, hold +9.7 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P19 (RTL before `5bba3ce`) |
-| Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: -24.6 to +37.8 ps after the tree stage (over 30 ps); not measured against 30 ps after routing; sign-off's 50 ps check passes (16 of 16 items); 712.0 ps mean insertion at SS after the tree stage (711.5 ps routed in P17). P20 after its tree stage: -21.9 to -2.0 ps at SS, -11.7 to +4.3 ps at FF, none over 30 ps; routed not yet measured | P19, P20 |
-| Top electrical, DRC, LVS, grid, IR | clean | all pass | P19 (RTL before `5bba3ce`) |
-| Top sign-off | SIGNOFF PASS | P19, RTL before `5bba3ce`: OPEN, 28 passed, record open. P20, current RTL: running when this was written, no result (both ECO rounds routed clean) | P19, P20 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +7.0 ps, hold +21.2 ps; at FF hold +9.7 ps | P19 (RTL before `5bba3ce`) |
-| Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P19 |
-| SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P19 |
-| Static IR drop | 3% a rail across both levels | VDD 1.96%, VSS 2.17% | P19 |
-| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385, top 19 of 365 or 366 and one of 338; shift simulation passes | P17 |
+| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | slack class passes, 42 of 42 items (estimates, typical-only SRAM view); the final stage reads setup +1.8 ps at SS and hold +2.1 ps at FF | P20 |
+| Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: sign-off finds u_col5/write_out_data[14] at +64.8 ps at SS (over its own 50 ps), 1 of 567 port registers; the project's clock report counts 536 core_clk port registers, which leave that one out, at -20.8 to -7.1 ps at SS, -14.4 to -1.4 ps at TT and -11.3 to +2.1 ps at FF; 707.9 ps mean insertion at SS with 181.4 ps of skew over 7,061 registers | P20 |
+| Top electrical, DRC, LVS, grid, IR | clean | DRC, LVS, grid, IR and power pass; electrical MISSED on one pin, wire14949/A at 326.2 ps against 320 ps at SS | P20 |
+| Top sign-off | SIGNOFF PASS | P20, current RTL: FAIL on two items (one slew pin 6.2 ps over, one port register 14.8 ps over sign-off's 50 ps); every other class that reported passes. P19, RTL before `5bba3ce`: OPEN, 28 passed, record open | P20, P19 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +1.8 ps, hold +23.7 ps; at FF hold +2.1 ps; shift mode at FF hold +9.6 ps | P20 |
+| Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P20 |
+| SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P20 |
+| Static IR drop | 3% a rail across both levels | VDD 1.96%, VSS 2.18% (tile 0.73% and 0.79%, top 1.23% and 1.39%) | P20 |
+| Scan chains | at most 400 flops, one domain | tile 18 of 384 or 385; top 20 of 341 to 372 (11 of 371, 8 of 372, one of 341); shift simulation passes through all 308 chains (118,230 flops with the tiles) | P20 |
 
 | Run | Commit |
 |---|---|
 | T9 | RTL of `8c3ba84`, flow of `f978a49` |
 | T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
 | T15, P19 | `make signoff` at `a6204a0` from an empty build folder, with nothing done by hand |
-| T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts; `make top-eco` from P20's `11_route.odb` again with the ECO script of `14fb9b9` at a hold aim of 10 ps (before that commit made the aim a setting) and at 4 ps (`14fb9b9`); the first ECO round again at `3b84678` (`make build/gnn_top/12_1_eco.odb`, the route in sessions and the grid marker's cell moved), then `make signoff TOP_SIGNOFF_FLAGS=--record` on that folder at `3b84678` |
+| T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts; `make top-eco` from P20's `11_route.odb` again with the ECO script of `14fb9b9` at a hold aim of 10 ps (before that commit made the aim a setting) and at 4 ps (`14fb9b9`); the first ECO round again at `3b84678` (`make build/gnn_top/12_1_eco.odb`, the route in sessions and the grid marker's cell moved), then `make signoff TOP_SIGNOFF_FLAGS=--record` on that folder at `3b84678`; the second ECO round again at `3718659` and at `4f9483d` with `make build/gnn_top/12_eco.odb -o build/gnn_top/12_1_eco.odb` (the first round's database of `3b84678` kept), then at `4f9483d` the commands of `make signoff` with `--record` for the top, each `make` given the same `-o`, and the top's sign-off run started again alone after the first was stopped by the machine's memory limit; `make check-scan` again with `-o` after its top simulation was stopped the same way |
 | P18 | `make signoff` at `5fc37c0` from a copy of P17's folder (the tile from its ECO stage, the top from its placement); its stalled first ECO route continued by hand with the clearing of `0c59943`, the later stages with the Makefile's commands |
 
 ## Status
@@ -84,13 +84,12 @@ the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
 `5bba3ce`; the tile's sign-off, repeated on every rebuild (T16).
 
 Open, each in `signoff/pending` with its figure and cause: the top's
-closure and sign-off for the current RTL (both of P20's ECO rounds route
-clean since `3b84678`; the final stages and the top's sign-off run had
-not ended when this was written), whose sign-off run with `--record`
-writes the top's rows (P19 passed every class of the previous RTL's top but
-the record); one `make signoff` that gives SIGNOFF PASS at both levels; the
-specification's 30 ps bound on port registers, which sign-off does not
-check and no routed count has yet shown met; release 1.0.
+sign-off for the current RTL, which P20 misses on one slew pin and one
+port register's clock arrival; the specification's 30 ps bound on port
+registers, which the project's clock report meets on the registers that
+it counts but which leaves out the one that sign-off finds late; one
+`make signoff` that gives SIGNOFF PASS at both levels from an empty
+folder; release 1.0.
 
 Weaknesses:
 
@@ -116,14 +115,31 @@ Weaknesses:
 - The ECO stage counts a cell that a grid marker names but whose pins
   already keep clear as moved, by 0 um (`u_edges/word[13]` in P20's first
   round).
-- The second ECO round's last route try moves cells that a grid marker
-  names after the round's timing repair, so their new wires are first
-  timed by sign-off (P20's second round: two edge store flops, 6.1 and
-  9.3 um).
-- `make eco-route-sessions-bad`, the bad input of the ECO route's new stop
-  on markers, has been written but not yet seen to fail: its one run, at
-  one thread beside the top's route, was stopped after 80 minutes in its
-  first try's first round.
+- A route try that moves cells off the grid's via stacks does so after
+  the round's timing repair, so their new wires are first timed by the
+  final stage and sign-off (an earlier run of P20's second round moved two
+  edge store flops, 6.1 and 9.3 um; the run that was signed off moved
+  none).
+- The ECO round's timing repair sees new and moved cells at the places it
+  asks for, before legalisation. In the full band centre legalisation
+  moved an upsized clock driver 8.1 um and a new clock buffer 14.7 um in
+  one run of P20's second round, which cost 68.8 ps of setup. Since
+  `3718659` and `4f9483d` register clock pins move to nearby leaves first
+  and branch drivers are never upsized, but the one new clock buffer of
+  the signed-off run still landed 4.3 um from its aim, and nothing checks
+  such moves before routing.
+- The signed-off P20 database keeps the first ECO round of `3b84678`
+  (`make -o`). At the current commit that round's clock pass would move
+  three pins instead of upsizing their driver, so a rebuild from an empty
+  folder redoes it and has not been run.
+- P20's margins are thin: setup +1.8 ps at SS and hold +2.1 ps at FF in
+  the final stage and in flat timing.
+- `make eco-route-sessions-bad`, the bad input of the ECO route's stop on
+  markers, has not yet been seen to fail. Its run at three threads beside
+  the top's ECO rounds went through three tries as the stage intends
+  (DRT-1231, then 3,168 and 1,391 markers, then 5,517 and 769) and was
+  stopped in its fourth and last try after almost four hours, to free memory for
+  the top's sign-off run.
 - A tile rebuild repeats its figures to about a picosecond; the top's tree
   stage repeated exactly at eight threads (P17 to P19) and has not yet been
   repeated at twelve.
