@@ -134,9 +134,11 @@ P20  top    ECO 2, try 2       +8.7      --        --         --        1       
 P20  top    ECO 2, try 3       --        --        --         --        0       --          Top thirteenth pass (P20), 7
 P20  top    final (ECO 2)      -68.8     -263.1    -34.2      --        0       8,740.4     Top thirteenth pass (P20), 7
 P20  top    ECO 2, pins moved  +5.4      --        --         --        0       --          Top thirteenth pass (P20), 8
-P20  top    final (pins moved) +1.1      0         -11.9      --        0       8,739.6     Top thirteenth pass (P20), 8
+P20  top    final, pins moved  +1.1      0         -11.9      --        0       8,739.6     Top thirteenth pass (P20), 8
 P20  top    ECO 2, no root up  +5.4      --        --         --        0       --          Top thirteenth pass (P20), 8
 P20  top    final              +1.8      0         +2.1       --        0       8,738.4     Top thirteenth pass (P20), 8
+P20  top    sign-off           +1.8      0         +2.1       --        0       8,738.4     Top thirteenth pass (P20), 9
+T16  tile   sign-off again     +12.8     0         +8.6       0         0       5,252.2     Top thirteenth pass (P20), 9
 P21  top    placement (ideal)  +0.1      0         --         --        --      --          Top thirteenth pass (P20), 5
 P21  top    clock tree         -12.0     --        +9.2       --        --      --          Top thirteenth pass (P20), 5
 P21  top    groute repair      -215.4    -935.1    +14.5      0         --      --          Top thirteenth pass (P20), 5

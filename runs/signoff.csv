@@ -17,16 +17,20 @@ gnn_tile,timed_endpoints,28324
 gnn_tile,wire_length_um,150462
 gnn_top,bench_agg_edges_per_cycle,1
 gnn_top,bench_agg_stream_edges_per_cycle,0.89
-gnn_top,bench_cycles,8039
+gnn_top,bench_cycles,8035
 gnn_top,bench_egress_beats_per_cycle_backpressure,0.307
 gnn_top,bench_xform_macs_per_cycle,128
+gnn_top,cell_area_um2,8738.38
+gnn_top,core_area_um2,271707
+gnn_top,die_area_um2,273232
 gnn_top,excepted_endpoints,1772
 gnn_top,exceptions,14
-gnn_top,hold_slack_ns,0.009694
+gnn_top,hold_slack_ns,0.002068
 gnn_top,max_delays_ns,1
 gnn_top,multicycles,19
 gnn_top,period_ns,1
-gnn_top,power_mw,285.785
-gnn_top,setup_slack_ns,0.005116
-gnn_top,synth_cells,25334
-gnn_top,wire_length_um,1.53202e+06
+gnn_top,power_mw,286.077
+gnn_top,setup_slack_ns,0.001804
+gnn_top,synth_cells,25897
+gnn_top,timed_endpoints,43542
+gnn_top,wire_length_um,1.55577e+06

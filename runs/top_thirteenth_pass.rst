@@ -484,10 +484,19 @@ flat timing cases (functional mode at SS setup +1.8 ps, at FF hold +2.1
 ps; shift mode at FF hold +9.6 ps).
 
 The tile's run ended ``SIGNOFF PASS gnn_tile: 28 passed`` again. The
-top's run passed slack (42 of 42 items), corners, parasitics, DRC, LVS,
-IR drop, grid, power, crossings, gate-level simulation, equivalence,
-bench, coverage, mutants, placement, the SDC classes and macros, and
-failed two classes on one item each::
+top's run (85 minutes) ended::
+
+    figures: ... synth_cells=25897 die_area_um2=2.7323e+05 core_area_um2=2.7171e+05 cell_area_um2=8738.4 wire_length_um=1.5558e+06 power_mw=286.08 period_ns=1 setup_slack_ns=0.001804 hold_slack_ns=0.002068 timed_endpoints=43542 ...
+    SIGNOFF FAIL gnn_top (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+It passed slack (42 of 42 items), corners, parasitics, DRC, LVS, IR drop,
+grid, power, routing, crossings, gate-level simulation, equivalence,
+bench, coverage, mutants, placement, the SDC classes, macros, levels and
+goals. The record class wrote the 19 figures to ``runs/signoff.csv`` and
+failed only on its pending row ``gnn_top:record``, which the run had read
+at its start and which had been removed from ``signoff/pending`` while it
+ran (``nothing fails under the pending row gnn_top:record: remove the
+row``). The two other classes failed on one item each::
 
     FAIL  electrical   11 of 13 items passed, 2892 s
             fail slew/func/SS: 1 pins over; worst wire14949/A 0.3262 ns (at most 0.32)

@@ -22,14 +22,17 @@ RTL.** The RTL was changed at `5bba3ce` to mend two faults: a push that a
 core reset overtook was answered OKAY and lost, and jobs left idle cycles
 between them (run record *RTL changes after the freeze*, section 2). Run
 T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`,
-again in this session's runs. Run P20 lays out the top for the new RTL
+again at `4f9483d`. Run P20 lays out the top for the new RTL
 (run record *Top thirteenth pass to GDS (P20)*). Both of its ECO rounds
-route clean, and since `4f9483d` its second round no longer moves clock
-drivers into the full band centre (sections 7 and 8 of that record). Its
+route clean. Since `4f9483d` the second round moves register clock pins
+to nearby leaves before it resizes or adds a clock buffer, and never
+upsizes a branch driver (sections 7 and 8 of that record). Its
 final stage reads setup +1.8 ps at SS and hold +2.1 ps at FF. The top's
-sign-off run on that database, with `--record`, passes slack (42 of 42
-items), DRC, LVS, IR drop, grid, power and crossings, and misses on two
-items. Electrical finds one pin, `wire14949/A`, at 326.2 ps against the
+sign-off run on that database, with `--record`, ends `SIGNOFF FAIL
+gnn_top` with 27 classes passed, among them slack (42 of 42 items), DRC,
+LVS, IR drop, grid, power, routing and crossings. The record class failed
+only on its pending row, which this run made stale and which was removed
+after the run had read it. The design misses on two items. Electrical finds one pin, `wire14949/A`, at 326.2 ps against the
 320 ps slew limit at SS, at the far end of a 173 um net. Clocks finds one
 of 567 port registers, `u_col5/write_out_data[14]`, 64.8 ps after the
 mean at SS, against 50 ps; the second ECO round put it behind a clock
@@ -55,14 +58,14 @@ record *Status history of the passes*.
 | Jobs back to back (`job_gaps`) | no idle cycle between jobs but G3 after a transform | none in the test's four boundaries, G3 exactly (8 cycles); see weaknesses for the cases that keep five | `job_gaps` |
 | Push around a core reset (`push_reset`) | no port accepts a transfer while the logic behind it is in reset | ERROR for every push written after the fall, 36 trials | `push_reset` |
 | Tile cells | estimate 26,000, ceiling 52,000 | 27,503 synthesised | T9 |
-| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,334 synthesised, 81% over the estimate | P17 |
+| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,897 synthesised, 85% over the estimate | P20 |
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T16 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19, P20 |
-| Tile sign-off | SIGNOFF PASS | PASS, 28 classes (the lock class, not applicable before, now passes), setup +12.8 ps, hold +8.6 ps | T16, signed off again in the `make signoff` of `3b84678` |
-| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | slack class passes, 42 of 42 items (estimates, typical-only SRAM view); the final stage reads setup +1.8 ps at SS and hold +2.1 ps at FF | P20 |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 classes (the lock class, not applicable before, now passes), setup +12.8 ps, hold +8.6 ps | T16, signed off again in the `make signoff` of `3b84678` and with its commands at `4f9483d` |
+| Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +1.8 ps at SS, hold +2.1 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P20 |
 | Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: sign-off finds u_col5/write_out_data[14] at +64.8 ps at SS (over its own 50 ps), 1 of 567 port registers; the project's clock report counts 536 core_clk port registers, which leave that one out, at -20.8 to -7.1 ps at SS, -14.4 to -1.4 ps at TT and -11.3 to +2.1 ps at FF; 707.9 ps mean insertion at SS with 181.4 ps of skew over 7,061 registers | P20 |
 | Top electrical, DRC, LVS, grid, IR | clean | DRC, LVS, grid, IR and power pass; electrical MISSED on one pin, wire14949/A at 326.2 ps against 320 ps at SS | P20 |
-| Top sign-off | SIGNOFF PASS | P20, current RTL: FAIL on two items (one slew pin 6.2 ps over, one port register 14.8 ps over sign-off's 50 ps); every other class that reported passes. P19, RTL before `5bba3ce`: OPEN, 28 passed, record open | P20, P19 |
+| Top sign-off | SIGNOFF PASS | P20, current RTL: `SIGNOFF FAIL gnn_top`, 27 passed; failed clocks (one port register 14.8 ps over sign-off's 50 ps), electrical (one slew pin 6.2 ps over) and record (only on a pending row that the run had read before it was removed; the 19 figures were written); setup +1.8 ps, hold +2.1 ps. P19, RTL before `5bba3ce`: OPEN, 28 passed, record open | P20, P19 |
 | Flat timing across the hierarchy | met in both modes at SS and FF | estimates (typical-only SRAM view): all eight cases pass; functional mode at SS setup +1.8 ps, hold +23.7 ps; at FF hold +2.1 ps; shift mode at FF hold +9.6 ps | P20 |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um between tiles, 6.98 to 8.18 um from a tile to the band | P20 |
 | SLVT share | at most 35% at each level | tile 17.7%, top 11.9% | P20 |
