@@ -121,7 +121,7 @@ Weaknesses:
 - A route try that moves cells off the grid's via stacks does so after
   the round's timing repair, so their new wires are first timed by the
   final stage and sign-off (an earlier run of P20's second round moved two
-  edge store flops, 6.1 and 9.3 um; the run that was signed off moved
+  edge store flops, 6.1 and 9.3 um; P20's final run moved
   none).
 - The ECO round's timing repair sees new and moved cells at the places it
   asks for, before legalisation. In the full band centre legalisation
@@ -129,9 +129,9 @@ Weaknesses:
   one run of P20's second round, which cost 68.8 ps of setup. Since
   `3718659` and `4f9483d` register clock pins move to nearby leaves first
   and branch drivers are never upsized, but the one new clock buffer of
-  the signed-off run still landed 4.3 um from its aim, and nothing checks
-  such moves before routing.
-- The signed-off P20 database keeps the first ECO round of `3b84678`
+  P20's final run still landed 4.3 um from its aim, its register is 64.8
+  ps late at SS, and nothing checks such moves before routing.
+- P20's final database keeps the first ECO round of `3b84678`
   (`make -o`). At the current commit that round's clock pass would move
   three pins instead of upsizing their driver, so a rebuild from an empty
   folder redoes it and has not been run.
