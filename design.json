@@ -77,7 +77,7 @@
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=soft_reset",
-   "+test=push_reset,job_gaps"
+   "+test=push_reset,job_gaps,transform_same_half,transform_closing_node,transform_held_edge"
   ]
  },
  "spec": "doc/specification.rst",

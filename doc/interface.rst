@@ -451,7 +451,5 @@ Fabric reset during soft reset  The request is withdrawn, the core flushes
                                 for the fabric reset instead, and SOFT_RESET
                                 reads 0 after the reset.
 Transform, then aggregation     The sequencer holds the first edge until G3
-                                holds. Jobs otherwise follow without a gap,
-                                with the exceptions of the Sfax-GNN
-                                specification, section 5.3.
+                                holds. Jobs otherwise follow without a gap.
 ==============================  ==============================================

@@ -330,11 +330,15 @@ Jobs of either pass follow each other without a gap, except that an aggregation
 job after a transform job keeps the spacing of guarantee G3 (Sfax-GNN interface,
 section 7). A job starts while the job ahead still launches its last inputs, and
 never on a half that the job ahead releases. A transform job behind an
-aggregation job fetches its first activations while the aggregation launches its
-last edges, which needs the other feature half. On the same feature half, when
-its first node closes a block, or when G1 or a busy bank holds the aggregation's
-last edge past the fetch, the transform starts after that edge, and its first
-input reaches the tiles five cycles later.
+aggregation job fetches up to six inputs ahead into a launch queue at the band
+centre, and its first input is launched in the cycle after the aggregation's
+last edge, also when G1 or a busy bank holds that edge, unless the transform job
+started fewer than five cycles before it. On the aggregation's
+own feature half only inputs 0 to 4 are fetched early, because the aggregation
+reads every SRAM of that half in every cycle. Column 0 keeps a copy of bytes 0
+to 4 of row 0 of each feature half, written with the row, and these inputs are
+taken from it. A transform holds the closing input of a block, not the block's
+first input, until the drain bank that the close names has been read out (G2).
 
 5.4 Completion points
 ---------------------

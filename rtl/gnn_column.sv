@@ -91,6 +91,10 @@ module gnn_column
   localparam int PAIR          = COLUMN / 2;
   localparam int REQUEST_DELAY = 3 - PAIR;
 
+  // The sequencer's transform delay: a transform fetches this many inputs of
+  // row 0 while an aggregation still reads the same half
+  localparam int EARLY_BYTES   = 5;
+
   // --------------------------------------------------------------------------
   // Local reset, also the tile reset
   // --------------------------------------------------------------------------
@@ -110,6 +114,8 @@ module gnn_column
   logic                issue_clk;
   logic                feature_read_q;
   logic                activation_read_q;
+  logic                activation_copy;
+  logic                activation_copy_q;
   logic [1:0]          activation_on_half;
   logic                weight_read_q;
   logic                valid_q;
@@ -133,6 +139,8 @@ module gnn_column
   logic [7:0]          scalar_q;
 
   assign activation_this_column = issue_activation_read && issue_activation_column == 3'(COLUMN);
+  assign activation_copy        = COLUMN == 0 && activation_this_column && issue_activation_row == 8'd0
+                                  && issue_activation_byte < 4'(EARLY_BYTES);
   assign issue_any              = issue_feature_read || activation_this_column || issue_weight_read
                                   || issue_valid;
 
@@ -140,14 +148,16 @@ module gnn_column
     if (!local_rst_n) begin
       feature_read_q     <= 1'b0;
       activation_read_q  <= 1'b0;
+      activation_copy_q  <= 1'b0;
       activation_on_half <= '0;
       weight_read_q     <= 1'b0;
       valid_q           <= 1'b0;
     end else begin
       feature_read_q     <= issue_feature_read;
-      activation_read_q  <= activation_this_column;
-      activation_on_half <= {activation_this_column && issue_activation_half,
-                             activation_this_column && !issue_activation_half};
+      activation_read_q  <= activation_this_column && !activation_copy;
+      activation_copy_q  <= activation_copy;
+      activation_on_half <= {activation_this_column && !activation_copy && issue_activation_half,
+                             activation_this_column && !activation_copy && !issue_activation_half};
       weight_read_q     <= issue_weight_read;
       valid_q           <= issue_valid;
     end
@@ -346,8 +356,48 @@ module gnn_column
     end
   end
 
+  // Copy of the first bytes of row 0 of each feature half, written with the
+  // row, so that a transform's first inputs need no read of a half that an
+  // aggregation still reads
+  logic [7:0] copy_byte;
+
+  if (COLUMN == 0) begin : g_copy
+    logic [1:0]                    copy_load;
+    logic [1:0]                    copy_clk;
+    logic [1:0][8*EARLY_BYTES-1:0] copy;
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign copy_load[h] = ram_write[h] && write_out_row == 8'd0;
+
+      gnn_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (copy_load[h]),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk[h])
+      );
+
+      logic [8*EARLY_BYTES-1:0] stored;
+
+      always_ff @(posedge copy_clk[h]) begin
+        stored <= write_out_data[8*EARLY_BYTES-1:0];
+      end
+
+      assign copy[h] = stored;
+    end
+
+    logic [8*EARLY_BYTES-1:0] copy_half;
+
+    assign copy_half = activation_half_q ? copy[1] : copy[0];
+
+    always_ff @(posedge clk) begin
+      copy_byte <= activation_copy_q ? copy_half[8*activation_byte_q +: 8] : 8'd0;
+    end
+  end else begin : g_no_copy
+    assign copy_byte = 8'd0;
+  end
+
   always_ff @(posedge clk) begin
-    activation_value <= activation_byte;
+    activation_value <= activation_byte | copy_byte;
   end
 
   // --------------------------------------------------------------------------
@@ -420,6 +470,7 @@ module gnn_column
   always_ff @(posedge clk) begin
     if (check_rst_n && local_rst_n) begin
       buffer_read_write_same_cycle : assert ((ram_read & ram_write) == 4'b0000);
+      feature_read_one_address     : assert (!(feature_read_q && activation_on_half[feature_half_q]));
     end
   end
 

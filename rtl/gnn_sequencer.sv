@@ -88,6 +88,7 @@ module gnn_sequencer
   localparam logic [5:0] CLOSE_SPACING_TRANSFORM = 6'(ACC_ROWS + 17);
   localparam logic [3:0] EMPTY_GAP           = 4'd8;
   localparam int         TRANSFORM_DELAY         = 5;
+  localparam int         LAUNCH_DEPTH            = TRANSFORM_DELAY + 1;
 
   // --------------------------------------------------------------------------
   // Job slot
@@ -295,7 +296,7 @@ module gnn_sequencer
   end
 
   // --------------------------------------------------------------------------
-  // Transform: activation issue and delay line
+  // Transform: activation issue, delay line and launch queue
   // --------------------------------------------------------------------------
   // The activation byte reaches the centre four cycles after its feature
   // read is issued, so the weight row and tile control of the same input
@@ -324,24 +325,24 @@ module gnn_sequencer
   delay_entry_t           delay_entry [TRANSFORM_DELAY];
   delay_entry_t           issue_entry;
   delay_entry_t           launch_entry;
+  logic [7:0]             launch_activation;
+  logic                   launch_valid;
   logic                   launch_transform;
 
-  // A transform behind an aggregation on the other feature half issues its
-  // first inputs while the aggregation launches its last edges. Should the
-  // aggregation still launch when the transform's first input leaves the
-  // delay line, the transform is squashed and starts again after it. Its
-  // first node must not close a block, because the bank check of a closing
-  // node would see the aggregation's bank.
-  logic overlap_issue;
-  logic overlap_blocked;
-  logic squash_transform;
+  // A transform behind an aggregation fetches its first inputs while the
+  // aggregation still launches, and they wait in the launch queue until the
+  // aggregation's last edge has left. On the aggregation's own feature half
+  // only the first TRANSFORM_DELAY inputs are fetched early: column 0 holds a
+  // copy of those bytes of row 0, so they need no SRAM read.
+  logic [2:0] pending_inputs;
+  logic       fetch_blocked;
 
   assign closing_node    = node_row == ROW_BITS'(ACC_ROWS - 1) || node == last_node;
-  assign overlap_issue   = aggregation_active && !overlap_blocked
-                           && issuing_feature_half != job.feature_half && node == 8'd0 && !closing_node
-                           && (input_index != 7'd0 || !edges_pending || edges_left <= 12'd3);
-  assign transform_issue = transform_issuing && (transform_active || overlap_issue)
-                           && (input_index != 7'd0 || !closing_node || !bank_busy[close_bank_next]);
+  assign fetch_blocked   = aggregation_active && issuing_feature_half == job.feature_half
+                           && !(node == 8'd0 && input_index < 7'(TRANSFORM_DELAY));
+  assign transform_issue = transform_issuing && (transform_active || aggregation_active)
+                           && 32'(pending_inputs) < LAUNCH_DEPTH && !fetch_blocked
+                           && !(issue_entry.close && bank_busy[close_bank_next]);
 
   assign issue_entry.index      = input_index;
   assign issue_entry.first      = input_index == 7'd0;
@@ -351,15 +352,11 @@ module gnn_sequencer
   assign issue_entry.bank       = close_bank_next;
   assign issue_entry.final_node = node == last_node;
 
-  assign squash_transform = delay_valid[TRANSFORM_DELAY-1] && aggregation_active;
-  assign launch_transform = delay_valid[TRANSFORM_DELAY-1] && !aggregation_active;
-  assign launch_entry     = delay_entry[TRANSFORM_DELAY-1];
-
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= squash_transform ? '0 : {delay_valid[TRANSFORM_DELAY-2:0], transform_issue};
+      delay_valid <= {delay_valid[TRANSFORM_DELAY-2:0], transform_issue};
     end
   end
 
@@ -367,6 +364,55 @@ module gnn_sequencer
     delay_entry[0] <= issue_entry;
     for (int d = 1; d < TRANSFORM_DELAY; d++) begin
       delay_entry[d] <= delay_entry[d-1];
+    end
+  end
+
+  // Launch queue, head in entry 0. An input leaves the delay line straight
+  // to launch when the queue is empty.
+  logic [2:0]   queue_count;
+  logic         queue_empty;
+  logic         queue_push;
+  logic         queue_pop;
+  logic         queue_clk;
+  delay_entry_t queue_entry      [LAUNCH_DEPTH];
+  logic [7:0]   queue_activation [LAUNCH_DEPTH];
+
+  assign queue_empty       = queue_count == 3'd0;
+  assign launch_valid      = !queue_empty || delay_valid[TRANSFORM_DELAY-1];
+  assign launch_entry      = queue_empty ? delay_entry[TRANSFORM_DELAY-1] : queue_entry[0];
+  assign launch_activation = queue_empty ? centre_activation : queue_activation[0];
+  assign launch_transform  = launch_valid && !aggregation_active;
+  assign queue_push        = delay_valid[TRANSFORM_DELAY-1] && !(queue_empty && launch_transform);
+  assign queue_pop         = launch_transform && !queue_empty;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      pending_inputs <= '0;
+      queue_count    <= '0;
+    end else begin
+      pending_inputs <= pending_inputs + 3'(transform_issue) - 3'(launch_transform);
+      queue_count    <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  gnn_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push || queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  // A popping queue shifts up by one, and a pushed input lands behind the
+  // last entry that stays
+  always_ff @(posedge queue_clk) begin
+    for (int q = 0; q < LAUNCH_DEPTH; q++) begin
+      if (queue_push && q == 32'(queue_count) - 32'(queue_pop)) begin
+        queue_entry[q]      <= delay_entry[TRANSFORM_DELAY-1];
+        queue_activation[q] <= centre_activation;
+      end else if (queue_pop && q < LAUNCH_DEPTH - 1) begin
+        queue_entry[q]      <= queue_entry[q+1];
+        queue_activation[q] <= queue_activation[q+1];
+      end
     end
   end
 
@@ -429,7 +475,6 @@ module gnn_sequencer
       transform_active   <= 1'b0;
       transform_issuing  <= 1'b0;
       front_valid        <= 1'b0;
-      overlap_blocked    <= 1'b0;
       holdoff            <= '0;
       release_wait       <= '0;
       spacing_wait       <= '0;
@@ -468,12 +513,6 @@ module gnn_sequencer
         front_valid <= 1'b1;
       end else if (job_switch) begin
         front_valid <= 1'b0;
-      end
-
-      if (squash_transform) begin
-        overlap_blocked <= 1'b1;
-      end else if (job_switch) begin
-        overlap_blocked <= 1'b0;
       end
 
       if (job_switch) begin
@@ -562,7 +601,7 @@ module gnn_sequencer
     if (start_transform) begin
       last_node <= slot_count > 12'd255 ? 8'd255 : 8'(slot_count - 12'd1);
     end
-    if (start_transform || squash_transform) begin
+    if (start_transform) begin
       node        <= '0;
       input_index <= '0;
       node_row    <= '0;
@@ -625,7 +664,7 @@ module gnn_sequencer
   assign issue_bank              = job.transform ? launch_entry.bank : close_bank_next;
   assign issue_shift             = job.shift;
   assign issue_relu              = job.relu;
-  assign issue_scalar            = job.transform ? centre_activation : current_word[15:8];
+  assign issue_scalar            = job.transform ? launch_activation : current_word[15:8];
 
   assign busy = slot_valid || front_valid || aggregation_active || transform_active
                 || bank_busy != 2'b00 || current_valid;
@@ -665,6 +704,7 @@ module gnn_sequencer
       transform_to_aggregation_g3 : assert (!(issue_valid && !issue_xform) || since_transform >= 4'd7);
       skid_single_entry           : assert (!(skid_valid && inflight));
       launch_one_pass             : assert (!(launch_transform && launch_aggregation));
+      launch_queue_bound          : assert (!(queue_push && !queue_pop && 32'(queue_count) == LAUNCH_DEPTH));
     end
   end
 

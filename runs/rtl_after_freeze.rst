@@ -113,3 +113,72 @@ Not covered: a reset edge inside the synchroniser's sampling window, which
 zero-delay simulation cannot model (either response is allowed there), and
 the assertion misses a reset that falls in the first half of a core cycle.
 No run showed a push written before the fall completing after the reset.
+
+3 Transform start behind an aggregation
+=======================================
+
+A transform job behind an aggregation job left idle cycles at the tile
+inputs in three cases, timed at the result port from the first beat of the
+aggregation's last block to the first beat of a 128-edge aggregation block
+behind the transform (the transform's inputs, the G3 spacing of 8 and 127
+more edges when nothing is idle):
+
+* On the aggregation's own feature half, the transform fetched its first
+  activation only after the aggregation's last edge, since the aggregation
+  reads every SRAM of that half in every cycle, and its first input then
+  passed the five-stage delay line.
+* When its first node closed a block, the early fetch was barred, and the
+  first input also waited for the drain bank that the node's close would
+  name, which the egress was still reading.
+* When G1 held the aggregation's last edge after the early fetch, the
+  fetched inputs were squashed and fetched again after that edge.
+
+The sequencer now passes the delay line's output through a launch queue of
+six entries at the band centre. A transform fetches up to six inputs ahead
+while the aggregation still launches, and launches them from the cycle
+after its last edge. On the aggregation's own half it fetches only inputs
+0 to 4 early. Column 0 keeps a copy of bytes 0 to 4 of row 0 of each
+feature half, written with the row, and serves those inputs without an
+SRAM read, so the aggregation's reads and the transform's never meet on
+one SRAM. A closing input, not a node's first, now waits for its drain
+bank, which G2 needs only by the close. The column checks that no SRAM is
+read for both passes in one cycle (``feature_read_one_address``), and the
+sequencer that the queue never overflows (``launch_queue_bound``).
+
+===========================  ==============  ======  =====
+Case                         Before          After   Aim
+===========================  ==============  ======  =====
+``transform_same_half``      2,188           2,183   2,183
+``transform_closing_node``   303             263     263
+``transform_held_edge``      422             417     417
+===========================  ==============  ======  =====
+
+``transform_held_edge`` times from the block before the aggregation's
+short last block and adds the 26 cycles of G1 (blocks of 64, 64, 124 and 4
+edges), because the short block's own first beat waits for the egress.
+Its final edge waited 22 cycles for G1 alone, read with a probe in a
+scratch build outside the tree. Each case was run on a copy of the RTL
+before the change, where it fails by the figures above, and after it.
+
+The top's synthesised netlist grows from 25,897 to 27,121 cells, of the
+28,000 that the specification allows: the queue adds 144 flops to
+``u_sequencer`` and the copy 89 to ``u_col0``.
+
+Checks run on the change:
+
+===============================================  ==============================
+Check                                            Result
+===============================================  ==============================
+``signoff run --only                             5 of 5 classes pass: bench 16
+lock,design,bench,coverage,mutants``             of 16 items, coverage 3 of 3,
+                                                 mutants 29 of 30 (the known
+                                                 survivor in ``gnn_tile``) and
+                                                 20 of 20
+``make xprop``                                   passes, and fails on ``+bad``
+``make cases-check``, model tests                pass (21 model tests)
+===============================================  ==============================
+
+Not covered: the exact hold of ``transform_held_edge`` rests on the RTL
+releasing a close exactly when G1 allows it, while the interface states G1
+as a lower bound, so an RTL that held the close longer without an idle
+cycle after it would fail that case.

@@ -1189,12 +1189,92 @@ def case_job_gaps():
 
 
 # ----------------------------------------------------------------------------
+# Transform behind an aggregation
+# ----------------------------------------------------------------------------
+
+# The boundary is timed there and back, from the first result beat of the
+# aggregation's last block to the first result beat of a single block of
+# aggregation behind the transform. The span is the transform's inputs, the
+# G3 spacing and the later block's edges after its first, whatever the drain
+# latencies of the two passes are. Every idle cycle at the tile inputs
+# between the jobs adds to it.
+XFORM_NODE_CYCLES  = 128
+RETURN_BLOCK_EDGES = 128
+
+# A last block shorter than the close spacing of guarantee G1 closes that
+# spacing after the block before. Its result beats then wait in the egress
+# behind that block's, so the span starts at the block before and counts the
+# spacing as well.
+CLOSE_SPACING = ACC_ROWS + 10
+
+
+def transform_behind_aggregation(name, seed, first_half, nodes, tag, block_sizes=(64,) * 4):
+    c = Case(name, seed=seed, watchdog=20000, phase_permille=0)
+    rng = c.rng
+
+    first_features  = random_rows(rng, 256)
+    second_features = random_rows(rng, 256)
+    weights         = random_rows(rng, 256)
+    first_edges     = random_edges(rng, 256, 256, block_sizes=list(block_sizes))
+    return_edges    = random_edges(rng, RETURN_BLOCK_EDGES, 256, block_sizes=[RETURN_BLOCK_EDGES])
+
+    # EA is filled by edge beats in every 33rd beat of FA
+    c.op(OP_INGRESS_LIMIT, 1 << 20)
+    c.fill(FA, 1, 0, rows=first_features, edges=first_edges, period=32)
+    c.fill(FB, 1, 0, rows=second_features)
+    c.fill(WA, 1, 0, rows=weights)
+    c.pop()
+
+    c.job(0, first_half, 256, shift=9, keep=1, tag=tag, edges=first_edges)
+    c.job(1, FA, nodes, shift=10, tag=tag + 1, weight_half=0, matrix=0)
+    c.fill(EDGES, 1, edges=return_edges)
+    c.job(0, FB, RETURN_BLOCK_EDGES, shift=9, tag=tag + 2, edges=return_edges)
+    c.pop()
+    c.close_segment()
+    c.op(OP_WAIT_RESULTS, len(c.expected))
+
+    # Aggregation blocks, the transform's blocks and the return block
+    xform_blocks = -(-nodes // ACC_ROWS)
+    assert len(c.expected) == (len(block_sizes) + xform_blocks + 1) * BEATS_PER_BLOCK
+    timed_block = len(block_sizes) - 1
+    span        = nodes * XFORM_NODE_CYCLES + XFORM_TO_EDGE + RETURN_BLOCK_EDGES - 1
+    if block_sizes[-1] < CLOSE_SPACING:
+        timed_block -= 1
+        span        += CLOSE_SPACING
+    first_beat  = timed_block * BEATS_PER_BLOCK
+    return_beat = len(c.expected) - BEATS_PER_BLOCK
+    c.op(OP_BLOCK_GAP, first_beat, return_beat, span)
+    c.finish()
+    return c
+
+
+# The transform reads the half that the aggregation has just read
+def case_transform_same_half():
+    return transform_behind_aggregation("transform_same_half", seed=1414, first_half=FA, nodes=ACC_ROWS,
+                                        tag=0xD1)
+
+
+# The transform's only node closes its block
+def case_transform_closing_node():
+    return transform_behind_aggregation("transform_closing_node", seed=1515, first_half=FB, nodes=1,
+                                        tag=0xD5)
+
+
+# The aggregation's final edge waits for G1. The block before is long, so
+# that its drain bank is free by then and G2 holds nothing.
+def case_transform_held_edge():
+    return transform_behind_aggregation("transform_held_edge", seed=1616, first_half=FB, nodes=2,
+                                        tag=0xD9, block_sizes=(64, 64, 124, 4))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 CASES = [case_workload, case_backpressure, case_drain_limits, case_same_row, case_short_block,
          case_edge_fill, case_pass_switch, case_ahb_errors, case_core_reset, case_fabric_reset,
-         case_soft_reset, case_push_reset, case_job_gaps]
+         case_soft_reset, case_push_reset, case_job_gaps, case_transform_same_half,
+         case_transform_closing_node, case_transform_held_edge]
 
 
 def main():

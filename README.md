@@ -54,11 +54,11 @@ record *Status history of the passes*.
 | Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | `workload` |
 | Back-to-back aggregation (`agg_stream_edges_per_cycle`) | none (0.889 planned) | 0.890 | `workload` |
 | Egress under back-pressure (`egress_beats_per_cycle_backpressure`) | none (checked 0.300 to 0.500) | 0.307 | `backpressure` |
-| Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); 29 of 30 / 20 of 20, survivor proved equivalent; 100% / 100% | `make bench`, `make mutants` at `5bba3ce` |
-| Jobs back to back (`job_gaps`) | no idle cycle between jobs but G3 after a transform | none in the test's four boundaries, G3 exactly (8 cycles); see weaknesses for the cases that keep five | `job_gaps` |
+| Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); 29 of 30 / 20 of 20, survivor proved equivalent; coverage 3 of 3 items | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of this commit |
+| Jobs back to back (`job_gaps`, `transform_same_half`, `transform_closing_node`, `transform_held_edge`) | no idle cycle between jobs but G3 after a transform | none in the tests' boundaries, G3 exactly (8 cycles); a transform behind an aggregation on the same half 2,183 cycles, behind a closing first node 263, behind a last edge held by G1 417, each its aim | the same run |
 | Push around a core reset (`push_reset`) | no port accepts a transfer while the logic behind it is in reset | ERROR for every push written after the fall, 36 trials | `push_reset` |
 | Tile cells | estimate 26,000, ceiling 52,000 | 27,503 synthesised | T9 |
-| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 25,897 synthesised, 85% over the estimate | P20 |
+| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 27,121 synthesised, 94% over the estimate (P20, RTL of `5bba3ce`: 25,897) | synthesis of the current RTL |
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T16 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19, P20 |
 | Tile sign-off | SIGNOFF PASS | PASS, 28 classes (the lock class, not applicable before, now passes), setup +12.8 ps, hold +8.6 ps | T16, signed off again in the `make signoff` of `3b84678` and with its commands at `4f9483d` |
@@ -83,8 +83,10 @@ record *Status history of the passes*.
 ## Status
 
 Closed: the specification, model, RTL (frozen at `86b2b87`, changed after
-the freeze at `8c3ba84` and `5bba3ce`), testbench, mutants and coverage at
-`5bba3ce`; the tile's sign-off, repeated on every rebuild (T16).
+the freeze at `8c3ba84`, `5bba3ce` and for the transform's start behind an
+aggregation, run record *RTL changes after the freeze*, section 3),
+testbench, mutants and coverage on the current RTL; the tile's sign-off,
+repeated on every rebuild (T16).
 
 Open, each in `signoff/pending` with its figure and cause: the top's
 sign-off for the current RTL, which P20 misses on one slew pin and one
@@ -96,15 +98,18 @@ folder; release 1.0.
 
 Weaknesses:
 
-- A transform job behind an aggregation job starts five cycles late at the
-  tile inputs when it uses the same feature half, when its first node
-  closes a block, or when G1 or a busy bank holds the aggregation's last
-  edge (specification, section 5.3). `job_gaps` covers only the case
-  without such a gap.
 - The bound of 16 `fabric_clk` cycles on the queue flush after a reset
   holds only while `fabric_clk` runs at half the core clock or below; at
   equal frequency a push waited 18.9 to 19.7 cycles in a trial outside the
   bench (specification, section 8.2).
+- `transform_held_edge` expects the held close to leave exactly when G1
+  allows it, which the RTL does, while the interface states G1 as a lower
+  bound.
+- `job_gaps` expects 64 cycles from the last transform block to a 64-edge
+  aggregation block by a formula that gives the right figure only for that
+  block size: after the same transforms a 128-edge block measured 127
+  cycles where the formula gives 128, since the short block's first beat
+  waits for the transform block's readout.
 - `push_reset` cannot place a reset edge inside the synchroniser's sampling
   window, where either response is allowed, and the assertion on
   `cpl_ready` sees only a reset that falls in the second half of a core
