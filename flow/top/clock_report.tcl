@@ -45,8 +45,11 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Registers on port paths: the capturing register of every path from an
-# input port and the launching register of every path to an output port.
-# Each search is read before the next one, which frees its paths.
+# input port and the launching register of every path to an output port,
+# scan ports included, as sign-off counts them (P20: 567 registers, of
+# which the streams, AHB-Lite and irq gave 536). The test enables reach
+# every scan flop, and the resets have no port budget. Each search is read
+# before the next one, which frees its paths.
 proc add_port_registers {path_ends property} {
   global port_registers
   foreach path_end $path_ends {
@@ -62,9 +65,14 @@ proc add_port_registers {path_ends property} {
 }
 
 set port_registers [dict create]
-set ports [get_ports -quiet {dma_in_* res_out_* ahb_* irq}]
-add_port_registers [find_timing_paths -from $ports -group_path_count 100000 -endpoint_path_count 1] endpoint
-add_port_registers [find_timing_paths -to $ports -group_path_count 100000 -endpoint_path_count 1] startpoint
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode core_rst_n fabric_rst_n}} {
+    lappend inputs $port
+  }
+}
+add_port_registers [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] endpoint
+add_port_registers [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] startpoint
 
 # ----------------------------------------------------------------------------
 # Report

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 # One round: ECO_FROM names the routed stage that is read (11_route by
 # default) and ECO_TO the stage that is saved (12_eco). The Makefile runs
-# two rounds, the second on the first's routed and extracted database, so
-# that the cells that the first inserted are timed with their wires.
+# three rounds, each on the one before's routed and extracted database, so
+# that the cells that a round inserted are timed with their wires.
 # The typical corner is loaded too, where the clock-pin slew is judged
 set asap7_corners {slow typical fast}
 source $::env(FLOW_DIR)/common/asap7.tcl
@@ -388,6 +388,18 @@ proc move_clock_pin {term new} {
 # behind the same gate (nearest_mean_leaf); the driver of each net with
 # a pin still over it is upsized, ahead of the timing repair, which sees
 # the new arrivals.
+proc typical_slew {pin} {
+  # report_slews writes past with_output_to_variable
+  sta::redirect_string_begin
+  report_slews -scenes typical $pin
+  set text [sta::redirect_string_end]
+  set slew 0.0
+  foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+    set slew [expr {max($slew, $value)}]
+  }
+  return $slew
+}
+
 proc clock_slew_violators {limit} {
   set pins {}
   foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock == 1" *] {
@@ -399,15 +411,7 @@ proc clock_slew_violators {limit} {
         [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    # report_slews writes past with_output_to_variable
-    sta::redirect_string_begin
-    report_slews -scenes typical $pin
-    set text [sta::redirect_string_end]
-    set slew 0.0
-    foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
-      set slew [expr {max($slew, $value)}]
-    }
-    if {$slew > $limit} {
+    if {[typical_slew $pin] > $limit} {
       lappend pins $pin
     }
   }
@@ -567,8 +571,13 @@ proc signed_worst {offsets} {
 # buffer clock_wire_0_43, 52 ps) and u_col3/op_scalar[1] (+58.5 ps, a chain
 # tail behind the two buffers after its column's tile gate). The parent
 # net must have a pin within twice port_reach, and the prediction adds
-# 0.2 ps a um of wire to that pin. Returns the net and the predicted
-# largest offset over the corners, or an empty net.
+# 0.2 ps a um of wire to that pin. The parent net's slew at TT, read at the
+# passed buffer's input, must lie 10 ps under the clock-pin slew aim: P20's
+# first round moved u_col5/write_out_data[14] onto the root net of its
+# column's write clock, the second round found its clock pin over the aim
+# there and put it behind a BUFx12 of its own, and sign-off then read it
+# 64.8 ps after the mean at SS. Returns the net and the predicted largest
+# offset over the corners, or an empty net.
 proc parent_net {term pin offsets reach dbu} {
   set leaf   [$term getNet]
   set driver ""
@@ -587,7 +596,7 @@ proc parent_net {term pin offsets reach dbu} {
   }
   # Delay from the buffer's input to this register, at each corner
   set input_pin [get_pins -quiet [$driver getName]/A]
-  if {[llength $input_pin] != 1} {
+  if {[llength $input_pin] != 1 || [typical_slew $input_pin] > $::clock_slew_aim - 10.0} {
     return [list "" 0.0]
   }
   set at_register [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]

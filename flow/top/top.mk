@@ -193,12 +193,14 @@ $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/10_repair.odb $(call top_script,route.tc
 # TOP_ECO=0 passes the routed database through without repair
 TOP_ECO ?= 1
 
-# eco.tcl runs the extraction script in a session of its own. Two rounds:
-# the second reads the first's routed database, extracted again, so that
-# the cells that the first inserted are timed with their wires (P12's one
-# round timed its hold buffers without them, EST-0027, and sign-off then
-# missed setup by 69 ps through them). A round whose timing is met passes
-# its database through unchanged.
+# eco.tcl runs the extraction script in a session of its own. Three
+# rounds: each reads the one before's routed database, extracted again, so
+# that the cells that a round inserted are timed with their wires (P12's
+# one round timed its hold buffers without them, EST-0027, and sign-off
+# then missed setup by 69 ps through them; P20's second round upsized
+# output1507 on its estimate, and sign-off read the far end of its 173 um
+# net at 326.2 ps against 320). A round whose timing, slew and clock pins
+# are met passes its database through unchanged.
 # Each detailed route of a round runs in a session of its own
 # (eco_route.tcl), from a saved database.
 # TOP_ECO_ROUTE_ITERATIONS caps each ECO route's rounds: 11_route reached
@@ -218,8 +220,11 @@ TOP_ECO_IN := $(call top_script,eco.tcl) $(call top_script,eco_route.tcl) $(call
 $(TOP_BUILD)/12_1_eco.odb: $(TOP_BUILD)/11_route.odb $(TOP_ECO_IN)
 	$(call top_stage,eco.tcl,12_1_eco,ECO_REPAIR=$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_FROM=11_route ECO_TO=12_1_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
 
-$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_ECO_IN)
-	$(call top_stage,eco.tcl,12_2_eco,ECO_REPAIR=$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_FROM=12_1_eco ECO_TO=12_eco ECO_LOG=12_2_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
+$(TOP_BUILD)/12_2_eco.odb: $(TOP_BUILD)/12_1_eco.odb $(TOP_ECO_IN)
+	$(call top_stage,eco.tcl,12_2_eco,ECO_REPAIR=$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_FROM=12_1_eco ECO_TO=12_2_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/12_eco.odb: $(TOP_BUILD)/12_2_eco.odb $(TOP_ECO_IN)
+	$(call top_stage,eco.tcl,12_3_eco,ECO_REPAIR=$(TOP_ECO) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_FROM=12_2_eco ECO_TO=12_eco ECO_LOG=12_3_eco ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS),$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/12_eco.odb $(call top_script,fill.tcl)
 	$(call top_stage,fill.tcl,13_fill)
