@@ -20,27 +20,31 @@ clock trunk's taps in cyan.
 **The tile is signed off. The top is not yet signed off for the current
 RTL.** The RTL was changed at `5bba3ce` to mend two faults: a push that a
 core reset overtook was answered OKAY and lost, and jobs left idle cycles
-between them (run record *RTL changes after the freeze*, section 2). Run
-T16 rebuilt the tile (unchanged RTL) and ends `SIGNOFF PASS gnn_tile`,
-again at `4f9483d`. Run P20 lays out the top for the new RTL
-(run record *Top thirteenth pass to GDS (P20)*). Both of its ECO rounds
-route clean. Since `4f9483d` the second round moves register clock pins
-to nearby leaves before it resizes or adds a clock buffer, and never
-upsizes a branch driver (sections 7 and 8 of that record). Its
-final stage reads setup +1.8 ps at SS and hold +2.1 ps at FF. The top's
-sign-off run on that database, with `--record`, ends `SIGNOFF FAIL
-gnn_top` with 27 classes passed, among them slack (42 of 42 items), DRC,
-LVS, IR drop, grid, power, routing and crossings. The record class failed
-only on its pending row, which this run made stale and which was removed
-after the run had read it. The design misses on two items. Electrical finds one pin, `wire14949/A`, at 326.2 ps against the
-320 ps slew limit at SS, at the far end of a 173 um net. Clocks finds one
-of 567 port registers, `u_col5/write_out_data[14]`, 64.8 ps after the
-mean at SS, against 50 ps; the second ECO round put it behind a clock
-buffer of its own to meet the clock-pin slew aim. Both are listed in
-`signoff/pending`. A trial stage that gave its driver the SLVT flavour
-of the same footprint, which needs no new routing, left the pin at 321.8
-ps and was not kept; the net needs a buffer and an ECO route. Mending
-both in a third ECO round is the next work.
+between them (run record *RTL changes after the freeze*, section 2). It was
+changed again at `1070d8a`, where a transform job behind an aggregation job
+now launches its first input in the cycle after the aggregation's last edge
+(section 3 of that record). That change needs the top laid out again, and
+run P22 (tile T17) lays out the RTL of `1070d8a` with the flow of `17e34ef`
+from an empty build folder; it has not finished.
+
+The last finished layout of the top is P20, which carries the RTL of
+`5bba3ce` (run record *Top thirteenth pass to GDS (P20)*, flow of
+`4f9483d`). Its tile T16 ends `SIGNOFF PASS gnn_tile`. Its final stage
+reads setup +1.8 ps at SS and hold +2.1 ps at FF, and the top's sign-off
+run on it ends `SIGNOFF FAIL gnn_top` with 27 classes passed, among them
+slack (42 of 42 items), DRC, LVS, IR drop, grid, power, routing and
+crossings. It misses on two items. Electrical finds one pin,
+`wire14949/A`, at 326.2 ps against the 320 ps slew limit at SS, at the far
+end of a 173 um net that the second ECO round's driver upsizing left
+slow. Clocks finds one of 567 port registers, `u_col5/write_out_data[14]`,
+64.8 ps after the mean at SS, against 50 ps: the first ECO round had
+moved it onto its column's write-clock root, and the second put it behind
+a clock buffer of its own to meet the clock-pin slew aim. Since
+`17e34ef` the ECO stage runs a third round on the second's routed
+database, a port register moves onto a parent clock net only where that
+net's slew is low, and the project's clock report counts the port
+registers that sign-off counts. Both items stay in `signoff/pending`
+until a run shows them mended.
 
 ## Targets and results
 
@@ -54,11 +58,11 @@ record *Status history of the passes*.
 | Transform rate (`xform_macs_per_cycle`) | at least 128 MAC a cycle | 128.000 | `workload` |
 | Back-to-back aggregation (`agg_stream_edges_per_cycle`) | none (0.889 planned) | 0.890 | `workload` |
 | Egress under back-pressure (`egress_beats_per_cycle_backpressure`) | none (checked 0.300 to 0.500) | 0.307 | `backpressure` |
-| Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); 29 of 30 / 20 of 20, survivor proved equivalent; coverage 3 of 3 items | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of this commit |
+| Testbench, mutants, coverage | all pass; 26 of 30 / 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); 29 of 30 / 20 of 20, survivor proved equivalent; coverage 3 of 3 items | `signoff run --only lock,design,bench,coverage,mutants` at `1070d8a` |
 | Jobs back to back (`job_gaps`, `transform_same_half`, `transform_closing_node`, `transform_held_edge`) | no idle cycle between jobs but G3 after a transform | none in the tests' boundaries, G3 exactly (8 cycles); a transform behind an aggregation on the same half 2,183 cycles, behind a closing first node 263, behind a last edge held by G1 417, each its aim | the same run |
 | Push around a core reset (`push_reset`) | no port accepts a transfer while the logic behind it is in reset | ERROR for every push written after the fall, 36 trials | `push_reset` |
 | Tile cells | estimate 26,000, ceiling 52,000 | 27,503 synthesised | T9 |
-| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 27,121 synthesised, 94% over the estimate (P20, RTL of `5bba3ce`: 25,897) | synthesis of the current RTL |
+| Top cells (own logic) | estimate 14,000, ceiling 28,000 | 27,121 synthesised, 94% over the estimate (P20, RTL of `5bba3ce`: 25,897) | P22 (`1070d8a`) |
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T16 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19, P20 |
 | Tile sign-off | SIGNOFF PASS | PASS, 28 classes (the lock class, not applicable before, now passes), setup +12.8 ps, hold +8.6 ps | T16, signed off again in the `make signoff` of `3b84678` and with its commands at `4f9483d` |
