@@ -142,4 +142,5 @@ T16  tile   sign-off again     +12.8     0         +8.6       0         0       
 P21  top    placement (ideal)  +0.1      0         --         --        --      --          Top thirteenth pass (P20), 5
 P21  top    clock tree         -12.0     --        +9.2       --        --      --          Top thirteenth pass (P20), 5
 P21  top    groute repair      -215.4    -935.1    +14.5      0         --      --          Top thirteenth pass (P20), 5
+T17  tile   sign-off           +13.1     0         +9.6       0         0       5,252.5     Top fourteenth pass (P22), 1
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================
