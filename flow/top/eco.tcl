@@ -526,9 +526,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # within port_target ps and at least 10 ps nearer. A leaf takes at most
 # port_cap such registers, so that its own slew and arrival stay as they
 # were (a first draft at an aim of 30 ps moved 20 of u_egress's output
-# registers onto one net).
-set port_aim    45.0
-set port_target 30.0
+# registers onto one net). The aim lies under the specification's bound of
+# 30 ps, not sign-off's 50: counted as sign-off counts them, 27 of P22's
+# 567 port registers were over 30 ps at SS after the tree stage.
+set port_aim    28.0
+set port_target 22.0
 set port_reach  30.0
 set port_cap    3
 
@@ -658,7 +660,7 @@ proc balance_port_registers_routed {aim target reach cap} {
           ([dict exists $taken p[$new getId]] && [dict get $taken p[$new getId]] >= $cap)} {
         puts [format "eco: port register %s %+.1f ps, no leaf within %.0f um nearer the mean, and no parent net" \
                 [$inst getName] [signed_worst $offsets] $reach]
-        if {$worst > 50.0} {
+        if {$worst > 30.0} {
           incr ::port_registers_over
         }
         continue
@@ -680,8 +682,8 @@ proc balance_port_registers_routed {aim target reach cap} {
 set ::port_registers_over 0
 set port_moved [balance_port_registers_routed $port_aim $port_target $port_reach $port_cap]
 puts "eco: $port_moved port registers moved"
-# Sign-off's limit is 50 ps; a register that no move reaches stays open
-puts "eco: $::port_registers_over port registers stay over 50 ps from the mean with no move"
+# A register that no move reaches stays open against the 30 ps bound
+puts "eco: $::port_registers_over port registers stay over 30 ps from the mean with no move"
 incr clock_upsized $port_moved
 
 # A clock gate whose port registers all lie early beyond port_aim, with no
