@@ -34,4 +34,31 @@ Time    Step
         ``make top-gds top-views`` (twelve threads) start
 23:53   ``SIGNOFF PASS gnn_tile: 27 passed`` (run T17); 16 figures written
         to ``runs/signoff.csv``
+00:10   top placed: setup +2.0 ps on ideal clocks (P20: +3.8 ps)
+00:30   tree stage: setup -6.0 ps (SS), hold +2.8 ps (FF) after its
+        repairs; mean insertion 707.3 ps at SS with 218.5 ps of skew over
+        7,299 registers; of 567 port registers, 27 lie over 30 ps from the
+        mean at SS (-56.3 to +87.4 ps) and 3 at FF
 ======  =================================================================
+
+2 Placement and tree
+====================
+
+The worst paths at placement are new. They run from the sequencer to the
+columns' issue registers at both ends of the band: the node counter
+(``u_sequencer/issue_activation_row``) through the early-fetch check and
+``transform_issue`` to ``u_col7/activation_read_q`` (+2.0 ps) and to
+``u_col0/activation_on_half`` through column 0's copy check (+2.6 ps), and
+the launch queue's count through the queue's output multiplexer to
+``u_col7/weight_row_q`` (+9.9 ps). All are met on ideal clocks.
+
+The clock report now counts the port registers as sign-off counts them
+(567 at ``core_clk``, the scan ports' registers included). The tree stage
+balances the port registers on the ungated register tree (83 of 93 moved
+there), but 27 of the 567 still lie over the specification's 30 ps at SS,
+the worst ``u_col1/feature_read_q`` (+87.4 ps) and
+``u_col2/write_out_marker`` (+80.7 ps), and three registers of the egress
+at -32.5 ps. Which of them the tree stage could not move, and why, was not
+read. The ECO rounds'
+port-register balance now aims at 28 ps (``c8af354``), where it aimed at
+45 ps for sign-off's 50.

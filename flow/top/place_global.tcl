@@ -130,35 +130,59 @@ global_placement \
 # stages. The edge store stays where the placer puts it: with its 1,024
 # staging flops in the same 18 um window, global routing started with
 # 25,500 overflows there and did not converge (P6).
-set edge_box   [macro_box u_edges/u_ea/u_ram]
-set west_sram  [macro_box u_col3/u_wb/u_ram]
+#
+# The placer also keeps the sequencer in the upper half of the band, and
+# since the launch queue of 1070d8a (1,914 cells) the window's rows
+# between 110 and 150 um were full, with the half below nearly empty; P22's
+# global route ended with 61 overflows in 28 gcells along the top of that
+# block and over the edge SRAMs east of it. The middle 96% of the
+# sequencer's spread in y is scaled into the height of the edge SRAMs'
+# stack, which keeps its order, and the cells outside that spread are
+# clamped to it.
+set edge_box    [macro_box u_edges/u_ea/u_ram]
+set edge_top    [macro_box u_edges/u_eb/u_ram]
+set west_sram   [macro_box u_col3/u_wb/u_ram]
 set window_low  [expr {[$west_sram xMax] + round(2.5 * $dbu)}]
 set window_high [expr {[$edge_box xMin] - round(2.5 * $dbu)}]
+set window_bottom [expr {min([$edge_box yMin], [$edge_top yMin]) + round(2.5 * $dbu)}]
+set window_top    [expr {max([$edge_box yMax], [$edge_top yMax]) - round(2.5 * $dbu)}]
 
 set centre_cells {}
 set group_low  1e12
 set group_high -1e12
+set heights    {}
 foreach inst [$block getInsts] {
   if {[string match u_sequencer/* [$inst getName]] && ![$inst isFixed]} {
     lappend centre_cells $inst
-    set x [lindex [$inst getLocation] 0]
+    lassign [$inst getLocation] x y
     set group_low  [expr {min($group_low, $x)}]
     set group_high [expr {max($group_high, $x)}]
+    lappend heights $y
   }
 }
-set scale [expr {double($window_high - $window_low) / max(1, $group_high - $group_low)}]
+set heights      [lsort -integer $heights]
+set count        [llength $heights]
+set group_bottom [lindex $heights [expr {$count / 50}]]
+set group_top    [lindex $heights [expr {$count - 1 - $count / 50}]]
+set scale   [expr {double($window_high - $window_low) / max(1, $group_high - $group_low)}]
+set y_scale [expr {double($window_top - $window_bottom) / max(1, $group_top - $group_bottom)}]
 set moved 0
 foreach inst $centre_cells {
   lassign [$inst getLocation] x y
   set new_x [expr {$window_low + round(($x - $group_low) * $scale)}]
+  set y     [expr {min(max($y, $group_bottom), $group_top)}]
+  set new_y [expr {$window_bottom + round(($y - $group_bottom) * $y_scale)}]
   if {abs($new_x - $x) > 1000} {
     incr moved
   }
-  $inst setLocation $new_x $y
+  $inst setLocation $new_x $new_y
 }
 puts [format "Centre window %.1f to %.1f um: %d sequencer cells, %d moved, spread %.1f to %.1f um" \
   [expr {$window_low / double($dbu)}] [expr {$window_high / double($dbu)}] [llength $centre_cells] $moved \
   [expr {$group_low / double($dbu)}] [expr {$group_high / double($dbu)}]]
+puts [format "Centre window height %.1f to %.1f um: sequencer spread %.1f to %.1f um scaled into it" \
+  [expr {$window_bottom / double($dbu)}] [expr {$window_top / double($dbu)}] \
+  [expr {$group_bottom / double($dbu)}] [expr {$group_top / double($dbu)}]]
 
 # The region has served global placement. It goes now, so that repair
 # buffers, which join no group, are legalised where they stand.
