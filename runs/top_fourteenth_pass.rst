@@ -39,6 +39,10 @@ Time    Step
         repairs; mean insertion 707.3 ps at SS with 218.5 ps of skew over
         7,299 registers; of 567 port registers, 27 lie over 30 ps from the
         mean at SS (-56.3 to +87.4 ps) and 3 at FF
+01:19   global route ends with 61 overflows in 28 gcells (10 rounds of
+        overflow removal) and the stage stops on them (section 3)
+01:22   placement starts again at ``184607d``, with the sequencer spread
+        over the height of the centre window
 ======  =================================================================
 
 2 Placement and tree
@@ -62,3 +66,29 @@ at -32.5 ps. Which of them the tree stage could not move, and why, was not
 read. The ECO rounds'
 port-register balance now aims at 28 ps (``c8af354``), where it aimed at
 45 ps for sign-off's 50.
+
+3 Global route
+==============
+
+The first global route of P22 ended with congestion, and the stage stopped
+before its repair::
+
+    Total         16443127       2832269           17.22%             3 /  3 / 61
+    [WARNING GRT-0115] Global routing finished with congestion.
+    groute: 28 gcells over capacity
+
+Every gcell over capacity lay at the band centre, between x = 593 and
+620 um and y = 148 and 167 um, each over by one track: at the top of the
+centre window that holds the sequencer and over the west edge of the edge
+SRAMs next to it. The cell area of the sequencer and the edge store in
+the placed database, in 10 x 10 um bins, shows why: the window's rows
+between y = 110 and 150 um were full (68.4 um2 of sequencer cells in one
+bin, with the edge store's cells beside them), and the rows from 70 to
+110 um held almost nothing. The placement stage moves the sequencer into
+the window in x only, scaled so that its order is kept, and the placer
+had put it in the band's upper half. With the launch queue the sequencer
+has 1,914 cells.
+
+The fix (``184607d``) scales the middle 96% of the sequencer's spread in
+y into the height of the edge SRAMs' stack as well, and clamps the rest
+to it. The run starts again from global placement.
