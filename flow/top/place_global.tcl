@@ -135,10 +135,10 @@ global_placement \
 # since the launch queue of 1070d8a (1,914 cells) the window's rows
 # between 110 and 150 um were full, with the half below nearly empty; P22's
 # global route ended with 61 overflows in 28 gcells along the top of that
-# block and over the edge SRAMs east of it. The middle 96% of the
-# sequencer's spread in y is scaled into the height of the edge SRAMs'
-# stack, which keeps its order, and the cells outside that spread are
-# clamped to it.
+# block and over the edge SRAMs east of it. A linear scale of its spread
+# in y left the cells as crowded, since most of them lay in a narrow range
+# at the top of it, so the cells are spread by rank in y instead: evenly
+# over the height of the edge SRAMs' stack, in their order.
 set edge_box    [macro_box u_edges/u_ea/u_ram]
 set edge_top    [macro_box u_edges/u_eb/u_ram]
 set west_sram   [macro_box u_col3/u_wb/u_ram]
@@ -150,39 +150,35 @@ set window_top    [expr {max([$edge_box yMax], [$edge_top yMax]) - round(2.5 * $
 set centre_cells {}
 set group_low  1e12
 set group_high -1e12
-set heights    {}
 foreach inst [$block getInsts] {
   if {[string match u_sequencer/* [$inst getName]] && ![$inst isFixed]} {
-    lappend centre_cells $inst
     lassign [$inst getLocation] x y
+    lappend centre_cells [list $inst $y]
     set group_low  [expr {min($group_low, $x)}]
     set group_high [expr {max($group_high, $x)}]
-    lappend heights $y
   }
 }
-set heights      [lsort -integer $heights]
-set count        [llength $heights]
-set group_bottom [lindex $heights [expr {$count / 50}]]
-set group_top    [lindex $heights [expr {$count - 1 - $count / 50}]]
-set scale   [expr {double($window_high - $window_low) / max(1, $group_high - $group_low)}]
-set y_scale [expr {double($window_top - $window_bottom) / max(1, $group_top - $group_bottom)}]
-set moved 0
-foreach inst $centre_cells {
+set centre_cells [lsort -integer -index 1 $centre_cells]
+set scale  [expr {double($window_high - $window_low) / max(1, $group_high - $group_low)}]
+set pitch  [expr {double($window_top - $window_bottom) / max(1, [llength $centre_cells] - 1)}]
+set moved  0
+set rank   0
+foreach entry $centre_cells {
+  set inst [lindex $entry 0]
   lassign [$inst getLocation] x y
   set new_x [expr {$window_low + round(($x - $group_low) * $scale)}]
-  set y     [expr {min(max($y, $group_bottom), $group_top)}]
-  set new_y [expr {$window_bottom + round(($y - $group_bottom) * $y_scale)}]
+  set new_y [expr {$window_bottom + round($rank * $pitch)}]
   if {abs($new_x - $x) > 1000} {
     incr moved
   }
   $inst setLocation $new_x $new_y
+  incr rank
 }
 puts [format "Centre window %.1f to %.1f um: %d sequencer cells, %d moved, spread %.1f to %.1f um" \
   [expr {$window_low / double($dbu)}] [expr {$window_high / double($dbu)}] [llength $centre_cells] $moved \
   [expr {$group_low / double($dbu)}] [expr {$group_high / double($dbu)}]]
-puts [format "Centre window height %.1f to %.1f um: sequencer spread %.1f to %.1f um scaled into it" \
-  [expr {$window_bottom / double($dbu)}] [expr {$window_top / double($dbu)}] \
-  [expr {$group_bottom / double($dbu)}] [expr {$group_top / double($dbu)}]]
+puts [format "Centre window height %.1f to %.1f um: sequencer cells spread evenly by rank" \
+  [expr {$window_bottom / double($dbu)}] [expr {$window_top / double($dbu)}]]
 
 # The region has served global placement. It goes now, so that repair
 # buffers, which join no group, are legalised where they stand.
