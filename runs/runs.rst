@@ -143,4 +143,10 @@ P21  top    placement (ideal)  +0.1      0         --         --        --      
 P21  top    clock tree         -12.0     --        +9.2       --        --      --          Top thirteenth pass (P20), 5
 P21  top    groute repair      -215.4    -935.1    +14.5      0         --      --          Top thirteenth pass (P20), 5
 T17  tile   sign-off           +13.1     0         +9.6       0         0       5,252.5     Top fourteenth pass (P22), 1
+P22  top    placement (ideal)  +2.0      0         --         --        --      --          Top fourteenth pass (P22), 2
+P22  top    clock tree         -6.0      -21.8     +2.8       --        --      --          Top fourteenth pass (P22), 2
+P22  top    global route       -277.8    -16,141   -52.5      61        --      --          Top fourteenth pass (P22), 3
+P22  top    placement (ideal)  +1.1      0         --         --        --      --          Top fourteenth pass (P22), 3
+P22  top    clock tree         +2.4      0         +2.7       --        --      --          Top fourteenth pass (P22), 3
+P22  top    groute repair      +15.1     0         +2.7       0         --      --          Top fourteenth pass (P22), 3
 ===  =====  =================  ========  ========  =========  ========  ======  ==========  ===========================

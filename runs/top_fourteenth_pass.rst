@@ -43,6 +43,20 @@ Time    Step
         overflow removal) and the stage stops on them (section 3)
 01:22   placement starts again at ``184607d``, with the sequencer spread
         over the height of the centre window
+01:55   placed: setup +1.9 ps on ideal clocks, but the sequencer's cells
+        lie at 130 to 160 um in the window; stopped in the tree stage
+01:58   placement starts again at ``b65d08a``, the sequencer's cells spread
+        evenly by rank in y
+02:29   placed: setup +1.1 ps on ideal clocks
+02:42   tree stage: setup +2.4 ps (SS), hold +2.7 ps (FF) after its
+        repairs; mean insertion 705.0 ps at SS with 212.5 ps of skew; of
+        568 port registers, 30 lie over 30 ps from the mean at SS (-57.9
+        to +83.4 ps)
+02:49   global route with no overflow (setup -124.7 ps at SS before its
+        repair)
+03:02   repair on the global routes: setup +15.1 ps (SS), hold +2.7 ps
+        (FF), no overflow; 86 endpoints stay under the 25 ps hold margin;
+        detailed route starts at fourteen threads
 ======  =================================================================
 
 2 Placement and tree
@@ -89,6 +103,37 @@ the window in x only, scaled so that its order is kept, and the placer
 had put it in the band's upper half. With the launch queue the sequencer
 has 1,914 cells.
 
-The fix (``184607d``) scales the middle 96% of the sequencer's spread in
-y into the height of the edge SRAMs' stack as well, and clamps the rest
-to it. The run starts again from global placement.
+The first fix (``184607d``) scaled the middle 96% of the sequencer's
+spread in y into the height of the edge SRAMs' stack (75.4 to 156.4 um)
+and clamped the rest to it. Its placed database still had the cells at
+130 to 160 um: the spread at global placement ran from 91.8 to 136.3 um,
+but most cells lay in a narrow range at its top, which the linear scale
+mapped to the top of the window. The tree stage was stopped. The second
+fix (``b65d08a``) spreads the cells evenly by rank in y over the same
+height, in their order. The sequencer's and the edge store's cell area in
+the window (x = 580 to 620 um) by 10 um of height after placement:
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+y (um)      70     80     90     100    110    120    130    140    150
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+um2         19.5   40.4   34.4   39.6   38.2   87.0   112.4  65.3   26.3
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rows at 120 to 140 um also hold the edge store, which stays where the
+placer puts it.
+
+The placed top at ``b65d08a`` (``runs/top_placed_p22.png``, written by
+``make top-image``) shows the sequencer in red over the full height of
+the centre window, between column 3's SRAMs and the edge SRAMs.
+
+.. image:: top_placed_p22.png
+   :width: 100%
+
+4 Not run yet
+=============
+
+At the time of writing, P22's detailed route runs. Its ECO rounds (three
+since ``17e34ef``, with the port-register aim of 28 ps of ``c8af354``),
+the final stage, the GDS and views, the own checks and the top's sign-off
+run have not run, so nothing in this record yet shows whether the slew
+pin and the port register that P20 missed are mended.

@@ -24,8 +24,16 @@ between them (run record *RTL changes after the freeze*, section 2). It was
 changed again at `1070d8a`, where a transform job behind an aggregation job
 now launches its first input in the cycle after the aggregation's last edge
 (section 3 of that record). That change needs the top laid out again, and
-run P22 (tile T17) lays out the RTL of `1070d8a` with the flow of `17e34ef`
-from an empty build folder; it has not finished.
+run P22 lays out the RTL of `1070d8a` from an empty build folder (run
+record *Top fourteenth pass (P22)*). Its tile, run T17, ends `SIGNOFF PASS
+gnn_tile` again (setup +13.1 ps, hold +9.6 ps). The top's first global
+route stopped on 61 overflows at the band centre, where the grown
+sequencer filled the upper half of its window; since `b65d08a` the
+placement stage spreads the sequencer's cells evenly over the window's
+height, and the second global route has no overflow (setup +15.1 ps at
+SS and hold +2.7 ps at FF after its repair). P22's detailed route was
+running at this commit; its ECO rounds, final stage and sign-off have not
+run.
 
 The last finished layout of the top is P20, which carries the RTL of
 `5bba3ce` (run record *Top thirteenth pass to GDS (P20)*, flow of
@@ -65,7 +73,7 @@ record *Status history of the passes*.
 | Top cells (own logic) | estimate 14,000, ceiling 28,000 | 27,121 synthesised, 94% over the estimate (P20, RTL of `5bba3ce`: 25,897) | P22 (`1070d8a`) |
 | Tile outline and utilisation | 2:1 at 60%, die at most 8,970 um2 | 131.76 x 65.88 um, 62.0%, 8,680.3 um2 | T16 |
 | Top outline | die at most 277,500 um2 | 1,178.08 x 231.93 um, 273,230 um2 | P19, P20 |
-| Tile sign-off | SIGNOFF PASS | PASS, 28 classes (the lock class, not applicable before, now passes), setup +12.8 ps, hold +8.6 ps | T16, signed off again in the `make signoff` of `3b84678` and with its commands at `4f9483d` |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 classes (with `--record`), setup +13.1 ps, hold +9.6 ps | T17 (T16 before it: 28 classes, +12.8 ps, +8.6 ps) |
 | Top timing, sign-off | setup and hold met at SS, TT and FF, both modes | setup +1.8 ps at SS, hold +2.1 ps at FF (estimates, typical-only SRAM view), 42 of 42 items | P20 |
 | Top clock tree | every port register within 30 ps of the mean; clock-pin slew 60 ps at TT | MISSED: sign-off finds u_col5/write_out_data[14] at +64.8 ps at SS (over its own 50 ps), 1 of 567 port registers; the project's clock report counts 536 core_clk port registers, which leave that one out, at -20.8 to -7.1 ps at SS, -14.4 to -1.4 ps at TT and -11.3 to +2.1 ps at FF; 707.9 ps mean insertion at SS with 181.4 ps of skew over 7,061 registers | P20 |
 | Top electrical, DRC, LVS, grid, IR | clean | DRC, LVS, grid, IR and power pass; electrical MISSED on one pin, wire14949/A at 326.2 ps against 320 ps at SS | P20 |
@@ -82,6 +90,7 @@ record *Status history of the passes*.
 | T14, P17 | an empty build folder: `make signoff` at `3186bb0`, again from the top's global route at `d33757e`, ECO rounds at `811ef96`; the top's sign-off run and own checks by hand on that folder at `811ef96` |
 | T15, P19 | `make signoff` at `a6204a0` from an empty build folder, with nothing done by hand |
 | T16, P20 | RTL of `5bba3ce`; `make tile-gds top-tile-views`, the tile's sign-off with `--record` and `make top-gds top-views` at `ded79c0` from an empty build folder, with the Makefile's thread counts; `make top-eco` from P20's `11_route.odb` again with the ECO script of `14fb9b9` at a hold aim of 10 ps (before that commit made the aim a setting) and at 4 ps (`14fb9b9`); the first ECO round again at `3b84678` (`make build/gnn_top/12_1_eco.odb`, the route in sessions and the grid marker's cell moved), then `make signoff TOP_SIGNOFF_FLAGS=--record` on that folder at `3b84678`; the second ECO round again at `3718659` and at `4f9483d` with `make build/gnn_top/12_eco.odb -o build/gnn_top/12_1_eco.odb` (the first round's database of `3b84678` kept), then at `4f9483d` the commands of `make signoff` with `--record` for the top, each `make` given the same `-o`, and the top's sign-off run started again alone after the first was stopped by the machine's memory limit; `make check-scan` again with `-o` after its top simulation was stopped the same way |
+| T17, P22 | RTL of `1070d8a`; `make tile-gds top-tile-views` from an empty build folder (the tile's inputs unchanged since `90b2957`), the tile's sign-off with `--record` and `make top-gds top-views` at `17e34ef`, the ECO aim of `c8af354`, and the top again from global placement at `184607d` and `b65d08a`, with the Makefile's thread counts; not finished |
 | P18 | `make signoff` at `5fc37c0` from a copy of P17's folder (the tile from its ECO stage, the top from its placement); its stalled first ECO route continued by hand with the clearing of `0c59943`, the later stages with the Makefile's commands |
 
 ## Status
@@ -145,7 +154,11 @@ Weaknesses:
   three pins instead of upsizing their driver, so a rebuild from an empty
   folder redoes it and has not been run.
 - P20's margins are thin: setup +1.8 ps at SS and hold +2.1 ps at FF in
-  the final stage and in flat timing.
+  the final stage and in flat timing. P22's placement reads +1.1 ps on
+  ideal clocks, its worst paths the new early-fetch check and launch queue
+  from the sequencer to the columns at both ends of the band.
+- The three ECO rounds, the parent-net slew check and the port-register
+  aim of 28 ps (`17e34ef`, `c8af354`) have not yet run on a routed top.
 - `make eco-route-sessions-bad`, the bad input of the ECO route's stop on
   markers, has not yet been seen to fail. Its run at three threads beside
   the top's ECO rounds went through three tries as the stage intends
