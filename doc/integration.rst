@@ -368,8 +368,10 @@ The state of each level at this hand-off is below.
 ==============  ==========  ============================================================
 Level           Run         Verdict
 ==============  ==========  ============================================================
-``gnn_tile``    T9 to T16   SIGNOFF PASS. T16, the tile of run P20: 28 classes, setup
-                            +12.8 ps, hold +8.6 ps.
+``gnn_tile``    T9 to T17   SIGNOFF PASS. T17, the tile of run P22: 27 classes with
+                            ``--record``, setup +13.1 ps, hold +9.6 ps.
+``gnn_top``     P22         No verdict yet. The layout of the current RTL
+                            (``1070d8a``) had reached detailed routing.
 ``gnn_top``     P20         SIGNOFF FAIL, the RTL of ``5bba3ce``. 27 classes pass,
                             slack among them (setup +1.8 ps at SS, hold +2.1 ps
                             at FF), with DRC, LVS, IR drop, grid, power and

@@ -82,7 +82,9 @@ Transform reads one weight row per cycle from the job's weight half and one
 activation byte per cycle from the feature half. For node *v* the inputs i = 0
 to 127 are issued in order, one per cycle, and nodes follow back to back, so a
 node takes 128 cycles. The activation byte is byte *i* of feature row *v*. It is
-taken from one feature SRAM read per sixteen inputs and broadcast to all tiles.
+read from feature SRAM i / 16 of the job's feature half, one read an input, and
+broadcast to all tiles. Bytes 0 to 4 of row 0 come from a copy in column 0
+instead (section 5.3).
 Inside a tile it enters lane 0 and moves one lane per cycle, and weight byte *j*
 is delayed *j* cycles to match. Each lane keeps its running sum in its sum
 register for the 128 inputs of a node and writes it to row v mod ``ACC_ROWS``
