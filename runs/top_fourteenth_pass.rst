@@ -57,6 +57,7 @@ Time    Step
 03:02   repair on the global routes: setup +15.1 ps (SS), hold +2.7 ps
         (FF), no overflow; 86 endpoints stay under the 25 ps hold margin;
         detailed route starts at fourteen threads
+03:38   detailed route's first round: 17,131 markers (P20: 16,938)
 ======  =================================================================
 
 2 Placement and tree

@@ -161,10 +161,12 @@ Weaknesses:
   aim of 28 ps (`17e34ef`, `c8af354`) have not yet run on a routed top.
 - `make eco-route-sessions-bad`, the bad input of the ECO route's stop on
   markers, has not yet been seen to fail. Its run at three threads beside
-  the top's ECO rounds went through three tries as the stage intends
+  P20's ECO rounds went through three tries as the stage intends
   (DRT-1231, then 3,168 and 1,391 markers, then 5,517 and 769) and was
-  stopped in its fourth and last try after almost four hours, to free memory for
-  the top's sign-off run.
+  stopped in its fourth and last try to free memory. Its run beside P22's
+  build, on T17's routed tile, gave DRT-1231, then 3,154 and 1,356
+  markers, then DRT-1231, and was in its last try, which routes every
+  signal wire of the tile again, when this commit was made.
 - A tile rebuild repeats its figures to about a picosecond; the top's tree
   stage repeated exactly at eight threads (P17 to P19) and has not yet been
   repeated at twelve.
